@@ -1,0 +1,513 @@
+Driggs-TSC specification
+========================
+
+Driggs-TSC corrects the timing skew between the eight sub-ADCs of an
+interleaved 12-bit digitizer. Each sub-ADC (a lane) runs at 133 MS/s on
+``core_clk``, and the eight lanes together form a 1.07 GS/s composite stream.
+An out-of-band pilot tone is present in every lane. The block measures the
+pilot's phase in each lane, turns the phase differences into per-lane delays,
+and applies those delays with a cubic Farrow fractional-delay filter that
+takes its taps from the composite stream. It is hardened in IHP SG13G2 as a
+top level (``driggs_tsc``) holding four copies of one hardened partition
+(``lane_pair``). Partition p (instance ``u_pair<p>``) serves lanes 2p and
+2p+1.
+
+Ports and registers are specified in the interface document (Driggs-TSC
+interface). This document gives the function, the number formats and the
+timing that the reference model and the testbench are written from.
+
+Conventions
+-----------
+
+- A *frame* is one sample of each of the eight lanes. Composite sample
+  n = 8k + l is lane l of frame k.
+- Frame 0 is the frame that the top's input registers sample at the first
+  ``core_clk`` rising edge at which they are out of reset. Because the
+  reset synchronizer has two stages, that is the third rising edge after
+  ``core_rst_n`` rises. Frame k is sampled k cycles later. Frames before
+  frame 0 count as zero everywhere in the datapath.
+- All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+  which rounds toward minus infinity. ``sat_N(x)`` clamps x to the range of
+  an N-bit signed number. ``wrap_N(x)`` keeps the low N bits of x and reads
+  them as signed.
+- Block j is frames 1024j to 1024j+1023. The *dump* of block j ends it.
+
+Parameters
+----------
+
+=================  =======  ===================================================
+Name               Value    Meaning
+=================  =======  ===================================================
+``FARROW_TAPS``    4        taps per Farrow branch (T); 3 and 4 are supported
+``DUMP_FRAMES``    1024     frames per demodulator block
+``NOTCH_LAG``      8        frames after a block ends before its sums reach
+                            the notch
+``APPLY_LAG``      512      frames after a block ends before the automatic
+                            apply of its loop pass reaches the lanes
+``LATENCY``        15       register stages from the lane input pins to the
+                            corrected output pins
+=================  =======  ===================================================
+
+Lane datapath
+-------------
+
+Every lane runs in lockstep, one sample per cycle, with no stall. The
+pipeline of one lane is:
+
+=====  ================================================  ==========
+Stage  Register                                          Level
+=====  ================================================  ==========
+1      input register                                    top
+2      partition input register, capture SRAM write      partition
+3      notch output N                                    partition
+4      tap registers T (own, west and east lanes)        partition
+5      frame alignment D, delay sampled                  partition
+6, 7   branch products, tap times coefficient            partition
+8      branch sums c0 to c3                              partition
+9-14   Horner steps, two stages each                     partition
+15     round, saturate, output register                  partition
+=====  ================================================  ==========
+
+The corrected sample of frame k leaves the output register at the rising
+edge 14 cycles after the one that sampled frame k at the input pins, so the
+pin-to-pin latency is 15 cycles, against the bound of 17. It is the same for
+every sample. ``cor_valid`` is high for the outputs of frames 0 onwards and
+low before.
+
+Pilot NCO
+~~~~~~~~~
+
+The tuning word W is a 24-bit unsigned fraction of a cycle per composite
+sample. W(k) is the active word in frame k. The phase of lane l in frame k is
+
+.. code-block:: text
+
+   acc(0)      = 0
+   acc(k+1)    = (acc(k) + 8 W(k)) mod 2^24
+   phase_l(k)  = (acc(k) + l W(k)) mod 2^24
+
+so every lane sees the pilot at its own sampling instant, also across a
+change of W. l is the global lane number, formed from the strap
+``pair_index`` as 2 ``pair_index`` + (0 or 1).
+
+The table index is the top ten bits of the phase, j = phase[23:14]. Each lane
+has its own sine and cosine table, both built from one quarter-wave table of
+256 entries:
+
+.. code-block:: text
+
+   Q[i] = floor(2047 sin(2 pi (i + 0.5) / 1024) + 0.5),   i = 0 .. 255
+
+   sin(j): quadrant q = j[9:8], i = j[7:0]
+     q = 0:  Q[i]      q = 1:  Q[255 - i]
+     q = 2: -Q[i]      q = 3: -Q[255 - i]
+   cos(j) = sin((j + 256) mod 1024)
+
+Both are 12-bit signed. The half-step offset keeps the table free of a zero
+entry and makes the folding exact. It shifts every lane's phase by the same
+half step, which cancels in the phase differences.
+
+I/Q demodulator
+~~~~~~~~~~~~~~~
+
+For lane l in block j, with x the raw 12-bit sample of frame k:
+
+.. code-block:: text
+
+   SI_j = sum over k in block j of  x(k) cos(phase_l(k))      (33-bit signed)
+   SQ_j = sum over k in block j of  x(k) sin(phase_l(k))
+   I_j  = SI_j >>> 10                                         (23-bit signed)
+   Q_j  = SQ_j >>> 10
+
+Every lane holds its sums and restarts in the same frame. No saturation is
+needed: the magnitude of each sum is below 1024 x 2048 x 2047 < 2^32.
+
+For a pilot x = A cos(theta + phi), I is close to 1023.5 A cos(phi) and Q to
+-1023.5 A sin(phi), so the pilot's phase is atan2(-Q, I).
+
+Notch
+~~~~~
+
+The notch subtracts the pilot rebuilt from the held sums of the previous
+block. Frame k uses the sums of block j = floor((k - NOTCH_LAG) / 1024) - 1,
+so a block's sums take over 8 frames after the block ends. Frames before
+1024 + NOTCH_LAG use zero sums.
+
+.. code-block:: text
+
+   p(k) = (I_j cos(phase_l(k)) + Q_j sin(phase_l(k))) >>> 21     (14-bit signed)
+   N(k) = sat_14(x(k) - p(k))
+
+The factor 2^21 stands for 1023.5 x 2047, so the rebuilt amplitude is
+0.1% low. Because p depends only on the NCO phase and the held sums, it is
+computed in a pipeline that runs ahead of the sample, and the notch adds one
+subtraction to the sample path.
+
+Neighbour exchange and the wrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Farrow of lane l needs composite samples l-2 to l+2 of the same frame.
+Each partition exports its two N registers on its west edge (``xw_out0``,
+``xw_out1``) and on its east edge (``xe_out0``, ``xe_out1``). Its west inputs
+carry lanes 2p-2 and 2p-1, its east inputs lanes 2p+2 and 2p+3. Interior
+links run from pin to pin across the channel.
+
+The ring closes with a shift of one frame:
+
+- Lanes 6 and 7 of frame k-1 are lanes -2 and -1 of frame k. Partition 3's
+  east outputs reach partition 0's west inputs through the top's wrap
+  register W, so they arrive one frame late.
+- Lanes 0 and 1 of frame k+1 are lanes 8 and 9 of frame k. Partition 0's
+  west outputs reach partition 3's east inputs directly, and must arrive one
+  frame early relative to the interior links.
+
+Every partition therefore registers its taps once more (stage D) and
+filters frame k while T holds frame k+1. The partition whose ``pair_index``
+is 3 takes its east taps from T instead of D. The link from partition 0's N
+register to partition 3's T register is a full-cycle path of about 3.5 mm.
+
+Farrow filter
+~~~~~~~~~~~~~
+
+The active delay of a lane, ``dly``, is a 16-bit signed fraction of one
+composite sample (Q1.15), from -1 to just under +1. It is sampled once per
+sample at stage D, and its sign and mu travel down the pipeline with the
+sample, so an apply in mid-flight never mixes an old window with a new mu.
+
+.. code-block:: text
+
+   sign = dly[15]
+   mu   = dly[14:0]                 (unsigned Q0.15; equals dly for dly >= 0
+                                     and dly + 1 for dly < 0)
+   base = n       if sign = 0
+          n - 1   if sign = 1
+   tap_t = x(base - 1 + t),   t = 0 .. T-1
+
+where x(m) is the notched composite sample m. For T = 4 the window spans lanes
+l-1 to l+2 for a delay at or above zero and l-2 to l+1 below zero. For T = 3
+it spans l-1 to l+1 and l-2 to l. The output is the interpolated composite
+stream at position n + dly.
+
+Each of the four branches b has T programmable coefficients h[b][t], 16-bit
+signed in Q2.14, one set per partition shared by both lanes. Branch symmetry
+is not used, so any coefficient set can be loaded.
+
+.. code-block:: text
+
+   c_b = (sum over t of h[b][t] tap_t) >>> 12          (20-bit signed)
+   v3  = c3
+   v2  = ((v3 mu) >>> 15) + c2
+   v1  = ((v2 mu) >>> 15) + c1
+   v0  = ((v1 mu) >>> 15) + c0                          (24-bit signed)
+   y   = sat_14((v0 + 2) >>> 2)
+
+No intermediate result overflows its width, so only the last step
+saturates. Each Horner step takes two stages, a multiply and an add.
+
+The coefficients reset to the cubic Lagrange interpolator on the nodes -1, 0,
+1 and 2, so that a delay of zero passes N unchanged:
+
+====== ======== ======== ======== ========
+Branch t = 0    t = 1    t = 2    t = 3
+====== ======== ======== ======== ========
+h[0]   0        16384    0        0
+h[1]   -5461    -8192    16384    -2731
+h[2]   8192     -16384   8192     0
+h[3]   -2731    8192     -8192    2731
+====== ======== ======== ======== ========
+
+With T = 3 the reset values are the quadratic Lagrange set: h[0] = (0, 16384,
+0), h[1] = (-8192, 0, 8192), h[2] = (8192, -16384, 8192) and h[3] = 0.
+
+The partition size is dominated by the Farrow products (4T per lane) and the
+notch and demodulator products (four per lane). T is set at the first
+synthesis to the supported value nearest 18,000 cells per partition. A value
+of 5 or 6 needs a third lane on each exchange edge (the forwarding that the
+plan adds for 6), and is not built.
+
+Control and telemetry
+---------------------
+
+Frame counter and dump
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top counts frames from frame 0. It raises ``dump`` for one cycle so that
+``dump`` and frame 1024j+1023 are at the partition pins in the same cycle.
+Every lane then holds the sums of block j and restarts with block j+1.
+
+Dump reader
+~~~~~~~~~~~
+
+Each partition presents its four held sums on ``dump_word`` (lane 0 I, lane
+0 Q, lane 1 I, lane 1 Q for ``dump_sel`` 0 to 3). ``dump_word`` shows, in
+cycle c+2, the held sum that ``dump_sel`` selected at the pins in cycle c.
+The sums of block j are readable from the 16th cycle after the dump to the
+next dump. The top fetches all 32 words of a dump, four partitions in
+parallel.
+
+CORDIC
+~~~~~~
+
+One shared CORDIC in vectoring mode turns each lane's (I, -Q) into the
+pilot's phase and amplitude, one lane at a time:
+
+.. code-block:: text
+
+   x = I, y = -Q (25-bit signed), z = 0 (16-bit, unit 2^-16 cycle)
+   if x < 0:  x = -x, y = -y, z = 0x8000
+   for i = 0 .. 15:
+     if y < 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+     else:      x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+   A[i]  = floor(65536 atan(2^-i) / (2 pi) + 0.5)
+   phase = z mod 2^16
+   amp   = x[23:8]                       (16-bit unsigned)
+
+x and y never exceed 1.65 x sqrt(2) x 2^22 < 2^24, so 25 bits suffice.
+
+Loop estimator
+~~~~~~~~~~~~~~
+
+The demodulators see raw samples, so the correction never changes what they
+measure. The loop is therefore an open-loop estimator that smooths each
+lane's shadow delay toward its measurement, referenced to lane 0. With
+``psi_l`` the phase of lane l, ``d_l`` its shadow delay, G the loop gain
+(16-bit unsigned, Q8.8 samples per cycle, nominally 1/W) and k the smoothing
+shift (0 to 15):
+
+.. code-block:: text
+
+   for l = 1 .. 7, if lane l is not weak:
+     delta = wrap_16(psi_l - psi_0)                 (unit 2^-16 cycle)
+     m     = sat_16(d_0 - ((G delta) >>> 9))
+     d_l   = sat_16(d_l + ((m - d_l) >>> k))
+
+d_0 is lane 0's shadow delay, as software programmed it. The loop thus aligns
+every lane to lane 0's corrected instant, not to lane 0's raw one, and lane
+0's shadow is never written by the loop. A lane is weak when its amplitude
+is below ``AMP_THRESH``. A weak lane keeps its shadow value. If lane 0 is
+weak, no lane is updated. STATUS shows the weak lanes of the last pass.
+
+A pass runs for every dump. It updates shadows only when it is *enabled*,
+that is when ``CTRL.LOOP_EN`` is 1 and ``CTRL.HOLD`` is 0, both sampled at
+the dump, and when the dump does not load a new tuning word. An enabled pass
+also issues the automatic apply. A software write of ``CTRL.HOLD`` therefore
+takes effect between passes, and STATUS shows the value that the last pass
+sampled.
+
+Shadow delays and apply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds eight shadow delays and drives them to the partitions on
+``dly_lane0`` and ``dly_lane1``. ``dly_apply`` loads both active delay
+registers of every partition in the cycle after the top issues it, with no
+partition input register in between. The top issues apply:
+
+- automatically after an enabled pass, from its apply register 515 cycles
+  after the dump leaves its dump register. The delays of the pass on block
+  j thus reach stage D with frame 1024(j+1) + APPLY_LAG. The pass itself
+  ends well before that.
+- when software writes ``CMD.APPLY``, whatever ``CTRL.HOLD`` says.
+
+The 515 cycles follow from the pipeline. The dump leaves the top with frame
+1024j+1023, and frame f = 1024(j+1)+512 is sampled by the top's input
+register 513 edges later and by stage D four edges after that. The active
+register must load one edge before stage D, and the apply register one edge
+before that: 513 + 4 - 2 = 515.
+
+Tuning word and gain
+~~~~~~~~~~~~~~~~~~~~
+
+W and G are written into shadow registers in the top (``TUNE_W``,
+``LOOP_G``) and take effect together at a dump:
+
+- A write of ``CMD.TUNE`` sends ``TUNE_W`` to all four partitions in one
+  broadcast configuration write, and marks W and G pending in the top and in
+  every partition in the same cycle.
+- At the next dump that finds them pending (set in an earlier cycle than the
+  dump at that level's pins), every partition loads its active W and the top
+  loads its active G. The new W is active from the first frame of the next
+  block.
+- The pass on the sums held at that dump is skipped, since they were
+  collected with the old W.
+
+All lanes therefore share one phase reference after any sequence of writes.
+After a change, the notch uses sums collected with the old W for one block.
+
+Telemetry logger
+~~~~~~~~~~~~~~~~
+
+Each pass writes one word per lane into each 256x32 SRAM, at address
+{slot, lane}. ``log_iq`` gets {I[22:7], Q[22:7]}, and ``log_delay`` gets
+{amp, d_l}, with d_l the lane's shadow delay after the pass (lane 0's as
+programmed). Each SRAM holds the last 32 dumps. ``LOG_PTR`` gives the slot
+that the next dump will write, and resets to 0. The logger runs for every
+dump, enabled or not.
+
+Capture
+~~~~~~~
+
+A write of ``CMD.CAPTURE`` raises ``capture`` for one cycle. Each partition
+then writes 256 consecutive raw samples of each lane into its capture SRAM,
+all lanes from the same frame. Word i holds the raw sample of frame f0+i,
+sign-extended to 16 bits, where f0 is the frame at the partition pins in the
+cycle in which ``capture`` is. ``STATUS.CAPTURE_BUSY`` is high from the
+command until the last write. A capture command while busy is ignored.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The top reaches partition registers and capture SRAMs over ``cfg_*``, a
+plain core-clock bus with one select per partition. A select high for one
+cycle is one access. Read data is at the partition's ``cfg_rdata`` from the
+fourth cycle after the select was at its pins (select in cycle c, data from
+cycle c+4), and stays until the next read's data replaces it. The top keeps
+at least five cycles between accesses to one partition.
+A write with all four selects high is a broadcast, which the top uses only
+for the tuning word.
+
+Frame bus
+~~~~~~~~~
+
+The channelizer's 128-bit frame bus crosses the top from west to east
+through two register stages, stage 1 at the west end and stage 2 at the east
+end. ``fbus_out`` and ``fbus_out_valid`` follow ``fbus_in`` and
+``fbus_in_valid`` two cycles later. Both stages reset to zero.
+
+APB slave
+~~~~~~~~~
+
+The APB3 slave runs on ``apb_clk``. Registers, SRAMs and partitions are all
+in the core domain, so every access crosses one four-phase request and
+acknowledge handshake:
+
+1. In the APB setup phase the bridge loads address, direction and write data
+   into hold registers and raises ``req``.
+2. The core side sees ``req`` through a two-flop synchronizer, performs the
+   access, loads the read data and response into its own hold registers and
+   raises ``ack``.
+3. The APB side sees ``ack`` through a two-flop synchronizer, completes the
+   transfer (PREADY high for one cycle) and lowers ``req``.
+4. The core side sees ``req`` low and lowers ``ack``. The APB side starts
+   the next request only after it has seen ``ack`` low.
+
+The hold registers have no reset. Only ``req``, ``ack`` and the state flops
+are reset, so a reset in either domain can never turn a held value into a
+spurious access. After its own reset the core side acts on ``req`` only once
+it has seen it low.
+
+Clocks
+------
+
+========== ==================== ======================== =================
+Clock      Period               Source                   Edge of entry
+========== ==================== ======================== =================
+core_clk   7.5 ns func, 40 ns   ADC clock divider        north, middle
+           shift
+apb_clk    20 ns func, 40 ns    system bus, asynchronous west
+           shift                to core_clk
+========== ==================== ======================== =================
+
+The only crossings are the APB handshake (``req``, ``ack`` and the held
+words that they qualify) and each domain's view of the other's reset.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` assert asynchronously and release
+synchronously, each through its own two-stage reset synchronizer in the top.
+The synchronized core reset goes to the partitions as ``core_rst_n``. Each
+domain can be reset alone.
+
+Core reset alone
+   Every core register is cleared: lanes, delays (active and shadow), W,
+   G, coefficients (to their reset values), register bank, frame counter and
+   frame bus. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents
+   are kept. An APB access that starts while the core is in reset completes
+   with PSLVERR and has no effect. An access in flight when the core reset
+   asserts completes with PSLVERR, unless the core side had already raised
+   its acknowledge, in which case it completes normally. Either way it is
+   performed at most once, with its own address and data.
+
+APB reset alone
+   The bridge returns to idle and no transfer is in progress. The core keeps
+   running with its registers. An access whose request the core side had
+   already seen is performed once, with its own address and data, and its
+   response is dropped.
+
+The bridge knows that the core is in reset through a two-flop synchronizer
+of the core's synchronized reset, in the APB domain.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset must be seen by the APB side, and an APB reset must hold
+``req`` low long enough for the core side to drop ``ack``:
+
+============= ================================================ ==============
+Reset         Must cover                                       Minimum low
+============= ================================================ ==============
+core_rst_n    2 core cycles (synchronizer) + 3 APB cycles      4 core and
+              (synchronizer of the core reset, one sampling    4 APB cycles
+              margin)                                          (110 ns func)
+apb_rst_n     2 APB cycles (synchronizer) + 3 core cycles      4 APB and
+              (``req`` low through the synchronizer, ``ack``   4 core cycles
+              low) + 3 APB cycles (``ack`` low seen)           (110 ns func)
+============= ================================================ ==============
+
+In ``test_mode`` both synchronizers are bypassed, and the reset pins drive
+the registers directly.
+
+Scan and clock gating
+---------------------
+
+Full scan with muxed-D flops, one chain set per clock domain and no chain
+across domains. Each partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). The top has eight: chains 0 to 3 run through the four
+partitions in order and end in core-domain flops of the top, chains 4 to 6
+hold the rest of the top's core-domain flops, and chain 7 holds the APB
+domain. No chain ends on a synchronizer's first stage. ``test_mode`` bypasses
+the reset synchronizers. In the RTL the scan outputs are tied low and the
+chains are stitched in the layout.
+
+Clock gates (``clock_gate``, wrapping ``sg13g2_slgcp_1``) cover the
+coefficient, held-sum, delay, loop, logger and register-bank flops. Their
+test enable is ``scan_en``, so every flop shifts in scan mode.
+
+Memories
+--------
+
+====================  =================================  =======  =========
+Instance              Macro                              Count    Use
+====================  =================================  =======  =========
+capture, per lane     RM_IHPSG13_1P_256x16_c2_bm_bist    8        raw samples
+log_iq, log_delay     RM_IHPSG13_1P_256x32_c2_bm_bist    2        telemetry
+====================  =================================  =======  =========
+
+All are single port with the BIST inputs off and ``A_DLY`` tied to 1, behind
+the wrappers ``sram_256x16`` and ``sram_256x32``. Clock to read data is 5.1
+to 5.4 ns at the slow corner, so every read data bus goes straight into a
+register placed at the SRAM's pins.
+
+Floorplan
+---------
+
+The die is a 3:1 rectangle. Its sizes are derived from the first synthesis
+in the floorplan document (Driggs-TSC floorplan), and fixed at RTL freeze.
+
+- West region, at least 500 um wide, full height: APB slave, register bank,
+  dump reader, CORDIC, loop, shadow delays, logger and the two 256x32 SRAMs
+  stacked with their pins facing the logic. APB pins on the west edge.
+- Partitions 0 to 3 from west to east, all R0, 40 um channels between them.
+  Inside, the two capture SRAMs sit in the north-west and north-east corners
+  with their pins facing south into the logic. North-edge pins carry lane
+  inputs and control between the SRAMs, exchange pins sit on the west and
+  east edges below the SRAMs, and ``cor_lane*`` leave the south edge.
+- North band: ``adc_lane*`` pins above their own partition, the input
+  registers right below them, the east-west trunks and the wrap links.
+  ``core_clk`` enters at the middle of the north edge.
+- South band: the frame bus, stage 1 at the west end and stage 2 at the east
+  end, and the ``cor_*`` pins below their partitions. ``fbus_in*`` pins low
+  on the west edge, ``fbus_out*`` low on the east edge.
+- Partitions route signals on Metal1 to Metal5, with their grid on Metal5
+  and TopMetal1. The top routes Metal1 to TopMetal1 and joins the partitions
+  from TopMetal2, which carries power only.
