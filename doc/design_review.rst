@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came later from a reading of the plan against the requirements.
+Each case that held is listed here with the fix that the specification now
+carries and the test or run that covers it. The status column says whether
+that test or run has been made and what it gave.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - At 4 taps a partition holds about 46 multipliers. With no full-adder
+       cell in the kit the products and their registers need about 380,000
+       um2, more than a 740 x 1,040 um core holds at 54%.
+     - high
+     - Partition core derived from the first synthesis at 54%.
+       ``FARROW_TAPS`` set to the supported value nearest 18,000 cells, and
+       the planned size corrected. No unit is cut.
+     - Cell count and area of each level at the first synthesis; utilization
+       measured at the floorplan by the floorplan check.
+     - open
+   * - R2
+     - The planned band heights and partition height exceed the die; a 417
+       um SRAM with its halo does not fit a 450 um west region.
+     - medium
+     - Die derived from the sum of regions in both directions; west region at
+       least 500 um.
+     - Floorplan document; top placement and global route with no overflow.
+     - open
+   * - R3
+     - The automatic apply waited for all eight shadows to be written, which
+       never happens, since lane 0 is never written by the loop.
+     - high
+     - Apply once per enabled pass at a fixed cycle; weak lanes keep their
+       shadow; a weak lane 0 skips every update.
+     - Testbench: automatic apply every dump, one weak lane, weak lane 0.
+     - open
+   * - R4
+     - Registering ``dly_apply`` and ``dly_lane*`` on both sides loads the
+       active delays two cycles after the apply, or loads stale values.
+     - medium
+     - Both are long links into the active registers with no partition
+       register.
+     - Testbench: all active delays equal their shadows in the cycle after an
+       apply; flat timing of these links.
+     - open
+   * - R5
+     - An apply that flips a delay's sign while a sample is in the Farrow
+       pipeline interpolates it one composite sample off.
+     - medium
+     - The delay is sampled once per sample at stage D; sign and mu travel
+       with the sample.
+     - Testbench: applies with sign changes under traffic, compared sample by
+       sample with the model.
+     - open
+   * - R6
+     - The loop integrated an error that the correction never changes, so a
+       constant skew drives the delay to the end of its range.
+     - high
+     - Open-loop estimator that smooths toward each measurement, with
+       saturation.
+     - Testbench and model: constant skew on each lane converges and stays;
+       saturation at the range ends.
+     - open
+   * - R7
+     - A tuning word change left each lane's phase offset at the old word.
+     - high
+     - Frame accumulator plus l times W each cycle; W and G loaded at a dump;
+       that dump's pass skipped.
+     - Testbench: tuning word changed mid-run; delays settle to the values
+       without the change.
+     - open
+   * - R8
+     - Handshake hold registers cleared by their own reset could turn into a
+       write of 0 to address 0, or a read of 0 without error.
+     - medium
+     - Hold registers without reset; only request, acknowledge and state
+       reset; outcome for each step in the interface document.
+     - Testbench: each reset alone and together at every cycle of a read and
+       a write.
+     - open
+   * - R9
+     - A 12-bit APB address reaches 1,024 words; the SRAMs alone hold 2,560.
+     - medium
+     - ``apb_paddr`` is 14 bits.
+     - Testbench: every SRAM word and register through APB.
+     - open
+   * - R10
+     - Exchange budgets of 1.5 ns on both sides leave nothing for the channel;
+       W midway leaves almost nothing on partition 0's west inputs.
+     - medium
+     - Exchange inputs 2.0 ns outside against 1.5 ns inside; W beside
+       partition 0's west pins.
+     - Flat timing across the exchange and both wrap links at both corners.
+     - open
+   * - R11
+     - About 405 east-west bits need more than the usable tracks of a 120 um
+       north band.
+     - medium
+     - Band sized from a net count at no more than 60% of the Metal3 and
+       Metal5 tracks.
+     - Track count in the floorplan document; top global route with no
+       overflow in the band.
+     - open
+   * - R12
+     - SRAM input hold of 0.85 ns at the slow corner leaves each address and
+       enable input about 0.6 ns short.
+     - medium
+     - Hold repaired at both corners; room at the SRAM pins; those buffers
+       counted for the ECO.
+     - Sign-off hold at the slow corner on SRAM pins; ECO report of replaced
+       buffers.
+     - open
+   * - R13
+     - At 6 taps lane 2p+1 needs lane 2p+4, which no neighbour sends.
+     - medium
+     - Only 3 and 4 taps are built; 5 and 6 need a third lane on each edge.
+     - Recorded with the choice of ``FARROW_TAPS`` at the first synthesis.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - W written to the partitions one at a time can straddle a dump, leaving
+       lanes 0 to 3 and 4 to 7 with different phase references until reset.
+     - high
+     - ``CMD.TUNE`` broadcasts W to all partitions in one cycle and marks W and
+       G pending at every level; all load at the same dump.
+     - Testbench: tuning change with a non-integer number of pilot cycles per
+       block; delays compared with the model.
+     - open
+   * - S2
+     - The loop aligned lanes 1 to 7 to lane 0's raw instant and ignored lane
+       0's programmed delay.
+     - high
+     - m = d_0 - G wrap(psi_l - psi_0), with d_0 lane 0's shadow delay.
+     - Testbench and model: nonzero lane 0 delay, lanes converge to it.
+     - open
+   * - S3
+     - After a tuning change the old sums met the new gain, and the first
+       valid block was the one skipped.
+     - medium
+     - The pass on the sums held at the dump that loads W and G is skipped.
+     - Testbench: tuning change, the skipped pass seen in the log.
+     - open
+   * - S4
+     - The automatic apply could load a half-written set of software delays.
+     - medium
+     - ``CTRL.HOLD`` blocks loop writes and the automatic apply from the next
+       dump on; its state is in STATUS; the software apply still works.
+     - Testbench: hold set, shadows written, no automatic apply, software
+       apply loads all eight at once.
+     - open
