@@ -1,0 +1,40 @@
+include = "signoff/driggs_tsc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/driggs_tsc/synth/synth.v"
+def = "build/driggs_tsc/final/final.def"
+gds = "build/driggs_tsc/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/driggs_tsc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/driggs_tsc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "lane_pair"
+lef = "build/lane_pair/views/lane_pair.lef"
+gds = "build/lane_pair/final/final.gds"
+lib = { slow = "build/lane_pair/views/lane_pair_slow.lib", fast = "build/lane_pair/views/lane_pair_fast.lib", typical = "build/lane_pair/views/lane_pair_typ.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout; the RTL declares the ports and ties the outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each through its own reset synchronizer"
