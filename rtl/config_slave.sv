@@ -1,4 +1,4 @@
-// Configuration slave of a lane pair: Farrow coefficients, tuning word shadow and capture SRAM access.
+// Configuration slave of a lane pair, holding the Farrow coefficients and the tuning word shadow.
 module config_slave #(
   parameter int FARROW_TAPS = 4
 ) (

@@ -1,4 +1,4 @@
-// One Farrow branch: tap products and their sum, scaled to the branch output c_b.
+// One Farrow branch, the sum of its tap products scaled to c_b.
 module farrow_branch #(
   parameter int FARROW_TAPS = 4
 ) (

@@ -1,4 +1,4 @@
-// I/Q demodulator of one lane: products, block sums and the held sums of the last block.
+// I/Q demodulator of one lane with the held sums of the last block.
 module iq_demodulator (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,4 +1,4 @@
-// Skew correction partition for lanes 2p and 2p+1: notch, demodulator, Farrow and capture.
+// Skew correction partition serving lanes 2p and 2p+1.
 module lane_pair #(
   parameter int FARROW_TAPS = 4
 ) (
@@ -36,7 +36,8 @@ module lane_pair #(
   output logic [3:0]         scan_out
 );
 
-  // Output register of frame 0 loads on the 14th edge after reset release.
+  // Frame 0 reaches the output register 14 edges after the first edge out
+  // of reset.
   localparam logic [3:0] VALID_EDGE = 4'd14;
 
   logic signed [11:0] sample0;

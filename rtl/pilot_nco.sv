@@ -1,4 +1,4 @@
-// Pilot NCO of a lane pair: frame phase accumulator, active tuning word and lane phases.
+// Pilot NCO of a lane pair, giving each lane the phase of its own sampling instant.
 module pilot_nco (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,7 +14,9 @@ module pilot_nco (
   // The pilot rebuild needs the table value of frame k one cycle before
   // frame k is at the partition pins, so the accumulator runs three frames
   // ahead of the pins. A new word must therefore be taken while frame 1021
-  // of the block is at the pins, to be active from frame 0 of the next one.
+  // of the block is at the pins, to be active from frame 0 of the next one,
+  // and a commit that reaches the pins less than three cycles before the
+  // dump waits for the following dump.
   localparam logic [9:0] SWITCH_FRAME = 10'd1021;
 
   logic [9:0]  frame_count;
