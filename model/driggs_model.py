@@ -177,7 +177,6 @@ class Access:
     addr: int
     data: int = 0
     mask: int = 0xFFFFFFFF
-    note: str = ""
 
 
 @dataclass
@@ -441,7 +440,7 @@ class DriggsModel:
                 else:
                     value = self.read(access.addr, k)
                     result.accesses.append(Access(1, access.start, access.end, access.addr,
-                                                  value & access.mask, access.mask, access.note))
+                                                  value & access.mask, access.mask))
 
             if self.pending_capture is not None:
                 first = self.pending_capture

@@ -172,3 +172,12 @@ def test_generator_rejects_an_access_across_a_dump():
     result = dm.DriggsModel().run(case.samples, case.accesses)
     with pytest.raises(AssertionError, match="meets an event"):
         gen_cases.check_windows(case, result)
+
+
+def test_committed_case_matches_the_generator(tmp_path):
+    import gen_cases
+    gen_cases.build(gen_cases.case_coef_apply, str(tmp_path))
+    committed = os.path.join(gen_cases.CASES_DIR, "coef_apply")
+    for name in sorted(os.listdir(tmp_path / "coef_apply")):
+        with open(os.path.join(committed, name)) as handle:
+            assert (tmp_path / "coef_apply" / name).read_text() == handle.read(), name

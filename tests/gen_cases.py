@@ -361,7 +361,7 @@ def write_case(case, result, folder):
                 [case.frames, len(result.passes), len(result.accesses), len(result.applies), 4])
 
 
-def build(factory):
+def build(factory, root=CASES_DIR):
     started = time.time()
     case = factory()
     case.samples = case.stimulus().frames(case.frames)
@@ -373,7 +373,7 @@ def build(factory):
     result = dm.DriggsModel(taps=4).run(case.samples, case.accesses)
     check_windows(case, result)
     assert len(result.passes) <= dm.LOG_SLOTS - 1
-    write_case(case, result, os.path.join(CASES_DIR, case.name))
+    write_case(case, result, os.path.join(root, case.name))
     compared = result.compare.count(dm.COMPARE)
     return (case.name, case.frames, len(result.passes), len(result.applies), compared,
             residuals(case, result), time.time() - started)
