@@ -44,17 +44,16 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # PORT BUDGETS
-# Delays count from the mean clock arrival at the registers, except on the lane
-# inputs (below).
+# Delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
-# sub-ADC lanes, timed against the core_clk pin
-# The analog core launches them on the divider clock that also enters at
-# core_clk, so their budget counts from the edge at that pin.
-set_input_delay -clock core_clk -max 3.0 [get_ports adc_lane*]
-set_input_delay -clock core_clk -min 0.0 [get_ports adc_lane*]
+# sub-ADC lanes
+# No sample is taken from the analog core while the chains shift, so the lanes
+# count from the mean arrival like the other ports.
+set_input_delay {*}$core -max 3.0 [get_ports adc_lane*]
+set_input_delay {*}$core -min 0.0 [get_ports adc_lane*]
 
 # corrected lanes
 set_output_delay {*}$core -max 3.4 [get_ports cor_*]

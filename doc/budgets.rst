@@ -116,7 +116,9 @@ Ports                          Dir    Outside  Reference
 =============================  =====  =======  ==============================
 
 The sub-ADC lanes are timed against the clock pin because the analog core
-launches them on the divider clock that enters at ``core_clk``. The scan pins
+launches them on the divider clock that enters at ``core_clk``. In shift mode
+no sample is taken, and they count from the mean arrival like the other ports,
+with the same delay. The scan pins
 sit on the same edges as the lane pins and take their budgets. Chain 7 holds
 the APB domain, so its pins are timed on ``apb_clk``.
 
