@@ -176,9 +176,10 @@ hold and the loop           ``CTRL.HOLD`` is sampled at each dump. A pass that
                             apply. A pass already running finishes.
 software apply and          Either loads the active delays. If both fall in
 automatic apply             one cycle there is one load.
-tuning commit and dump      A commit in the same cycle as a dump at a level's
-                            pins takes effect at the following dump, at every
-                            level alike. ``TUNE_PENDING`` is high until then.
+tuning commit and dump      A commit whose broadcast reaches the partition pins
+                            less than three cycles before a dump takes effect
+                            at the following dump, at every level alike.
+                            ``TUNE_PENDING`` is high until then.
 CMD.CAPTURE while busy      Ignored.
 CMD.TUNE while pending      Sends the current ``TUNE_W`` again. The commit still
                             takes effect at the next dump.

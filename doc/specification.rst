@@ -38,7 +38,7 @@ Parameters
 =================  =======  ===================================================
 Name               Value    Meaning
 =================  =======  ===================================================
-``FARROW_TAPS``    4        taps per Farrow branch (T); 3 and 4 are supported
+``FARROW_TAPS``    3        taps per Farrow branch (T); 3 and 4 are supported
 ``DUMP_FRAMES``    1024     frames per demodulator block
 ``NOTCH_LAG``      8        frames after a block ends before its sums reach
                             the notch
@@ -221,9 +221,17 @@ With T = 3 the reset values are the quadratic Lagrange set: h[0] = (0, 16384,
 
 The partition size is dominated by the Farrow products (4T per lane) and the
 notch and demodulator products (four per lane). T is set at the first
-synthesis to the supported value nearest 18,000 cells per partition. A value
-of 5 or 6 needs a third lane on each exchange edge (the forwarding that the
-plan adds for 6), and is not built.
+synthesis to the supported value nearest 18,000 cells per partition. That
+synthesis gave 56,028 cells at T = 4 and 47,273 at T = 3, so T is 3, and the
+planned partition size is corrected to about 47,000 cells (the first
+synthesis record in runs/ has the breakdown). A 14x16 product takes about
+820 cells in this kit, so the 12 Farrow products of a lane alone are about
+10,000 cells. A value of 5 or 6 needs a third lane on each exchange edge
+(the forwarding that the plan adds for 6), and is not built.
+
+A coefficient write at the partition pins in cycle c applies from the frame
+that was at the partition pins in cycle c-3. Software changes coefficients
+while the output is not in use, or accepts a transition of a few frames.
 
 Control and telemetry
 ---------------------
@@ -323,10 +331,13 @@ W and G are written into shadow registers in the top (``TUNE_W``,
 - A write of ``CMD.TUNE`` sends ``TUNE_W`` to all four partitions in one
   broadcast configuration write, and marks W and G pending in the top and in
   every partition in the same cycle.
-- At the next dump that finds them pending (set in an earlier cycle than the
-  dump at that level's pins), every partition loads its active W and the top
-  loads its active G. The new W is active from the first frame of the next
-  block.
+- At the next dump that finds them pending, every partition loads its active
+  W and the top loads its active G. The new W is active from the first frame
+  of the next block. A commit counts for a dump only if the broadcast is at
+  the partition pins at least three cycles before the dump, because the NCO
+  must switch while frame 1024j+1021 is at the pins to give the notch its
+  table values in time. The top applies the same rule to G, so a later commit
+  counts for the following dump at every level.
 - The pass on the sums held at that dump is skipped, since they were
   collected with the old W.
 
