@@ -58,6 +58,13 @@ if {[llength $gates]} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Port budgets count from the mean clock arrival at the registers, which the
+# helper expresses only once a tree is built. A zero latency makes gatesyn count
+# them from the registers' edge too, in place of the clock's source.
+foreach clock [all_clocks] {
+    set_clock_latency 0 $clock
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/synth.v
