@@ -7,9 +7,9 @@ module capture_control (
   output logic busy
 );
 
-  // Busy covers the strobe cycle, the partition input register, the capture
-  // SRAM port register and the 256 writes that follow.
-  localparam int unsigned BUSY_CYCLES = 258;
+  // Busy covers the strobe cycle and the 256 writes, which start one cycle
+  // later behind the partition input register.
+  localparam int unsigned BUSY_CYCLES = 257;
 
   logic [8:0] remaining;
 

@@ -12,7 +12,7 @@ module config_master (
   input  logic [9:0]   address,
   input  logic [15:0]  wdata,
   input  logic [23:0]  tune_word,
-  input  logic         dump_next,
+  input  logic         dump_near,
   output logic         done,
   output logic [15:0]  rdata,
   output logic         broadcast_issue,
@@ -38,9 +38,10 @@ module config_master (
   logic        bus_clk;
 
   // ISSUE
-  // A broadcast never leaves in the cycle before a dump, so the partitions
-  // never see a tuning write and a dump at their pins together.
-  assign issue = request && !reading && (gap == '0) && !(broadcast && dump_next);
+  // The partition NCO takes a new word two cycles before the dump reaches its
+  // pins, so a broadcast is held back from the last three cycles of a block.
+  // Every level then finds the word pending at the same dump.
+  assign issue = request && !reading && (gap == '0) && !(broadcast && dump_near);
 
   assign broadcast_issue = issue && broadcast;
 

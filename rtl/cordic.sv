@@ -53,11 +53,15 @@ module cordic (
   assign left_half = sample_i[22];
 
   // MICRO-ROTATION
-  logic signed [24:0] x_shifted;
-  logic signed [24:0] y_shifted;
-
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
+  // Each iteration takes two cycles. The first registers the shifted words,
+  // already inverted where they are subtracted, and the angle with its sign,
+  // and the second adds them with a carry in. Shifter and adder together do
+  // not fit one cycle at the slow corner.
+  logic signed [24:0] x_addend;
+  logic signed [24:0] y_addend;
+  logic        [15:0] z_addend;
+  logic               negative;      // y < 0 when the words were shifted
+  logic               adding;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -68,25 +72,33 @@ module cordic (
 
   always_ff @(posedge cordic_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x    <= '0;
-      y    <= '0;
-      z    <= '0;
-      step <= '0;
+      x        <= '0;
+      y        <= '0;
+      z        <= '0;
+      step     <= '0;
+      adding   <= 1'b0;
+      x_addend <= '0;
+      y_addend <= '0;
+      z_addend <= '0;
+      negative <= 1'b0;
     end else if (load) begin
-      x    <= left_half ? -start_i : start_i;
-      y    <= left_half ? start_q : -start_q;
-      z    <= left_half ? 16'h8000 : 16'h0000;
-      step <= '0;
-    end else if (y < 0) begin
-      x    <= x - y_shifted;
-      y    <= y + x_shifted;
-      z    <= z - angle;
-      step <= step + 4'd1;
+      x      <= left_half ? -start_i : start_i;
+      y      <= left_half ? start_q : -start_q;
+      z      <= left_half ? 16'h8000 : 16'h0000;
+      step   <= '0;
+      adding <= 1'b0;
+    end else if (!adding) begin
+      x_addend <= (y < 0) ? ~(y >>> step) : (y >>> step);
+      y_addend <= (y < 0) ? (x >>> step) : ~(x >>> step);
+      z_addend <= (y < 0) ? ~angle : angle;
+      negative <= (y < 0);
+      adding   <= 1'b1;
     end else begin
-      x    <= x + y_shifted;
-      y    <= y - x_shifted;
-      z    <= z + angle;
-      step <= step + 4'd1;
+      x      <= x + x_addend + 25'(negative);
+      y      <= y + y_addend + 25'(!negative);
+      z      <= z + z_addend + 16'(negative);
+      step   <= step + 4'd1;
+      adding <= 1'b0;
     end
   end
 

@@ -86,13 +86,13 @@ module driggs_tsc (
 
   // FRAME COUNTER
   logic dump;
-  logic dump_next;
+  logic dump_near;
 
   frame_counter u_frame_counter (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .dump      (dump),
-    .dump_next (dump_next)
+    .dump_near (dump_near)
   );
 
   // APB BRIDGE AND ACCESS ENGINE
@@ -257,7 +257,7 @@ module driggs_tsc (
     .address         (cfg_address),
     .wdata           (access_wdata[15:0]),
     .tune_word       (tune_word),
-    .dump_next       (dump_next),
+    .dump_near       (dump_near),
     .done            (cfg_done),
     .rdata           (cfg_read),
     .broadcast_issue (broadcast_issue),

@@ -43,7 +43,7 @@ module loop_estimator (
   // automatic apply leaves its register 515 cycles after the dump.
   localparam logic [9:0] FIRST_LANE_CYCLE = 10'd14;
   localparam logic [9:0] APPLY_CYCLE      = 10'd514;
-  localparam logic [5:0] LAST_STEP        = 6'd43;
+  localparam logic [5:0] LAST_STEP        = 6'd59;
 
   // PASS SEQUENCER
   logic [9:0] cycle;           // cycles since the dump
@@ -104,6 +104,7 @@ module loop_estimator (
   logic at_result;
   logic multiplying;
   logic at_target;
+  logic at_correction;
   logic at_update;
 
   assign select_i       = stepping && (step == 6'd0);
@@ -111,12 +112,13 @@ module loop_estimator (
   assign take_i         = stepping && (step == 6'd4);
   assign take_q         = stepping && (step == 6'd5);
   assign cordic_load    = stepping && (step == 6'd6);
-  assign cordic_iterate = stepping && (step >= 6'd7) && (step <= 6'd22);
-  assign at_result      = stepping && (step == 6'd23);
-  assign multiplying    = stepping && (step >= 6'd24) && (step <= 6'd39);
-  assign at_target      = stepping && (step == 6'd40);
-  assign at_update      = stepping && (step == 6'd41);
-  assign log_write      = stepping && (step == 6'd42);
+  assign cordic_iterate = stepping && (step >= 6'd7) && (step <= 6'd38);
+  assign at_result      = stepping && (step == 6'd39);
+  assign multiplying    = stepping && (step >= 6'd40) && (step <= 6'd55);
+  assign at_target      = stepping && (step == 6'd56);
+  assign at_correction  = stepping && (step == 6'd57);
+  assign at_update      = stepping && (step == 6'd58);
+  assign log_write      = stepping && (step == 6'd59);
 
   // LANE RESULT
   logic [15:0] reference_phase;  // lane 0
@@ -183,6 +185,8 @@ module loop_estimator (
   logic signed [15:0] reference_delay;
   logic signed [24:0] target_wide;
   logic signed [15:0] target;
+  logic signed [15:0] lane_delay;     // shadow of the lane as the update starts
+  logic signed [16:0] correction;
   logic               target_clk;
 
   assign product_scaled  = {product_high, product_low[15:9]};
@@ -191,34 +195,37 @@ module loop_estimator (
 
   clock_gate u_target_gate (
     .clk         (clk),
-    .enable      (at_target),
+    .enable      (at_target || at_correction),
     .test_enable (scan_en),
     .gated_clk   (target_clk)
   );
 
   always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
-      target <= '0;
+      target     <= '0;
+      lane_delay <= '0;
+      correction <= '0;
+    end else if (at_target) begin
+      target     <= saturate(target_wide);
+      lane_delay <= signed'(shadow[16*lane +: 16]);
     end else begin
-      target <= saturate(target_wide);
+      correction <= (17'(target) - 17'(lane_delay)) >>> smoothing_shift;
     end
   end
 
   // SMOOTHED UPDATE
-  logic signed [15:0] lane_delay;
-  logic signed [16:0] error;
+  // A software write between the start of the update and the loop's write
+  // is overwritten, unless it falls in the same cycle as the loop's write.
   logic signed [17:0] updated;
 
-  assign lane_delay = signed'(shadow[16*lane +: 16]);
-  assign error      = 17'(target) - 17'(lane_delay);
-  assign updated    = 18'(lane_delay) + 18'(error >>> smoothing_shift);
+  assign updated    = 18'(lane_delay) + 18'(correction);
   assign loop_data  = saturate(25'(updated));
 
   assign loop_write = at_update && pass_enabled && (lane != 3'd0) && !weak_lanes[0] && !weak_lanes[lane];
 
   // LOG WORDS
   assign log_iq_word    = {log_i, log_q};
-  assign log_delay_word = {lane_amplitude, lane_delay};
+  assign log_delay_word = {lane_amplitude, shadow[16*lane +: 16]};
 
   // STATUS
   logic status_clk;

@@ -131,8 +131,8 @@ module register_bank (
 
   // TUNING COMMIT
   // The pending flag rises with the broadcast at the partition pins, and the
-  // configuration master never sends the broadcast in a dump cycle, so a flag
-  // seen at a dump was always set in an earlier cycle, as in every partition.
+  // configuration master never sends the broadcast close to a dump, so a flag
+  // seen at a dump was set in an earlier cycle, as in every partition.
   logic        tune_pending;
   logic [23:0] tune_word_sent;
   logic [23:0] tune_word_active;
