@@ -1,6 +1,6 @@
 // Skew correction partition serving lanes 2p and 2p+1.
 module lane_pair #(
-  parameter int FARROW_TAPS = 4
+  parameter int FARROW_TAPS = 3
 ) (
   input  logic               core_clk,
   input  logic               core_rst_n,

@@ -38,3 +38,43 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each through its own reset synchronizer"
+# shift mode keeps the functional budgets
+[[timing.port]]
+name = ["adc_lane*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cor_*", "scan_out"]
+output_ns = [0.0, 3.4]
+load_ff = 10
+
+[[timing.port]]
+name = ["fbus_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["fbus_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.1]
+load_ff = 10
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["core_clk", "apb_clk", "core_rst_n", "apb_rst_n"]
+driver = "sg13g2_buf_4"

@@ -22,3 +22,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout; the RTL declares the ports and ties the outputs low"
+
+[[timing.port]]
+name = ["raw_lane*", "dump", "dump_sel", "capture", "cfg_sel", "cfg_write", "cfg_addr", "cfg_wdata", "pair_index"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["core_rst_n", "dly_apply", "dly_lane*", "scan_en", "test_mode"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["xw_in*", "scan_in"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["xe_in*"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["xw_out*", "xe_out*", "dump_word", "cfg_rdata", "scan_out"]
+output_ns = [0.0, 6.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["cor_*"]
+output_ns = [0.0, 3.8]
+load_ff = 10
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "sg13g2_buf_4"
