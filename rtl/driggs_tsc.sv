@@ -1,5 +1,7 @@
 // Driggs-TSC top level: four lane pairs with the shared control, telemetry and APB.
-module driggs_tsc (
+module driggs_tsc #(
+  parameter int FARROW_TAPS = 3      // taps per Farrow branch in every partition
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         apb_clk,
@@ -438,7 +440,9 @@ module driggs_tsc (
     end
   end
 
-  lane_pair u_pair0 (
+  lane_pair #(
+    .FARROW_TAPS (FARROW_TAPS)
+  ) u_pair0 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd0),
@@ -473,7 +477,9 @@ module driggs_tsc (
     .scan_out   (chain[1])
   );
 
-  lane_pair u_pair1 (
+  lane_pair #(
+    .FARROW_TAPS (FARROW_TAPS)
+  ) u_pair1 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd1),
@@ -508,7 +514,9 @@ module driggs_tsc (
     .scan_out   (chain[2])
   );
 
-  lane_pair u_pair2 (
+  lane_pair #(
+    .FARROW_TAPS (FARROW_TAPS)
+  ) u_pair2 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd2),
@@ -543,7 +551,9 @@ module driggs_tsc (
     .scan_out   (chain[3])
   );
 
-  lane_pair u_pair3 (
+  lane_pair #(
+    .FARROW_TAPS (FARROW_TAPS)
+  ) u_pair3 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd3),
