@@ -1,7 +1,5 @@
 // Driggs-TSC top level: four lane pairs with the shared control, telemetry and APB.
-module driggs_tsc #(
-  parameter int FARROW_TAPS = 3      // taps per Farrow branch in every partition
-) (
+module driggs_tsc (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         apb_clk,
@@ -440,9 +438,7 @@ module driggs_tsc #(
     end
   end
 
-  lane_pair #(
-    .FARROW_TAPS (FARROW_TAPS)
-  ) u_pair0 (
+  lane_pair u_pair0 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd0),
@@ -477,9 +473,7 @@ module driggs_tsc #(
     .scan_out   (chain[1])
   );
 
-  lane_pair #(
-    .FARROW_TAPS (FARROW_TAPS)
-  ) u_pair1 (
+  lane_pair u_pair1 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd1),
@@ -514,9 +508,7 @@ module driggs_tsc #(
     .scan_out   (chain[2])
   );
 
-  lane_pair #(
-    .FARROW_TAPS (FARROW_TAPS)
-  ) u_pair2 (
+  lane_pair u_pair2 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd2),
@@ -551,9 +543,7 @@ module driggs_tsc #(
     .scan_out   (chain[3])
   );
 
-  lane_pair #(
-    .FARROW_TAPS (FARROW_TAPS)
-  ) u_pair3 (
+  lane_pair u_pair3 (
     .core_clk   (core_clk),
     .core_rst_n (core_reset_n),
     .pair_index (2'd3),
