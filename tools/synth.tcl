@@ -65,6 +65,10 @@ foreach clock [all_clocks] {
     set_clock_latency 0 $clock
 }
 
+# Sign-off derates every path by 5% for OCV, so synthesis aims at the derated
+# path; without it the CORDIC adders came out 0.55 ns short at the top.
+set_layout_estimate -figures {derate 0.05}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/synth.v
