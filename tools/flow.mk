@@ -1,0 +1,143 @@
+# PLACE AND ROUTE
+# The stock flow (OpenROAD-flow-scripts) runs on laypnr from the netlist of
+# the synthesis step. Each level works in build/LEVEL/pnr.
+
+FLOW_HOME   ?= /opt/orfs/flow
+PNR_EXE     ?= $(shell command -v laypnr)
+PNR_THREADS ?= 8
+IMAGE_EXE   ?= $(shell command -v openroad)
+IMAGE_WIDTH_lane_pair  = 700
+IMAGE_WIDTH_driggs_tsc = 1500
+
+PNR_PLATFORM = ihp-sg13g2
+
+NETLIST_lane_pair  ?= build/lane_pair/synth/synth.v
+NETLIST_driggs_tsc ?= build/driggs_tsc/synth/synth.v
+
+SDC_lane_pair  ?= constraints/lane_pair.sdc
+SDC_driggs_tsc ?= constraints/driggs_tsc.sdc
+
+pnr_work    = $(CURDIR)/build/$(1)/pnr
+pnr_results = $(call pnr_work,$(1))/results/$(PNR_PLATFORM)/$(1)/base
+
+# The flow's own synthesis stage is skipped: 1_2_yosys.v and 1_2_yosys.sdc are
+# copied in when their content changes, and -o keeps make from remaking them.
+# Since -o also hides their dates, a change removes 1_synth.odb instead.
+pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
+  -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+# Scripts and settings of each stage. A change in them removes that stage's
+# databases and those after it, so the flow restarts there.
+FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan partition_macros partition_pins partition_grid
+FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid
+stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
+
+.SECONDEXPANSION:
+.PHONY: pnr-inputs-%
+pnr-inputs-%: $$(NETLIST_$$*)
+	@mkdir -p $(call pnr_results,$*)
+	@cmp -s $(NETLIST_$*) $(call pnr_results,$*)/1_2_yosys.v && cmp -s $(SDC_$*) $(call pnr_results,$*)/1_2_yosys.sdc || { \
+	  echo "netlist or constraints changed: restarting at the netlist"; \
+	  cp $(NETLIST_$*) $(call pnr_results,$*)/1_2_yosys.v; \
+	  cp $(SDC_$*) $(call pnr_results,$*)/1_2_yosys.sdc; \
+	  rm -f $(call pnr_results,$*)/1_synth.*; }
+	@results=$(call pnr_results,$*); \
+	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt))); \
+	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)$$p,/dev/null)); \
+	if [ "$$floorplan" != "$$(cat $$results/floorplan.sum 2>/dev/null)" ]; then \
+	  echo "floorplan scripts or settings changed: restarting at the floorplan"; \
+	  rm -f $$results/2_* $$results/3_* $$results/$*.lef $$results/$*_*.lib; \
+	  echo $$floorplan >$$results/floorplan.sum; \
+	fi; \
+	if [ "$$place" != "$$(cat $$results/place.sum 2>/dev/null)" ]; then \
+	  echo "placement settings changed: restarting at global placement"; \
+	  rm -f $$results/3_* $$results/$*.lef $$results/$*_*.lib; \
+	  echo $$place >$$results/place.sum; \
+	fi
+
+comma := ,
+
+# PLACEMENT
+# Through global placement, resizing and detailed placement. The report
+# session writes the placed DEF, the timing at the slow corner and the figures.
+.PHONY: place-%
+place-%: pnr-inputs-%
+	$(call pnr_make,$*) $(call pnr_results,$*)/3_place.odb $(call pnr_results,$*)/3_place.sdc
+	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_3_report \
+	  PLACE_OUT=$(CURDIR)/build/$*/place REPORT_STAGE=3_3_place_gp
+	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_5_report \
+	  PLACE_OUT=$(CURDIR)/build/$*/place REPORT_STAGE=3_place REPORT_ROUTABILITY=1
+
+# The top reads the partition as a block: LEF and one timing view per corner,
+# each written in a session of its own, from the placed database.
+LANE_PAIR_VIEWS = $(call pnr_results,lane_pair)/lane_pair.lef
+$(LANE_PAIR_VIEWS): $(call pnr_results,lane_pair)/3_place.odb
+	grep -v '^set_driving_cell' $(call pnr_results,lane_pair)/3_place.sdc >$(call pnr_results,lane_pair)/views.sdc
+	for corner in slow fast; do \
+	  $(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=3_place VIEW_SDC=$(call pnr_results,lane_pair)/views.sdc || exit 1; \
+	done
+
+.PHONY: partition-views
+partition-views: place-lane_pair $(LANE_PAIR_VIEWS)
+
+place-driggs_tsc: partition-views
+
+# CI FLOW
+# The partition through global placement, then the checks on that database:
+# once with the project's constraints, which must pass, and once with the bad
+# constraints under tests/cases, which must fail.
+flow_checks = $(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl \
+  RUN_LOG_NAME_STEM=3_checks CHECK_STAGE=3_3_place_gp
+
+.PHONY: ci-flow
+ci-flow: pnr-inputs-lane_pair
+	$(call pnr_make,lane_pair) $(call pnr_results,lane_pair)/3_3_place_gp.odb
+	$(flow_checks)
+	@for case in tests/cases/flow_checks_bad_*.sdc; do \
+	  echo "expecting $$case to fail"; \
+	  if $(flow_checks) CHECK_SDC=$(CURDIR)/$$case >build/lane_pair/bad_flow_case.log 2>&1; then \
+	    echo "$$case passed the flow checks"; exit 1; \
+	  fi; \
+	  grep '^FAIL' build/lane_pair/bad_flow_case.log | cut -c1-160; \
+	done
+
+# FLOORPLAN CHECK
+# Utilization is held at the floorplan, the rest on the legal placement,
+# where no cell may stand in a keep-out. The bad cases under tests/cases
+# must fail.
+floorplan_check = $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+  RUN_LOG_NAME_STEM=floorplan_check CHECK_DB=$(2) CHECK_ITEMS="$(3)"
+
+.PHONY: floorplan-check
+floorplan-check: pnr-inputs-lane_pair
+	$(call pnr_make,lane_pair) $(call pnr_results,lane_pair)/3_place.odb
+	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/2_floorplan.odb,utilization macros keepouts layers scan)
+	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/3_place.odb,macros keepouts pins layers scan)
+	@if [ -f $(call pnr_results,driggs_tsc)/3_place.odb ]; then \
+	  $(call floorplan_check,driggs_tsc,$(call pnr_results,driggs_tsc)/3_place.odb,macros keepouts pins layers scan); \
+	else \
+	  echo "the top is not placed: run make place-driggs_tsc to check it"; \
+	fi
+	@for case in tests/cases/floorplan_bad_*.def; do \
+	  echo "expecting $$case to fail"; \
+	  if $(call floorplan_check,lane_pair,$(CURDIR)/$$case,utilization macros keepouts pins layers scan) \
+	      >build/lane_pair/bad_case.log 2>&1; then \
+	    echo "$$case passed the floorplan check"; exit 1; \
+	  fi; \
+	  grep '^FAIL' build/lane_pair/bad_case.log; \
+	done
+
+# PICTURES
+# laypnr draws none: openroad reads the placed DEF and saves the picture,
+# which is cut to 16 colours to stay small.
+.PHONY: image-%
+image-%:
+	mkdir -p doc/img build/$*/place
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH_$*) IMAGE_DEF=build/$*/place/3_place.def IMAGE_OUT=build/$*/place/3_place.png \
+	  IMAGE_LEFS="$(shell $(call pnr_make,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed 's/^[A-Z_]*: //')" \
+	  $(IMAGE_EXE) -no_init -exit flow/scripts/layout_image.tcl
+	convert build/$*/place/3_place.png -colors 16 -strip PNG8:doc/img/$*_placed.png
