@@ -1,0 +1,47 @@
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = driggs_tsc
+export DESIGN_NICKNAME = driggs_tsc
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+SRAM_VIEWS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PARTITION     = $(PROJECT_ROOT)/build/lane_pair/pnr/results/ihp-sg13g2/lane_pair/base
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# INPUTS
+# The partition is a block, read from the views of its own run.
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/driggs_tsc.sdc
+export TEST_PINS_FREE  = 1
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                         $(PARTITION)/lane_pair.lef
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(PARTITION)/lane_pair_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(PARTITION)/lane_pair_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# FLOORPLAN
+# Die and core are set by the floorplan script from the partition's size and
+# the regions around it.
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = TopMetal1
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PIN_ORDER_FILES      = $(PROJECT_ROOT)/flow/driggs_tsc/pins_north.txt \
+                              $(PROJECT_ROOT)/flow/driggs_tsc/pins_south.txt
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal4
+export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/top_grid.tcl
+
+# PLACEMENT
+export PLACE_DENSITY       = 0.65
+export SKIP_REPORT_METRICS = 1

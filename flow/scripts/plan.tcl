@@ -1,0 +1,36 @@
+# FLOORPLAN FIGURES
+# Sizes in microns. The derivation of each is in the floorplan document.
+set plan(utilization)         0.54   ;# partition cells and SRAMs over its core
+set plan(utilization_margin)  0.01   ;# allowed error after snapping to rows and sites
+set plan(aspect)              3.0    ;# top die width over height
+
+set plan(site_width)          0.48
+set plan(row_height)          3.78
+
+set plan(partition_margin_x)  4.80   ;# partition die edge to core, 10 sites
+set plan(partition_margin_y)  3.78   ;# one row
+set plan(top_margin_x)        20.16  ;# top die edge to core, room for the supply ring
+set plan(top_margin_y)        18.90
+
+set plan(west_min)            500.0  ;# top west region, a 417 um SRAM and its halo
+set plan(channel)             39.84  ;# plain channels beside partitions, at most 40 on the site grid
+set plan(north_band)          180.0
+set plan(south_band)          80.0
+
+# SRAM KEEP-OUTS
+set plan(sram_halo)           5.0    ;# hard keep-out on the sides that face logic
+set plan(sram_pin_room)       15.12  ;# soft keep-out below the pin edge, four rows
+
+# LAYERS
+set plan(partition_signal_layers) {Metal1 Metal5}
+set plan(top_signal_layers)       {Metal1 TopMetal1}
+set plan(partition_pin_layers)    {Metal3 Metal4}   ;# horizontal, vertical
+set plan(top_pin_layers)          {Metal3 Metal4}
+
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+
+proc snap_down {value pitch} {
+  expr {floor($value / $pitch + 1e-9) * $pitch}
+}
