@@ -1,0 +1,248 @@
+Driggs-TSC floorplan
+====================
+
+The die holds the top's west region and four copies of the ``lane_pair``
+partition in a row, with a north band above them and a south band below. We
+size the partition first, from its synthesized area, and the die follows
+from the partition and the regions around it. The scripts in
+``flow/scripts`` compute every figure below from the netlist and from the
+constants in ``plan.tcl``, so a new synthesis moves the outline with it until
+RTL freeze.
+
+.. image:: img/driggs_tsc_placed.png
+
+All figures come from the placement runs ``lp-1`` and ``top-f`` (runs
+folder), on the netlists of the first synthesis with three Farrow taps.
+
+Partition
+---------
+
+Core from area
+~~~~~~~~~~~~~~
+
+The core holds the synthesized cells and the two capture SRAMs at 54%
+utilization.
+
+=========================================  ==============
+Item                                       Value
+=========================================  ==============
+standard cells, synthesized                590,620 um2
+two RM_IHPSG13_1P_256x16 (236.8 x 118.78)  56,254 um2
+core area at 54%                           1,197,915 um2
+=========================================  ==============
+
+Shape
+~~~~~
+
+The partition's shape is not free: four of them side by side set the top's
+width, and the top must be 3:1. With the top's margins ``mx``, ``my``, the
+bands S and N, the channel C, a west region of its least width ``Ww`` and the
+partition's own margins ``px``, ``py``, the condition
+``W_die = 3 H_die`` gives the core width as a line in the core height::
+
+   Wc = 0.75 Hc + K
+   K  = (6 py + 3 (S + N) + 6 my - 2 mx - 5 C - Ww) / 4 - 2 px = 34.5 um
+
+and ``Wc Hc`` is the core area. The height is rounded up to whole rows
+(3.78 um) and the width down to whole sites (0.48 um), so the west region
+takes the rounding.
+
+==========================  ====================  ==========================
+Item                        Value                 Source
+==========================  ====================  ==========================
+core height                 1243.62 um            1240.9 rounded up, 329 rows
+core width                  962.88 um             area over height, 2006 sites
+core margins                4.80 um x, 3.78 um y  10 sites, one row
+die                         972.48 x 1251.18 um
+utilization at floorplan    54.02%
+utilization after placing   54.42%                port and repair buffers
+==========================  ====================  ==========================
+
+The margins are small because the partition has no supply ring. Its grid
+leaves through TopMetal1 straps that run to the die edge as pins.
+
+SRAMs and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+The capture SRAM of local lane 0 sits in the north-west corner of the core,
+that of lane 1 in the north-east corner, both R0 and flush with the core's
+edges. R0 puts their pins on the south edge, facing the logic, and leaves
+the gap between them for the north pins.
+
+- A hard keep-out of 5 um runs along the sides that face the logic, and rows
+  are cut 5 um from the SRAMs, so that no rail ends under the SRAM grid
+  without a via.
+- A soft keep-out, four rows (15.12 um) below the pin edge, keeps global
+  placement back. The read-data registers stay close, and the hold buffers
+  on address and enables find room at the pins later. The SRAMs need
+  0.85 ns of input hold at the slow corner, about 43 inputs each with a few
+  buffers of 10 um2, or 7 um of the 237 um edge at full density.
+
+Pins
+~~~~
+
+==================================  =======  ================================
+Ports                               Edge     Place
+==================================  =======  ================================
+raw lanes, dump, dump_sel,          north    between the SRAMs, by the pin
+dump_word, dly_lane, dly_apply,              placer, at least 25 um clear of
+capture, cfg_*, pair_index,                  them
+core_clk, core_rst_n, scan_*,
+test_mode
+xw_in0/1, xw_out0/1                 west     below the SRAMs' pin room, three
+                                             Metal3 tracks apart
+xe_out0/1, xe_in0/1                 east     level with the west pin that they
+                                             join in the next copy
+cor_lane0/1, cor_valid              south    by the pin placer
+==================================  =======  ================================
+
+``xw_in`` faces ``xe_out`` and ``xw_out`` faces ``xe_in`` bit for bit, so an
+interior link crosses its channel on one Metal3 track without a bend.
+Signal pins use Metal3 (horizontal) and Metal4 (vertical).
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5, and Metal1 serves the cell pins and rails.
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the supply pins.
+
+===============  ==========  ========  =========================================
+Layer            Width       Pitch     Use
+===============  ==========  ========  =========================================
+Metal1           0.44 um     rows      rails, joined to TopMetal1 by via stacks
+Metal5           2.2 um      37.8 um   core straps, joined to TopMetal1
+Metal5 (SRAM)    2.2 um      18.9 um   across the SRAMs' Metal4 supply pins
+TopMetal1        4.0 um      50.4 um   straps and supply pins
+===============  ==========  ========  =========================================
+
+Metal1 and Metal5 both run horizontally here, so the rails reach the grid
+through TopMetal1 and not through Metal5. The core's Metal5 straps take about
+12% of Metal5's tracks.
+
+Top
+---
+
+Regions
+~~~~~~~
+
+===================  ===============  =========================================
+Region               Size             Derivation
+===================  ===============  =========================================
+south band           83.16 um         80 um rounded up to 22 rows
+partitions           1251.18 um       partition die
+north band           181.44 um        at least 180 um, 48 rows (below)
+top margins          18.90 um y,      room for the TopMetal1 and TopMetal2
+                     20.16 um x       ring (4.5 + 5 + 2 + 5 um)
+die height           1553.58 um       sum of the above
+die width            4660.32 um       3 x height, rounded down to sites
+channels             39.84 um         five: west of, between and east of the
+                                      partitions, at most 40 um on the sites
+west region          530.88 um        core width less partitions and channels
+===================  ===============  =========================================
+
+The die ratio is 2.9997. The channel east of partition 3 carries the wrap
+links from its east pins up to the north band. The channels are placement
+blockages, so they stay plain.
+
+North band
+~~~~~~~~~~
+
+Every net on a partition pin of the north edge runs east-west in the band,
+except the lane inputs, which drop straight from their input registers. The
+wrap links of partition 3 run there too. The floorplan script counts them on
+the netlist.
+
+============================================  ==========
+Item                                          Value
+============================================  ==========
+east-west nets                                410
+Metal3 and Metal5 tracks per um (0.42 pitch)  4.76
+band at 60% of those tracks                   143.5 um
+band as placed                                181.44 um
+use of the tracks                             47%
+============================================  ==========
+
+The plan's 180 um governs, since the band also holds the 96 input registers,
+the apply register and the repeaters of the trunks. Global routing at
+placement finds no part of the band above 100%.
+
+Macros and placement regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partitions sit R0 above the south band, partition 0 to 3 from west to
+  east, with a channel east of each.
+- The two telemetry SRAMs sit back to back at mid height against the west
+  edge, the lower one R0 and the upper one MX, so that both pin edges face
+  the logic of the west region. Each has the same keep-outs as in the
+  partition.
+- Four placement regions hold registers whose place the timing plan fixes:
+  the wrap register W in a 60 um strip of the west region level with
+  partition 0's west pins, the apply register in a 40 um square at the middle
+  of the north band, frame bus stage 1 in the south band's west 300 um and
+  stage 2 in its east 300 um.
+- The west units (APB bridge, register bank, dump reader, CORDIC, loop,
+  shadow delays, logger) are left to the placer. Held to the west region,
+  they crowded its north-east corner, where all 410 trunks enter the north
+  band, and 3% of the die went over its routing capacity (run records
+  ``top-b`` to ``top-e``). Free, the placer puts those that talk to the
+  partitions in the north band over partition 0.
+
+Pins
+~~~~
+
+The pin order files in ``flow/driggs_tsc`` give the edge and the order of
+the pins shared with the analog core and the channelizer:
+
+======================  =======  ==============================================
+Ports                   Edge     Place
+======================  =======  ==============================================
+adc_lane2p, 2p+1        north    centred on partition p, file order, 1.92 um
+core_clk                north    middle of the edge
+cor_lane2p, 2p+1        south    centred below partition p, file order
+cor_valid               south    middle of the edge
+fbus_in*, fbus_in_valid west     upward from the bottom of the core, 0.84 um
+fbus_out*               east     upward from the bottom of the core
+apb_*, resets, scan     west     above the SRAM stack, by the pin placer
+======================  =======  ==============================================
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+The top routes signals on Metal2 to TopMetal1 and never over a partition,
+whose abstract blocks Metal1 to TopMetal1 over its whole outline. TopMetal2
+carries power only.
+
+===============  ==========  ========  =========================================
+Layer            Width       Pitch     Use
+===============  ==========  ========  =========================================
+Metal1           0.44 um     rows      rails
+TopMetal1        4.0 um      50.4 um   straps outside the partitions
+TopMetal2        5.0 um      50.4 um   straps over the whole die, supply pins
+ring             5.0 um      2.0 gap   TopMetal1 and TopMetal2 round the core
+Metal5 (SRAM)    2.2 um      18.9 um   across the SRAMs' Metal4 supply pins
+===============  ==========  ========  =========================================
+
+The TopMetal2 straps join each partition's TopMetal1 straps by vias alone.
+
+Results at placement
+--------------------
+
+Slack is at the slow corner with ideal clocks and estimated wires. The top's
+figures are those of functional mode, where ``scan_en`` and ``test_mode`` are
+0.
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 Partition,   Partition,   Top,         Top,
+                       global       detailed     global       detailed
+=====================  ===========  ===========  ===========  ===========
+cells                  49,334       49,857       8,217        8,294
+cell area (um2)        591,396      595,446      142,824      143,793
+worst setup slack      +0.47 ns     +0.50 ns     +0.44 ns     -0.40 ns
+TNS                    0            0            0            -12.4 ns
+worst hold slack       -0.04 ns     -0.05 ns     -0.10 ns     -0.11 ns
+route demand, worst    n/a          99%          n/a          117%
+=====================  ===========  ===========  ===========  ===========
+
+The top's miss after detailed placement is the reset recovery at frame bus
+stage 2, 4.4 mm east of the reset synchronizer (run record ``top-f``).

@@ -1,0 +1,15 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+lp-1,lane_pair,global placement,0.000,0.000,-0.038,-,-,591396,49334,fcf7b6f
+lp-1,lane_pair,detailed placement,0.000,0.000,-0.054,0%,-,595446,49857,fcf7b6f
+top-a,driggs_tsc,global placement,-1.360,-8.150,-0.035,-,-,139772,8019,none
+top-a,driggs_tsc,detailed placement,0.000,0.000,-0.054,0%,-,140616,8072,none
+top-b,driggs_tsc,global placement,-3.080,-20.310,-0.538,-,-,-,-,none
+top-b,driggs_tsc,detailed placement,-0.480,-8.030,-0.529,3%,-,-,-,none
+top-c,driggs_tsc,global placement,-8.772,-91.982,-,-,-,-,-,none
+top-c,driggs_tsc,detailed placement,-6.388,-363.241,-,3%,-,-,-,none
+top-d,driggs_tsc,global placement,-17.124,-1004.449,-0.606,-,-,-,-,none
+top-d,driggs_tsc,detailed placement,-5.038,-89.858,-0.601,3%,-,-,-,none
+top-e,driggs_tsc,global placement,-9.314,-,-0.477,-,-,-,-,none
+top-e,driggs_tsc,detailed placement,-4.004,-,-0.491,13%,-,-,-,none
+top-f,driggs_tsc,global placement,0.000,0.000,-0.102,-,-,142824,8217,fcf7b6f
+top-f,driggs_tsc,detailed placement,-0.401,-12.439,-0.110,0%,-,143793,8294,fcf7b6f
