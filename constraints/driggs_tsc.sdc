@@ -25,10 +25,12 @@ set_timing_derate -late -net_delay 1.05
 
 # TEST PINS
 # Functional mode holds both test pins low. The flow exports TEST_PINS_FREE to
-# leave them free, so that placement and repair also see the shift paths.
+# leave scan_en free, so that placement and repair also see the shift paths.
+# test_mode stays low there too: its only paths are the reset bypass, which
+# repair would otherwise buffer for nothing.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(TEST_PINS_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DESIGN RULES
