@@ -40,6 +40,7 @@ module config_slave #(
   logic               tune_hit;
   logic [1:0]         branch_number;
   logic [2:0]         tap_number;
+  logic [1:0]         tap_index;
   logic               tune_write;
   logic [23:0]        tune_shadow;
   logic               pending_flag;
@@ -166,7 +167,10 @@ module config_slave #(
   // READ PIPELINE
   // Select in cycle c, input register in c+1, SRAM read data at its pins in
   // c+2, in the SRAM read data register in c+3 and on cfg_rdata from c+4.
-  assign coefficient_word = coefficients[branch_number][tap_number[1:0]];
+  // Out-of-range taps read tap 0, whose word the read mux then discards, so
+  // that no read passes the end of the coefficient array.
+  assign tap_index = coefficient_hit ? tap_number[1:0] : 2'd0;
+  assign coefficient_word = coefficients[branch_number][tap_index];
 
   always_comb begin
     read_source = READ_NONE;
