@@ -141,3 +141,12 @@ image-%:
 	  IMAGE_LEFS="$(shell $(call pnr_make,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed 's/^[A-Z_]*: //')" \
 	  $(IMAGE_EXE) -no_init -exit flow/scripts/layout_image.tcl
 	convert build/$*/place/3_place.png -colors 16 -strip PNG8:doc/img/$*_placed.png
+
+# CI EQUIVALENCE
+# The netlist of the partition's global placement, written from its database,
+# proved equal to the RTL.
+.PHONY: ci-eqcheck
+ci-eqcheck: ci-flow
+	$(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
+	  NETLIST_STAGE=3_3_place_gp NETLIST_OUT=$(CURDIR)/build/lane_pair/place/place_gp.v
+	$(MAKE) --no-print-directory eqcheck-lane_pair NETLIST=build/lane_pair/place/place_gp.v
