@@ -17,4 +17,5 @@ synth: $(NETLIST_lane_pair) $(NETLIST_driggs_tsc)
 
 place-all: place-lane_pair place-driggs_tsc
 
-ci: ci-flow floorplan-check
+ci:
+	scripts/ci_steps.sh
