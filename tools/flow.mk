@@ -150,3 +150,9 @@ ci-eqcheck: ci-flow
 	$(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
 	  NETLIST_STAGE=3_3_place_gp NETLIST_OUT=$(CURDIR)/build/lane_pair/place/place_gp.v
 	$(MAKE) --no-print-directory eqcheck-lane_pair NETLIST=build/lane_pair/place/place_gp.v
+
+# The placed partition as DEF, for the early sign-off run.
+.PHONY: ci-def
+ci-def: floorplan-check
+	$(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_def \
+	  NETLIST_STAGE=3_place NETLIST_OUT=$(CURDIR)/build/lane_pair/place/place.v DEF_OUT=$(CURDIR)/build/lane_pair/place/place.def
