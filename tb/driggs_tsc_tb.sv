@@ -1709,8 +1709,9 @@ module driggs_tsc_tb;
       for (int l = 0; l < LANES; l++)
         apb_expect(A_DLY_ACTIVE + 14'(4 * l), 0, '1, "apply with capture in one write");
 
-      // logger against software on the log SRAMs
-      for (int round = 0; round < 2; round++) begin
+      // logger against software on the log SRAMs; the start moves by three
+      // frames a round so that the reads meet every cycle of the logger's burst
+      for (int round = 0; round < 10; round++) begin
         quiet(400);
         dump = pin_frame / DUMP_FRAMES;
         slot = dump % LOG_SLOTS;
@@ -1721,7 +1722,7 @@ module driggs_tsc_tb;
           apb_write(A_LOG_DELAY + 14'(4 * (LANES * slot + l)), pattern[1][l]);
           now_new[l] = 0;
         end
-        wait_frame((dump + 1) * DUMP_FRAMES + 2 + 7 * round);
+        wait_frame((dump + 1) * DUMP_FRAMES + 2 + 3 * round);
         for (int l = 0; l < LANES; l++)
           other[l] = $urandom;
         while (pin_frame < (dump + 1) * DUMP_FRAMES + 500) begin
