@@ -135,7 +135,7 @@ module driggs_tsc_tb;
 
   // ERROR REPORTING
 
-  int errors;
+  int errors = 0;
   int error_count [string];
 
   function automatic void fail(string key, string message);
@@ -457,7 +457,7 @@ module driggs_tsc_tb;
 
   // CORE SIDE: STIMULUS AND OUTPUT CHECKS
 
-  int edges;
+  int edges = 0;
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       edges <= 0;
@@ -467,7 +467,7 @@ module driggs_tsc_tb;
 
   // Outputs are judged in reset only after an edge in reset, since a register
   // may clear at the edge rather than at the assertion.
-  int reset_edges;
+  int reset_edges = 0;
   always @(posedge core_clk)
     reset_edges <= (core_rst_n === 1'b0) ? reset_edges + 1 : 0;
 
@@ -475,17 +475,17 @@ module driggs_tsc_tb;
 
   source_t     source = SRC_RANDOM;
   check_t      check = CHK_NONE;
-  bit          w0_on;
-  bit          core_reset_acted;
+  bit          w0_on = 0;
+  bit          core_reset_acted = 0;
   int          pin_frame = NOT_RUNNING;  // frame driven now, taken at the next edge
   int          out_frame = NOT_RUNNING;  // frame whose output stands now
-  longint      cycles;
+  longint      cycles = 0;
   logic [95:0] raw_ring [RING];
   logic [128:0] fbus_ring [4];
-  int          valid_edge;
+  int          valid_edge = -1;
   int          latency_measured = -1;
-  longint      window_cycles;
-  longint      window_valid;
+  longint      window_cycles = 0;
+  longint      window_valid = 0;
   int          window_first = -1;
   int          window_last = -1;
   logic [23:0] tone_word;
@@ -495,7 +495,7 @@ module driggs_tsc_tb;
   // case bookkeeping on the output side
   logic [15:0] bench_active [LANES];
   logic [15:0] bench_shadow [LANES];
-  int          next_apply;
+  int          next_apply = 0;
   int          guard_first = -1;
   logic [15:0] guard_active [LANES];
   coef_set_t   guard_coef [4];
@@ -752,7 +752,7 @@ module driggs_tsc_tb;
   int     apb_done_frame;
   realtime apb_issue_time;
   realtime apb_done_time;
-  int     apb_transfers;
+  int     apb_transfers = 0;
 
   real core_reset_min;
   real apb_reset_min;
