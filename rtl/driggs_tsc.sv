@@ -394,6 +394,7 @@ module driggs_tsc (
   frame_bus u_frame_bus (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .bus_in        (fbus_in),
     .bus_in_valid  (fbus_in_valid),
     .bus_out       (fbus_out),
