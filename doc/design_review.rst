@@ -31,7 +31,7 @@ First review
        the planned size corrected. No unit is cut.
      - Cell count and area of each level at the first synthesis; utilization
        measured at the floorplan by the floorplan check.
-     - open
+     - first synthesis: 47,303 cells at 3 taps; 54.02% at the floorplan (runs first_synthesis, lp-1)
    * - R2
      - The planned band heights and partition height exceed the die; a 417
        um SRAM with its halo does not fit a 450 um west region.
@@ -39,7 +39,7 @@ First review
      - Die derived from the sum of regions in both directions; west region at
        least 500 um.
      - Floorplan document; top placement and global route with no overflow.
-     - open
+     - floorplan derived; top placed with no routing overflow at placement (run top-f); global route not run
    * - R3
      - The automatic apply waited for all eight shadows to be written, which
        never happens, since lane 0 is never written by the loop.
@@ -47,7 +47,7 @@ First review
      - Apply once per enabled pass at a fixed cycle; weak lanes keep their
        shadow; a weak lane 0 skips every update.
      - Testbench: automatic apply every dump, one weak lane, weak lane 0.
-     - open
+     - bench run skew passes
    * - R4
      - Registering ``dly_apply`` and ``dly_lane*`` on both sides loads the
        active delays two cycles after the apply, or loads stale values.
@@ -56,7 +56,7 @@ First review
        register.
      - Testbench: all active delays equal their shadows in the cycle after an
        apply; flat timing of these links.
-     - open
+     - bench runs apply and skew pass; flat timing not run
    * - R5
      - An apply that flips a delay's sign while a sample is in the Farrow
        pipeline interpolates it one composite sample off.
@@ -65,7 +65,7 @@ First review
        with the sample.
      - Testbench: applies with sign changes under traffic, compared sample by
        sample with the model.
-     - open
+     - bench run apply (case sign_flip) passes
    * - R6
      - The loop integrated an error that the correction never changes, so a
        constant skew drives the delay to the end of its range.
@@ -74,7 +74,7 @@ First review
        saturation.
      - Testbench and model: constant skew on each lane converges and stays;
        saturation at the range ends.
-     - open
+     - bench run skew and case range_end pass
    * - R7
      - A tuning word change left each lane's phase offset at the old word.
      - high
@@ -82,7 +82,7 @@ First review
        that dump's pass skipped.
      - Testbench: tuning word changed mid-run; delays settle to the values
        without the change.
-     - open
+     - bench run tune passes
    * - R8
      - Handshake hold registers cleared by their own reset could turn into a
        write of 0 to address 0, or a read of 0 without error.
@@ -91,13 +91,13 @@ First review
        reset; outcome for each step in the interface document.
      - Testbench: each reset alone and together at every cycle of a read and
        a write.
-     - open
+     - bench run resets passes
    * - R9
      - A 12-bit APB address reaches 1,024 words; the SRAMs alone hold 2,560.
      - medium
      - ``apb_paddr`` is 14 bits.
      - Testbench: every SRAM word and register through APB.
-     - open
+     - bench run registers passes
    * - R10
      - Exchange budgets of 1.5 ns on both sides leave nothing for the channel;
        W midway leaves almost nothing on partition 0's west inputs.
@@ -105,7 +105,7 @@ First review
      - Exchange inputs 2.0 ns outside against 1.5 ns inside; W beside
        partition 0's west pins.
      - Flat timing across the exchange and both wrap links at both corners.
-     - open
+     - open: flat timing not run
    * - R11
      - About 405 east-west bits need more than the usable tracks of a 120 um
        north band.
@@ -114,7 +114,7 @@ First review
        Metal5 tracks.
      - Track count in the floorplan document; top global route with no
        overflow in the band.
-     - open
+     - track count in the floorplan notes (143.5 um needed, 181.44 um built); global route not run
    * - R12
      - SRAM input hold of 0.85 ns at the slow corner leaves each address and
        enable input about 0.6 ns short.
@@ -123,13 +123,13 @@ First review
        counted for the ECO.
      - Sign-off hold at the slow corner on SRAM pins; ECO report of replaced
        buffers.
-     - open
+     - open: hold not repaired yet
    * - R13
      - At 6 taps lane 2p+1 needs lane 2p+4, which no neighbour sends.
      - medium
      - Only 3 and 4 taps are built; 5 and 6 need a third lane on each edge.
      - Recorded with the choice of ``FARROW_TAPS`` at the first synthesis.
-     - open
+     - recorded in the first synthesis record
 
 Second review
 -------------
@@ -152,21 +152,21 @@ Second review
        G pending at every level; all load at the same dump.
      - Testbench: tuning change with a non-integer number of pilot cycles per
        block; delays compared with the model.
-     - open
+     - bench run tune passes (commit sweep across a dump)
    * - S2
      - The loop aligned lanes 1 to 7 to lane 0's raw instant and ignored lane
        0's programmed delay.
      - high
      - m = d_0 - G wrap(psi_l - psi_0), with d_0 lane 0's shadow delay.
      - Testbench and model: nonzero lane 0 delay, lanes converge to it.
-     - open
+     - bench run lane0 (case lane0_delay) passes
    * - S3
      - After a tuning change the old sums met the new gain, and the first
        valid block was the one skipped.
      - medium
      - The pass on the sums held at the dump that loads W and G is skipped.
      - Testbench: tuning change, the skipped pass seen in the log.
-     - open
+     - bench run tune passes; the skipped pass shows in the log
    * - S4
      - The automatic apply could load a half-written set of software delays.
      - medium
@@ -174,4 +174,4 @@ Second review
        dump on; its state is in STATUS; the software apply still works.
      - Testbench: hold set, shadows written, no automatic apply, software
        apply loads all eight at once.
-     - open
+     - bench run collisions passes
