@@ -11,6 +11,7 @@ interface driggs_tsc_tb_controls;
   logic        pwrite;
   logic [13:0] paddr;
   logic [31:0] pwdata;
+  logic        test_mode;
 endinterface
 
 module driggs_tsc_tb;
@@ -58,9 +59,11 @@ module driggs_tsc_tb;
 
   localparam logic [23:0] W_HIGH = 24'h733333;  // 0.45 cycles per composite sample
   localparam logic [23:0] W_LOW  = 24'h6E147B;  // 0.43
+  localparam logic [23:0] W_TABLE = 24'h000800;  // one table index per frame
+  localparam int NOTCH_RESIDUE = 16;             // 1% of the tone
 
   typedef enum int {SRC_ZERO, SRC_RANDOM, SRC_CASE, SRC_TONE} source_t;
-  typedef enum int {CHK_NONE, CHK_CASE, CHK_NOTCH} check_t;
+  typedef enum int {CHK_NONE, CHK_CASE, CHK_REFERENCE} check_t;
 
   // CLOCKS, RESETS AND PORTS
 
@@ -69,6 +72,7 @@ module driggs_tsc_tb;
   real apb_phase   = 3.3;
 
   logic         core_clk = 1'b0;
+  bit           core_clock_on = 1;  // a stopped core clock rests high
   logic         apb_clk = 1'b0;
   driggs_tsc_tb_controls controls ();
   wire          core_rst_n = controls.core_rst_n;
@@ -89,7 +93,7 @@ module driggs_tsc_tb;
   wire          apb_pready;
   wire          apb_pslverr;
   logic         scan_en;
-  logic         test_mode;
+  wire          test_mode = controls.test_mode;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
@@ -251,102 +255,60 @@ module driggs_tsc_tb;
     return 1;
   endfunction
 
-  // REFERENCE FARROW
+  // REFERENCE NCO, DEMODULATOR, NOTCH AND LOOP
 
-  typedef int coef_set_t [4][MAX_TAPS];
-
-  coef_set_t bench_coef [4];
-
-  // reset values: cubic Lagrange for four taps, quadratic for three
-  function automatic coef_set_t lagrange();
-    coef_set_t set;
-    if (taps == 4)
-      set = '{'{0, 16384, 0, 0},
-              '{-5461, -8192, 16384, -2731},
-              '{8192, -16384, 8192, 0},
-              '{-2731, 8192, -8192, 2731}};
-    else
-      set = '{'{0, 16384, 0, 0},
-              '{-8192, 0, 8192, 0},
-              '{8192, -16384, 8192, 0},
-              '{0, 0, 0, 0}};
-    return set;
-  endfunction
-
-  function automatic void reset_coefficients();
-    for (int part = 0; part < 4; part++)
-      bench_coef[part] = lagrange();
-  endfunction
-
-  function automatic longint notched(longint index);
-    longint frame;
-    if (index < 0)
-      return 0;
-    frame = index / LANES;
-    if (frame >= case_frames)
-      return 0;
-    return longint'($signed(notch_mem[frame][14 * (index % LANES) +: 14]));
-  endfunction
-
-  function automatic int farrow(int frame, int lane, logic [15:0] delay, coef_set_t coef);
-    longint n;
-    longint base;
-    longint tap [MAX_TAPS];
-    longint branch [4];
-    longint mu;
-    longint value;
-    n = longint'(LANES) * frame + lane;
-    base = delay[15] ? n - 1 : n;
-    for (int t = 0; t < taps; t++)
-      tap[t] = notched(base - 1 + t);
-    for (int b = 0; b < 4; b++) begin
-      value = 0;
-      for (int t = 0; t < taps; t++)
-        value += longint'(coef[b][t]) * tap[t];
-      branch[b] = value >>> 12;
-    end
-    mu = longint'(delay[14:0]);
-    value = branch[3];
-    for (int b = 2; b >= 0; b--)
-      value = ((value * mu) >>> 15) + branch[b];
-    return int'(sat((value + 2) >>> 2, 14));
-  endfunction
-
-  // REFERENCE FOR A ZERO TUNING WORD
-
-  // With W = 0 every lane's NCO stays at table index 0, so the demodulator,
-  // notch, CORDIC and loop reduce to a few lines. Runs without a case file use
-  // this with reset coefficients and zero active delays, where y equals N.
-  int cos0;
-  int sin0;
+  // Runs without a case file follow the lanes with this reference and feed
+  // its notched samples to the testbench's Farrow. A run that commits a
+  // tuning word tells the reference with ref_commit before the dump.
+  int quarter_wave [256];
   int cordic_angle [16];
 
-  longint w0_sum_i  [LANES];
-  longint w0_sum_q  [LANES];
-  longint w0_done_i [LANES];
-  longint w0_done_q [LANES];
-  longint w0_held_i [LANES];
-  longint w0_held_q [LANES];
-  int     w0_notch_ring [64][LANES];
+  logic [23:0] ref_word;
+  logic [23:0] ref_next_word;
+  int          ref_next_gain;
+  bit          ref_pending;
+  bit          ref_tuned;
+  logic [23:0] ref_accumulator;
 
-  bit          w0_loop_en;
-  bit          w0_hold;
-  int          w0_shift;
-  int          w0_gain;
-  int          w0_thresh;
-  logic [15:0] w0_shadow [LANES];
+  longint ref_sum_i  [LANES];
+  longint ref_sum_q  [LANES];
+  longint ref_done_i [LANES];
+  longint ref_done_q [LANES];
+  longint ref_held_i [LANES];
+  longint ref_held_q [LANES];
+  int     ref_notch_ring [64][LANES];
 
-  logic [31:0] w0_log_iq    [LOG_SLOTS][LANES];
-  logic [31:0] w0_log_delay [LOG_SLOTS][LANES];
-  int          w0_log_dump  [LOG_SLOTS];
+  bit          ref_loop_en;
+  bit          ref_hold;
+  int          ref_shift;
+  int          ref_gain;
+  int          ref_thresh;
+  logic [15:0] ref_shadow [LANES];
+
+  logic [31:0] ref_log_iq    [LOG_SLOTS][LANES];
+  logic [31:0] ref_log_delay [LOG_SLOTS][LANES];
+  int          ref_log_dump  [LOG_SLOTS];
 
   function automatic int table_entry(int index);
     return int'($floor(2047.0 * $sin(2.0 * 3.141592653589793 * (real'(index) + 0.5) / 1024.0) + 0.5));
   endfunction
 
+  // sine of table index j, folded from the quarter wave
+  function automatic int pilot_sine(int index);
+    int address;
+    int magnitude;
+    address = index & 255;
+    magnitude = ((index >> 8) & 1) ? quarter_wave[255 - address] : quarter_wave[address];
+    return ((index >> 9) & 1) ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int pilot_cosine(int index);
+    return pilot_sine((index + 256) & 1023);
+  endfunction
+
   function automatic void init_tables();
-    sin0 = table_entry(0);
-    cos0 = table_entry(255);
+    for (int i = 0; i < 256; i++)
+      quarter_wave[i] = table_entry(i);
     for (int i = 0; i < 16; i++)
       cordic_angle[i] = int'($floor(65536.0 * $atan($pow(2.0, -real'(i))) / (2.0 * 3.141592653589793) + 0.5));
   endfunction
@@ -380,26 +342,38 @@ module driggs_tsc_tb;
     amp = int'((x >>> 8) & 16'hFFFF);
   endfunction
 
-  function automatic void w0_reset();
+  function automatic void ref_reset();
     for (int l = 0; l < LANES; l++) begin
-      w0_sum_i[l] = 0;
-      w0_sum_q[l] = 0;
-      w0_done_i[l] = 0;
-      w0_done_q[l] = 0;
-      w0_held_i[l] = 0;
-      w0_held_q[l] = 0;
-      w0_shadow[l] = '0;
+      ref_sum_i[l] = 0;
+      ref_sum_q[l] = 0;
+      ref_done_i[l] = 0;
+      ref_done_q[l] = 0;
+      ref_held_i[l] = 0;
+      ref_held_q[l] = 0;
+      ref_shadow[l] = '0;
     end
-    w0_loop_en = 0;
-    w0_hold = 0;
-    w0_shift = 0;
-    w0_gain = 0;
-    w0_thresh = 0;
-    foreach (w0_log_dump[s])
-      w0_log_dump[s] = -1;
+    ref_loop_en = 0;
+    ref_hold = 0;
+    ref_shift = 0;
+    ref_gain = 0;
+    ref_thresh = 0;
+    ref_word = '0;
+    ref_pending = 0;
+    ref_tuned = 0;
+    ref_accumulator = '0;
+    foreach (ref_log_dump[s])
+      ref_log_dump[s] = -1;
   endfunction
 
-  function automatic void w0_pass(int dump);
+  // A commit that the next dump takes. W applies from the first frame of the
+  // next block, and the pass on that dump's sums is skipped.
+  function automatic void ref_commit(logic [23:0] word, int gain);
+    ref_next_word = word;
+    ref_next_gain = gain;
+    ref_pending = 1;
+  endfunction
+
+  function automatic void ref_pass(int dump);
     int phase [LANES];
     int amp [LANES];
     bit is_weak [LANES];
@@ -408,51 +382,134 @@ module driggs_tsc_tb;
     longint delta;
     longint measured;
     for (int l = 0; l < LANES; l++) begin
-      cordic(w0_done_i[l], w0_done_q[l], phase[l], amp[l]);
-      is_weak[l] = amp[l] < w0_thresh;
+      cordic(ref_done_i[l], ref_done_q[l], phase[l], amp[l]);
+      is_weak[l] = amp[l] < ref_thresh;
     end
-    enabled = w0_loop_en && !w0_hold;
+    enabled = ref_loop_en && !ref_hold && !ref_tuned;
     if (enabled && !is_weak[0]) begin
       for (int l = 1; l < LANES; l++) begin
         if (is_weak[l])
           continue;
         delta = wrap(longint'(phase[l]) - longint'(phase[0]), 16);
-        measured = sat(longint'($signed(w0_shadow[0])) - ((longint'(w0_gain) * delta) >>> 9), 16);
-        w0_shadow[l] = 16'(sat(longint'($signed(w0_shadow[l]))
-                               + ((measured - longint'($signed(w0_shadow[l]))) >>> w0_shift), 16));
+        measured = sat(longint'($signed(ref_shadow[0])) - ((longint'(ref_gain) * delta) >>> 9), 16);
+        ref_shadow[l] = 16'(sat(longint'($signed(ref_shadow[l]))
+                               + ((measured - longint'($signed(ref_shadow[l]))) >>> ref_shift), 16));
       end
     end
     slot = dump % LOG_SLOTS;
-    w0_log_dump[slot] = dump;
+    ref_log_dump[slot] = dump;
     for (int l = 0; l < LANES; l++) begin
-      w0_log_iq[slot][l] = {16'(w0_done_i[l] >>> 7), 16'(w0_done_q[l] >>> 7)};
-      w0_log_delay[slot][l] = {16'(amp[l]), w0_shadow[l]};
+      ref_log_iq[slot][l] = {16'(ref_done_i[l] >>> 7), 16'(ref_done_q[l] >>> 7)};
+      ref_log_delay[slot][l] = {16'(amp[l]), ref_shadow[l]};
     end
   endfunction
 
-  function automatic void w0_frame(int frame, logic [95:0] row);
+  function automatic void ref_frame(int frame, logic [95:0] row);
     longint x;
     longint pilot;
+    logic [23:0] phase;
+    int index;
+    int cosine;
+    int sine;
     if (frame > 0 && frame % DUMP_FRAMES == 0) begin
       for (int l = 0; l < LANES; l++) begin
-        w0_done_i[l] = w0_sum_i[l] >>> 10;
-        w0_done_q[l] = w0_sum_q[l] >>> 10;
-        w0_sum_i[l] = 0;
-        w0_sum_q[l] = 0;
+        ref_done_i[l] = ref_sum_i[l] >>> 10;
+        ref_done_q[l] = ref_sum_q[l] >>> 10;
+        ref_sum_i[l] = 0;
+        ref_sum_q[l] = 0;
       end
-      w0_pass(frame / DUMP_FRAMES - 1);
+      ref_tuned = ref_pending;
+      if (ref_pending) begin
+        ref_word = ref_next_word;
+        ref_gain = ref_next_gain;
+        ref_pending = 0;
+      end
+      ref_pass(frame / DUMP_FRAMES - 1);
     end
     if (frame >= DUMP_FRAMES + NOTCH_LAG && frame % DUMP_FRAMES == NOTCH_LAG) begin
-      w0_held_i = w0_done_i;
-      w0_held_q = w0_done_q;
+      ref_held_i = ref_done_i;
+      ref_held_q = ref_done_q;
     end
     for (int l = 0; l < LANES; l++) begin
+      phase = ref_accumulator + 24'(l) * ref_word;
+      index = int'(phase[23:14]);
+      cosine = pilot_cosine(index);
+      sine = pilot_sine(index);
       x = longint'(lane_raw(row, l));
-      pilot = (w0_held_i[l] * cos0 + w0_held_q[l] * sin0) >>> 21;
-      w0_notch_ring[frame % 64][l] = int'(sat(x - pilot, 14));
-      w0_sum_i[l] += x * cos0;
-      w0_sum_q[l] += x * sin0;
+      pilot = (ref_held_i[l] * cosine + ref_held_q[l] * sine) >>> 21;
+      ref_notch_ring[frame % 64][l] = int'(sat(x - pilot, 14));
+      ref_sum_i[l] += x * cosine;
+      ref_sum_q[l] += x * sine;
     end
+    ref_accumulator += {ref_word[20:0], 3'b000};
+  endfunction
+
+  // REFERENCE FARROW
+
+  typedef int coef_set_t [4][MAX_TAPS];
+
+  check_t check = CHK_NONE;
+  int     saturated_high = 0;  // expected outputs at either end of the range
+  int     saturated_low = 0;
+
+  coef_set_t bench_coef [4];
+
+  // reset values: cubic Lagrange for four taps, quadratic for three
+  function automatic coef_set_t lagrange();
+    coef_set_t set;
+    if (taps == 4)
+      set = '{'{0, 16384, 0, 0},
+              '{-5461, -8192, 16384, -2731},
+              '{8192, -16384, 8192, 0},
+              '{-2731, 8192, -8192, 2731}};
+    else
+      set = '{'{0, 16384, 0, 0},
+              '{-8192, 0, 8192, 0},
+              '{8192, -16384, 8192, 0},
+              '{0, 0, 0, 0}};
+    return set;
+  endfunction
+
+  function automatic void reset_coefficients();
+    for (int part = 0; part < 4; part++)
+      bench_coef[part] = lagrange();
+  endfunction
+
+  // notched composite sample, from the case or from the reference
+  function automatic longint notched(longint index);
+    longint frame;
+    if (index < 0)
+      return 0;
+    frame = index / LANES;
+    if (check != CHK_CASE)
+      return longint'(ref_notch_ring[frame % 64][index % LANES]);
+    if (frame >= case_frames)
+      return 0;
+    return longint'($signed(notch_mem[frame][14 * (index % LANES) +: 14]));
+  endfunction
+
+  function automatic int farrow(int frame, int lane, logic [15:0] delay, coef_set_t coef);
+    longint n;
+    longint base;
+    longint tap [MAX_TAPS];
+    longint branch [4];
+    longint mu;
+    longint value;
+    n = longint'(LANES) * frame + lane;
+    base = delay[15] ? n - 1 : n;
+    for (int t = 0; t < taps; t++)
+      tap[t] = notched(base - 1 + t);
+    for (int b = 0; b < 4; b++) begin
+      value = 0;
+      for (int t = 0; t < taps; t++)
+        value += longint'(coef[b][t]) * tap[t];
+      branch[b] = value >>> 12;
+    end
+    mu = longint'(delay[14:0]);
+    value = branch[3];
+    for (int b = 2; b >= 0; b--)
+      value = ((value * mu) >>> 15) + branch[b];
+    return int'(sat((value + 2) >>> 2, 14));
   endfunction
 
   // CORE SIDE: STIMULUS AND OUTPUT CHECKS
@@ -474,8 +531,8 @@ module driggs_tsc_tb;
   localparam int NOT_RUNNING = -(1 << 30);
 
   source_t     source = SRC_RANDOM;
-  check_t      check = CHK_NONE;
-  bit          w0_on = 0;
+  bit          ref_on = 0;
+  int          sync_edges = 2;           // reset synchronizer stages, none in test mode
   bit          core_reset_acted = 0;
   int          pin_frame = NOT_RUNNING;  // frame driven now, taken at the next edge
   int          out_frame = NOT_RUNNING;  // frame whose output stands now
@@ -572,12 +629,16 @@ module driggs_tsc_tb;
     end
   endfunction
 
-  function automatic void check_notch_frame(int frame);
+  function automatic void check_reference_frame(int frame);
     int expected;
     for (int l = 0; l < LANES; l++) begin
-      expected = w0_notch_ring[frame % 64][l];
+      expected = farrow(frame, l, bench_active[l], bench_coef[l / 2]);
+      if (expected == 8191)
+        saturated_high++;
+      if (expected == -8192)
+        saturated_low++;
       if ($isunknown(cor[l]) || int'($signed(cor[l])) != expected)
-        fail("output", $sformatf("frame %0d lane %0d: expected %0d (notch, W = 0), seen %0d (cycle %0d)",
+        fail("output", $sformatf("frame %0d lane %0d: expected %0d (reference), seen %0d (cycle %0d)",
                                  frame, l, expected, $signed(cor[l]), cycles));
     end
   endfunction
@@ -588,11 +649,11 @@ module driggs_tsc_tb;
     logic [128:0] bus;
     logic [128:0] bus_expected;
     cycles++;
-    running = core_rst_n === 1'b1 && edges > 0;
+    running = core_rst_n === 1'b1 && (edges > 0 || sync_edges == 0);
     if (core_rst_n === 1'b0 && reset_edges > 0)
       core_reset_acted = 1;
-    pin_frame = running ? edges - 2 : NOT_RUNNING;
-    out_frame = running ? edges - 2 - LATENCY : NOT_RUNNING;
+    pin_frame = running ? edges - sync_edges : NOT_RUNNING;
+    out_frame = running ? edges - sync_edges - LATENCY : NOT_RUNNING;
 
     // outputs in reset
     if (core_reset_acted && !running && (core_rst_n === 1'b1 || reset_edges > 0)) begin
@@ -600,11 +661,14 @@ module driggs_tsc_tb;
         fail("valid", "cor_valid is not low while the core is in reset");
       if (fbus_out_valid !== 1'b0 || fbus_out !== '0)
         fail("fbus", "frame bus output is not zero while the core is in reset");
+      for (int l = 0; l < LANES; l++)
+        if (cor[l] !== '0)
+          fail("zero", $sformatf("cor_lane%0d is %h while the core is in reset", l, cor[l]));
     end
 
     // frame bus, two stages
     if (core_reset_acted && running) begin
-      bus_expected = (edges - 1 >= 3) ? fbus_ring[(edges - 1) % 4] : '0;
+      bus_expected = (edges - 1 >= 1 + sync_edges) ? fbus_ring[(edges - 1) % 4] : '0;
       bus = {fbus_out_valid, fbus_out};
       if (bus !== bus_expected)
         fail("fbus", $sformatf("edge %0d after reset: fbus_out %h, expected %h", edges, bus, bus_expected));
@@ -614,10 +678,16 @@ module driggs_tsc_tb;
     if (core_reset_acted && running) begin
       if (cor_valid === 1'b1 && latency_measured < 0 && valid_edge < 0) begin
         valid_edge = edges;
-        latency_measured = edges - 2;
+        latency_measured = edges - sync_edges;
       end
       if (out_frame < 0 && cor_valid !== 1'b0)
         fail("valid", $sformatf("cor_valid high for frame %0d, before frame 0", out_frame));
+
+      // frames before frame 0 count as zero, valid or not
+      if (out_frame < 0)
+        for (int l = 0; l < LANES; l++)
+          if (cor[l] !== '0)
+            fail("zero", $sformatf("cor_lane%0d is %h for frame %0d, before frame 0", l, cor[l], out_frame));
       if (out_frame >= 0 && cor_valid !== 1'b1)
         fail("valid", $sformatf("cor_valid low for frame %0d", out_frame));
       if (out_frame >= 0) begin
@@ -628,8 +698,8 @@ module driggs_tsc_tb;
         end
         if (check == CHK_CASE && out_frame < case_frames)
           check_case_frame(out_frame);
-        else if (check == CHK_NOTCH)
-          check_notch_frame(out_frame);
+        else if (check == CHK_REFERENCE)
+          check_reference_frame(out_frame);
       end
     end
 
@@ -646,8 +716,8 @@ module driggs_tsc_tb;
       adc[l] = row[12 * l +: 12];
     if (running && pin_frame >= 0) begin
       raw_ring[pin_frame % RING] = row;
-      if (w0_on)
-        w0_frame(pin_frame, row);
+      if (ref_on)
+        ref_frame(pin_frame, row);
     end
 
     // frame bus input for the next edge
@@ -745,6 +815,18 @@ module driggs_tsc_tb;
     bench_active = state_delay[writes.size()];
     bench_coef = state_coef[writes.size()];
   endfunction
+
+  // APB SIDE: PREADY
+
+  // PREADY ends one transfer in one cycle, so it is high only in an access
+  // phase. The master ends that phase at the edge that samples PREADY.
+  bit apb_reset_seen = 0;
+  always @(posedge apb_clk) begin
+    if (apb_rst_n === 1'b0)
+      apb_reset_seen <= 1;
+    if (apb_reset_seen && apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+      fail("pready", $sformatf("PREADY high outside an access phase (PSEL %b, PENABLE %b)", apb_psel, apb_penable));
+  end
 
   // BENCH STATE SHARED BY THE PROCEDURES
 
@@ -887,7 +969,7 @@ module driggs_tsc_tb;
     static task automatic bench_state_reset();
       valid_edge = -1;
       latency_measured = -1;
-      w0_reset();
+      ref_reset();
       reset_coefficients();
       for (int l = 0; l < LANES; l++) begin
         bench_active[l] = '0;
@@ -1026,7 +1108,7 @@ module driggs_tsc_tb;
         return;
       check = CHK_NONE;
       source = SRC_CASE;
-      w0_on = 0;
+      ref_on = 0;
       core_reset(core_reset_min + core_period * $urandom_range(0, 8));
       compared_frames = 0;
       judged_frames = 0;
@@ -1126,21 +1208,21 @@ module driggs_tsc_tb;
       apb_expect(A_STATUS, (dumps & 16'hFFFF) << 16, 32'hFFFF_0000, {what, ": STATUS.DUMP_COUNT"});
     endtask
 
-    // Compares a logged slot with the zero-tuning-word reference.
-    static task automatic check_w0_slot(input int slot, input string what);
+    // Compares a logged slot with the reference.
+    static task automatic check_reference_slot(input int slot, input string what);
       logic [31:0] seen;
       wait_log_slot_free(slot);
-      if (w0_log_dump[slot] < 0)
+      if (ref_log_dump[slot] < 0)
         return;
       for (int l = 0; l < LANES; l++) begin
         apb_read(A_LOG_IQ + 14'(4 * (LANES * slot + l)), seen);
-        if (seen !== w0_log_iq[slot][l])
+        if (seen !== ref_log_iq[slot][l])
           fail("log", $sformatf("%s: dump %0d slot %0d lane %0d log_iq %h, expected %h",
-                                what, w0_log_dump[slot], slot, l, seen, w0_log_iq[slot][l]));
+                                what, ref_log_dump[slot], slot, l, seen, ref_log_iq[slot][l]));
         apb_read(A_LOG_DELAY + 14'(4 * (LANES * slot + l)), seen);
-        if (seen !== w0_log_delay[slot][l])
+        if (seen !== ref_log_delay[slot][l])
           fail("log", $sformatf("%s: dump %0d slot %0d lane %0d log_delay %h, expected %h",
-                                what, w0_log_dump[slot], slot, l, seen, w0_log_delay[slot][l]));
+                                what, ref_log_dump[slot], slot, l, seen, ref_log_delay[slot][l]));
       end
     endtask
 
@@ -1153,9 +1235,9 @@ module driggs_tsc_tb;
       int slot_base;
 
       source = SRC_RANDOM;
-      w0_on = 1;
+      ref_on = 1;
       core_reset(core_reset_min);
-      check = CHK_NOTCH;
+      check = CHK_REFERENCE;
       wait_core_ready();
       check_reset_values("after reset");
 
@@ -1165,15 +1247,15 @@ module driggs_tsc_tb;
       // control registers, away from any dump so that no pass samples HOLD
       quiet(300);
       apb_write(A_CTRL, 32'hFFFF_FFFC);
-      w0_hold = 0;
+      ref_hold = 0;
       apb_expect(A_CTRL, 32'h0000_00F0, '1, "CTRL takes [7:4] only");
       apb_write(A_CTRL, 32'h0000_0052);
       apb_expect(A_CTRL, 32'h0000_0052, '1, "CTRL HOLD and K");
-      w0_hold = 1;
-      w0_shift = 5;
+      ref_hold = 1;
+      ref_shift = 5;
       apb_write(A_CTRL, 32'h0000_00A0);
-      w0_hold = 0;
-      w0_shift = 10;
+      ref_hold = 0;
+      ref_shift = 10;
       apb_expect(A_CTRL, 32'h0000_00A0, '1, "CTRL K");
       apb_write(A_TUNE_W, 32'hFFFF_FFFF);
       apb_expect(A_TUNE_W, 32'h00FF_FFFF, '1, "TUNE_W [23:0]");
@@ -1209,13 +1291,13 @@ module driggs_tsc_tb;
         quiet(80);
         value = {$urandom} | 32'h8000;
         apb_write(A_DLY_SHADOW + 14'(4 * l), value);
-        w0_shadow[l] = value[15:0];
+        ref_shadow[l] = value[15:0];
         apb_expect(A_DLY_SHADOW + 14'(4 * l), {16'h0, value[15:0]}, '1, $sformatf("DLY_SHADOW[%0d]", l));
       end
       quiet(250);
       for (int l = 0; l < LANES; l++) begin
         apb_write(A_DLY_SHADOW + 14'(4 * l), 32'h0);
-        w0_shadow[l] = '0;
+        ref_shadow[l] = '0;
       end
 
       // coefficients of every partition, t >= T reads 0
@@ -1234,7 +1316,7 @@ module driggs_tsc_tb;
           for (int t = 0; t < taps; t++)
             apb_write(A_COEF + 14'(16'h100 * p + 4 * (8 * b + t)), 32'(bench_coef[p][b][t]));
       wait_frame(pin_frame + 40);
-      check = CHK_NOTCH;
+      check = CHK_REFERENCE;
 
       // every word of both log SRAMs, slot by slot away from the logger
       for (int slot = 0; slot < LOG_SLOTS; slot++) begin
@@ -1251,8 +1333,8 @@ module driggs_tsc_tb;
           apb_expect(A_LOG_DELAY + 14'(4 * (LANES * slot + l)), log_pattern[1][LANES * slot + l], '1,
                      $sformatf("LOG_DELAY word %0d", LANES * slot + l));
         end
-        if (w0_log_dump[slot] >= 0)
-          w0_log_dump[slot] = -1;
+        if (ref_log_dump[slot] >= 0)
+          ref_log_dump[slot] = -1;
       end
 
       // every word of the eight capture SRAMs
@@ -1295,7 +1377,7 @@ module driggs_tsc_tb;
       // the logger has written over the slots of the dumps since the patterns
       check_dump_counters("register run");
       for (int slot = 0; slot < LOG_SLOTS; slot++)
-        check_w0_slot(slot, "register run");
+        check_reference_slot(slot, "register run");
 
       // SRAM contents survive a core reset, registers do not
       apb_write(A_LOG_IQ + 14'(4 * 255), 32'hC0DE_0255);
@@ -1316,7 +1398,7 @@ module driggs_tsc_tb;
       end
       check_dump_counters("log pointer lap");
       for (int slot = 0; slot < LOG_SLOTS; slot++)
-        check_w0_slot(slot, "log pointer lap");
+        check_reference_slot(slot, "log pointer lap");
     endtask
 
     // Waits for the part of a block where no pass, logger or apply is running
@@ -1487,9 +1569,9 @@ module driggs_tsc_tb;
       logic [31:0] seen;
 
       source = SRC_RANDOM;
-      w0_on = 1;
+      ref_on = 1;
       core_reset(core_reset_min);
-      check = CHK_NOTCH;
+      check = CHK_REFERENCE;
       wait_core_ready();
 
       // core reset alone in mid-traffic
@@ -1661,7 +1743,7 @@ module driggs_tsc_tb;
       logic [31:0] other [LANES];
       logic [31:0] software [LANES];
       logic [15:0] applied [LANES];
-      bit now_new [LANES];
+      bit logged_seen;
       int slot;
       int dump;
       int wins_software;
@@ -1670,9 +1752,9 @@ module driggs_tsc_tb;
       int read_done;
 
       source = SRC_RANDOM;
-      w0_on = 1;
+      ref_on = 1;
       core_reset(core_reset_min);
-      check = CHK_NOTCH;
+      check = CHK_REFERENCE;
       wait_core_ready();
 
       // capture, with a second command while busy, which is ignored
@@ -1710,7 +1792,9 @@ module driggs_tsc_tb;
         apb_expect(A_DLY_ACTIVE + 14'(4 * l), 0, '1, "apply with capture in one write");
 
       // logger against software on the log SRAMs; the start moves by three
-      // frames a round so that the reads meet every cycle of the logger's burst
+      // frames a round so that the reads meet every cycle of the logger's burst.
+      // A software access waits for all eight writes, so once one read returns
+      // a logged word, every later read of the slot does.
       for (int round = 0; round < 10; round++) begin
         quiet(400);
         dump = pin_frame / DUMP_FRAMES;
@@ -1720,31 +1804,33 @@ module driggs_tsc_tb;
           pattern[1][l] = $urandom;
           apb_write(A_LOG_IQ + 14'(4 * (LANES * slot + l)), pattern[0][l]);
           apb_write(A_LOG_DELAY + 14'(4 * (LANES * slot + l)), pattern[1][l]);
-          now_new[l] = 0;
         end
+        logged_seen = 0;
         wait_frame((dump + 1) * DUMP_FRAMES + 2 + 3 * round);
         for (int l = 0; l < LANES; l++)
           other[l] = $urandom;
         while (pin_frame < (dump + 1) * DUMP_FRAMES + 500) begin
           for (int l = 0; l < LANES; l++) begin
             apb_read(A_LOG_IQ + 14'(4 * (LANES * slot + l)), seen);
-            if (seen === w0_log_iq[slot][l])
-              now_new[l] = 1;
-            else if (seen !== pattern[0][l] || now_new[l])
-              fail("log-collision", $sformatf("dump %0d slot %0d lane %0d read %h during the pass, expected %h or the logged %h",
-                                              dump, slot, l, seen, pattern[0][l], w0_log_iq[slot][l]));
+            if (seen === ref_log_iq[slot][l])
+              logged_seen = 1;
+            else if (seen !== pattern[0][l] || logged_seen)
+              fail("log-collision", $sformatf("dump %0d slot %0d lane %0d read %h during the pass, expected %s%h",
+                                              dump, slot, l, seen,
+                                              logged_seen ? "the logged " : $sformatf("%h or the logged ", pattern[0][l]),
+                                              ref_log_iq[slot][l]));
           end
           apb_write(A_LOG_DELAY + 14'(4 * (LANES * ((slot + 9) % LOG_SLOTS) + 1)), other[1]);
           apb_expect(A_LOG_DELAY + 14'(4 * (LANES * ((slot + 9) % LOG_SLOTS) + 1)), other[1], '1,
                      "software word in another slot during the pass");
         end
-        check_w0_slot(slot, "log after a pass with software accesses");
+        check_reference_slot(slot, "log after a pass with software accesses");
       end
 
       // STATUS changes once per pass, all fields together
       quiet(100);
       apb_write(A_AMP_THRESH, 32'hFFFF);
-      w0_thresh = 16'hFFFF;
+      ref_thresh = 16'hFFFF;
       dump = pin_frame / DUMP_FRAMES;
       wait_frame((dump + 1) * DUMP_FRAMES - 40);
       apb_read(A_STATUS, word0);
@@ -1760,19 +1846,19 @@ module driggs_tsc_tb;
         fail("status", $sformatf("STATUS over a pass with every lane weak: %h before, %h after, %0d changes",
                                  word0, word1, changes));
       apb_write(A_AMP_THRESH, 32'h0);
-      w0_thresh = 0;
+      ref_thresh = 0;
 
       // loop against software on the shadow delays, and the automatic apply
       check = CHK_NONE;
       quiet(200);
-      w0_shift = 0;
-      w0_thresh = 0;
+      ref_shift = 0;
+      ref_thresh = 0;
       apb_write(A_LOOP_G, 32'h0400);
       apb_write(A_AMP_THRESH, 32'h0);
       apb_write(A_CMD, CMD_TUNE);
+      ref_commit(24'h0, 16'h0400);
       dump = pin_frame / DUMP_FRAMES;
       wait_frame((dump + 1) * DUMP_FRAMES + 600);
-      w0_gain = 16'h0400;
       apb_expect(A_LOOP_G_ACTIVE, 32'h0400, '1, "LOOP_G_ACTIVE after the commit");
       apb_expect(A_TUNE_W_ACTIVE, 32'h0, '1, "TUNE_W_ACTIVE after a commit of zero");
       wins_software = 0;
@@ -1780,7 +1866,7 @@ module driggs_tsc_tb;
       for (int round = 0; round < 6; round++) begin
         quiet(200);
         apb_write(A_CTRL, 32'h01);
-        w0_loop_en = 1;
+        ref_loop_en = 1;
         dump = pin_frame / DUMP_FRAMES;
         for (int l = 0; l < LANES; l++)
           software[l] = {16'h0, 16'($urandom)};
@@ -1792,15 +1878,15 @@ module driggs_tsc_tb;
           apb_read(A_DLY_SHADOW + 14'(4 * l), seen);
           if (seen === software[l])
             wins_software++;
-          else if (seen === {16'h0, w0_shadow[l]})
+          else if (seen === {16'h0, ref_shadow[l]})
             wins_loop++;
           else
             fail("shadow-collision", $sformatf("dump %0d lane %0d: shadow %h, expected software %h or loop %h",
-                                               dump, l, seen, software[l], w0_shadow[l]));
-          w0_shadow[l] = seen[15:0];
+                                               dump, l, seen, software[l], ref_shadow[l]));
+          ref_shadow[l] = seen[15:0];
           applied[l] = seen[15:0];
         end
-        applied[0] = w0_shadow[0];
+        applied[0] = ref_shadow[0];
         for (int l = 0; l < LANES; l++)
           apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, applied[l]}, '1, "automatic apply after a pass with software writes");
       end
@@ -1811,48 +1897,154 @@ module driggs_tsc_tb;
       for (int l = 1; l < LANES; l++) begin
         software[l] = {16'h0, 16'($urandom)};
         apb_write(A_DLY_SHADOW + 14'(4 * l), software[l]);
-        w0_shadow[l] = software[l][15:0];
+        ref_shadow[l] = software[l][15:0];
       end
       dump = pin_frame / DUMP_FRAMES;
       wait_frame((dump + 1) * DUMP_FRAMES + 20);
       apb_write(A_CTRL, 32'h03);
-      w0_hold = 1;
+      ref_hold = 1;
       wait_frame((dump + 1) * DUMP_FRAMES + 600);
       apb_expect(A_STATUS, 0, 32'h0000_0004, "STATUS.HOLD_ACTIVE after a pass that sampled hold low");
       for (int l = 0; l < LANES; l++) begin
-        apb_expect(A_DLY_SHADOW + 14'(4 * l), {16'h0, w0_shadow[l]}, '1, "shadow after the pass running when hold was set");
-        apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, w0_shadow[l]}, '1, "apply of the pass running when hold was set");
-        applied[l] = w0_shadow[l];
+        apb_expect(A_DLY_SHADOW + 14'(4 * l), {16'h0, ref_shadow[l]}, '1, "shadow after the pass running when hold was set");
+        apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, ref_shadow[l]}, '1, "apply of the pass running when hold was set");
+        applied[l] = ref_shadow[l];
       end
       for (int l = 1; l < LANES; l++) begin
         software[l] = {16'h0, 16'($urandom)};
         apb_write(A_DLY_SHADOW + 14'(4 * l), software[l]);
-        w0_shadow[l] = software[l][15:0];
+        ref_shadow[l] = software[l][15:0];
       end
       wait_frame((dump + 2) * DUMP_FRAMES + 600);
       apb_expect(A_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS.HOLD_ACTIVE after a held pass");
       for (int l = 0; l < LANES; l++) begin
-        apb_expect(A_DLY_SHADOW + 14'(4 * l), {16'h0, w0_shadow[l]}, '1, "shadow after a held pass");
+        apb_expect(A_DLY_SHADOW + 14'(4 * l), {16'h0, ref_shadow[l]}, '1, "shadow after a held pass");
         apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, applied[l]}, '1, "no automatic apply after a held pass");
       end
       apb_write(A_CMD, CMD_APPLY);
       for (int l = 0; l < LANES; l++)
-        apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, w0_shadow[l]}, '1, "software apply while held");
+        apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, ref_shadow[l]}, '1, "software apply while held");
 
       // software apply in the cycles around the automatic apply
       quiet(200);
       apb_write(A_CTRL, 32'h01);
-      w0_hold = 0;
+      ref_hold = 0;
       for (int round = 0; round < 4; round++) begin
         dump = pin_frame / DUMP_FRAMES;
         wait_frame((dump + 1) * DUMP_FRAMES + APPLY_LAG - 12 + 4 * round);
         apb_write(A_CMD, CMD_APPLY);
         wait_frame((dump + 1) * DUMP_FRAMES + 600);
         for (int l = 0; l < LANES; l++)
-          apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, w0_shadow[l]}, '1, "software and automatic apply together");
+          apb_expect(A_DLY_ACTIVE + 14'(4 * l), {16'h0, ref_shadow[l]}, '1, "software and automatic apply together");
       end
       apb_write(A_CTRL, 32'h00);
-      w0_loop_en = 0;
+      ref_loop_en = 0;
+    endtask
+
+    // TEST: NCO TABLE, FARROW RANGE AND A RESET IN TEST MODE
+
+    // Stops the core clock high, resets the core from the pin in test mode,
+    // and starts the clock again with frame 0 at the pins.
+    static task automatic test_mode_reset(input real low_ns);
+      @(posedge core_clk);
+      core_clock_on = 0;
+      #(core_period);
+      drive.test_mode = 1'b1;
+      #(core_period);
+      drive.core_rst_n = 1'b0;
+      #(low_ns);
+      bench_state_reset();
+      sync_edges = 0;
+      pin_frame = NOT_RUNNING;
+      drive.core_rst_n = 1'b1;
+      #(core_period);
+      core_clock_on = 1;
+    endtask
+
+    static task automatic test_datapath();
+      int largest;
+      int block;
+      int magnitude;
+
+      // a tone at W_TABLE, which steps every lane's table index by one a frame
+      source = SRC_TONE;
+      tone_word = W_TABLE;
+      tone_phase = 0.0;
+      ref_on = 1;
+      core_reset(core_reset_min);
+      check = CHK_REFERENCE;
+      wait_core_ready();
+      apb_write(A_TUNE_W, {8'h0, W_TABLE});
+      apb_write(A_LOOP_G, 32'h0100);
+      apb_write(A_CMD, CMD_TUNE);
+      ref_commit(W_TABLE, 16'h0100);
+      apb_expect(A_STATUS, 32'h2, 32'h2, "TUNE_PENDING before the dump");
+      wait_frame(DUMP_FRAMES + 600);
+      apb_expect(A_TUNE_W_ACTIVE, {8'h0, W_TABLE}, '1, "TUNE_W_ACTIVE after the dump");
+      apb_expect(A_LOOP_G_ACTIVE, 32'h0100, '1, "LOOP_G_ACTIVE after the dump");
+      apb_expect(A_STATUS, 0, 32'h2, "TUNE_PENDING after the dump");
+
+      // the sums of block 1, taken with W_TABLE, reach the notch at frame
+      // 2056, which must then take the tone out
+      wait_frame(2 * DUMP_FRAMES + NOTCH_LAG + LATENCY + 8);
+      largest = 0;
+      while (pin_frame < 3 * DUMP_FRAMES) begin
+        @(negedge core_clk);
+        for (int l = 0; l < LANES; l++) begin
+          magnitude = int'($signed(cor[l]));
+          if (magnitude < 0)
+            magnitude = -magnitude;
+          if (magnitude > largest)
+            largest = magnitude;
+        end
+      end
+      $display("notch residue with the tone at the table word: %0d", largest);
+      if (largest > NOTCH_RESIDUE)
+        fail("notch", $sformatf("largest output %0d with the pilot tone alone, expected at most %0d",
+                                largest, NOTCH_RESIDUE));
+      for (int slot = 0; slot < 3; slot++)
+        check_reference_slot(slot, "tone at the table word");
+
+      // h[0] of -2 or just under +2 on every tap gives y of about -2 or +2
+      // times the sum of the taps, which leaves 14 bits at both ends for large
+      // random samples, whatever the sign of the pilot left in them
+      source = SRC_RANDOM;
+      check = CHK_NONE;
+      for (int p = 0; p < 4; p++)
+        for (int t = 0; t < taps; t++) begin
+          bench_coef[p][0][t] = (p % 2 == 0) ? -32768 : 32767;
+          apb_write(A_COEF + 14'(16'h100 * p + 4 * t), 32'(bench_coef[p][0][t]) & 32'hFFFF);
+        end
+      wait_frame(apb_done_frame + LATENCY + 4);
+      saturated_high = 0;
+      saturated_low = 0;
+      check = CHK_REFERENCE;
+      wait_frame(pin_frame + 400);
+      check = CHK_NONE;
+      $display("Farrow outputs at the range ends: %0d high, %0d low", saturated_high, saturated_low);
+      if (saturated_high == 0 || saturated_low == 0)
+        fail("farrow", "the coefficients did not drive the outputs to both ends of the range");
+      reset_coefficients();
+      for (int p = 0; p < 4; p++)
+        for (int t = 0; t < taps; t++)
+          apb_write(A_COEF + 14'(16'h100 * p + 4 * t), 32'(bench_coef[p][0][t]));
+      wait_frame(apb_done_frame + LATENCY + 4);
+      check = CHK_REFERENCE;
+
+      // A reset in test mode with the clock stopped mid-block, where every
+      // NCO phase is far from zero. The first frames carry the tone's peak.
+      block = pin_frame / DUMP_FRAMES + 1;
+      wait_frame(block * DUMP_FRAMES + DUMP_FRAMES / 2);
+      source = SRC_TONE;
+      test_mode_reset(core_reset_min);
+      wait_frame(LATENCY + 4);
+      if (latency_measured != LATENCY)
+        fail("latency", $sformatf("latency after a reset in test mode %0d cycles, expected %0d", latency_measured, LATENCY));
+      wait_core_ready();
+      apb_expect(A_TUNE_W_ACTIVE, 0, '1, "TUNE_W_ACTIVE after a reset in test mode");
+      check_reference_slot(0, "first dump after a reset in test mode");
+      wait_frame(DUMP_FRAMES + 800);
+      check_dump_counters("after a reset in test mode");
     endtask
 
     // TEST: TUNING COMMIT AGAINST THE DUMP
@@ -1876,7 +2068,7 @@ module driggs_tsc_tb;
       check = CHK_NONE;
       source = SRC_TONE;
       tone_word = W_HIGH;
-      w0_on = 0;
+      ref_on = 0;
       core_reset(core_reset_min);
       wait_core_ready();
       foreach (block_word[b])
@@ -1976,7 +2168,7 @@ module driggs_tsc_tb;
     controls.core_rst_n = 1'b1;
     controls.apb_rst_n = 1'b1;
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    controls.test_mode = 1'b0;
     procedures::apb_idle();
     valid_edge = -1;
     for (int l = 0; l < LANES; l++)
@@ -1986,7 +2178,11 @@ module driggs_tsc_tb;
     scan_in = 8'($urandom);
 
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_period / 2.0);
+        if (core_clock_on || !core_clk)
+          core_clk = ~core_clk;
+      end
       begin
         #(apb_phase);
         forever #(apb_period / 2.0) apb_clk = ~apb_clk;
@@ -2025,6 +2221,7 @@ module driggs_tsc_tb;
       "tune": begin
         procedures::run_case("tune_change");
         procedures::test_commit_sweep();
+        procedures::test_datapath();
       end
       "registers":
         procedures::test_registers();
