@@ -78,3 +78,8 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["core_clk", "apb_clk", "core_rst_n", "apb_rst_n"]
 driver = "sg13g2_buf_4"
+
+[[coverage.exclude]]
+module = "pilot_notch"
+text = ["difference > 15'sd8191", "difference < -15'sd8192"]
+reason = "the rebuilt pilot is bounded by 2048 x 2047^2 / 2^21, below 4094, since the held sums are a 1024-frame average of 12-bit samples on a table vector of length 2047, and the sample by 2048, so the difference stays within 6142 and the 14-bit saturation is unreachable from the ports"

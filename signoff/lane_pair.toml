@@ -60,3 +60,8 @@ load_ff = 10
 [[timing.port]]
 name = ["core_clk"]
 driver = "sg13g2_buf_4"
+
+[[coverage.exclude]]
+module = "pilot_notch"
+text = ["difference > 15'sd8191", "difference < -15'sd8192"]
+reason = "the rebuilt pilot is bounded by 2048 x 2047^2 / 2^21, below 4094, since the held sums are a 1024-frame average of 12-bit samples on a table vector of length 2047, and the sample by 2048, so the difference stays within 6142 and the 14-bit saturation is unreachable from the ports"
