@@ -32,6 +32,10 @@ step signoff_pair signoff run signoff/lane_pair.toml --only lock,design,bench -j
 step mutants_top signoff run signoff/driggs_tsc.toml --only mutants -j 8 --out build/signoff/ci_mutants_top
 step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out build/signoff/ci_mutants_pair
 
+# OWN SIMULATIONS
+step xcheck make xcheck
+step scan_flush make scan-flush-check
+
 # LAYOUT FLOW OF THE PARTITION
 step flow make ci-flow
 step equivalence make ci-eqcheck
