@@ -323,6 +323,128 @@ if {"scan" in $items} {
   }
 }
 
+# SCAN CHAINS
+# Every flop is a scan flop with its enable on scan_en, and each chain runs
+# from scan_in to scan_out through SCD pins. Buffers and delay cells that
+# repair put on the way are followed.
+proc passes_through {inst} {
+  regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]
+}
+
+proc inverts {inst} {
+  string match sg13g2_inv* [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Stops reached from a net through buffers and inverters: the SCD pins and
+# scan output ports, each with the number of inversions on the way.
+proc chain_stops {net} {
+  set stops {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend stops [list [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend stops [list $inst $inverted]
+      } elseif {[passes_through $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next [expr {$inverted ^ [inverts $inst]}]
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+proc driven_from_port {net port} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![passes_through $driver]} {
+      return 0
+    }
+    set inverted [expr {$inverted ^ [inverts $driver]}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+if {"chains" in $items} {
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $plan(scan_twins) $master]} {
+      fail chains "[$inst getName] is a $master, not a scan flop"
+    } elseif {$master in [dict values $plan(scan_twins)]} {
+      dict set scan_flops $inst 0
+      if {![driven_from_port [[$inst findITerm SCE] getNet] scan_en]} {
+        fail chains "[$inst getName] has its scan enable off scan_en"
+      }
+    }
+  }
+  set lengths {}
+  for {set chain 0} {$chain < $scan_width} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+      set stops [expr {$net eq "NULL" ? {} : [chain_stops $net]}]
+      if {[llength $stops] != 1} {
+        fail chains "chain $chain breaks after $length flops, at [llength $stops] next stops"
+        break
+      }
+      lassign [lindex $stops 0] stop inverted
+      if {$inverted} {
+        fail chains "chain $chain is inverted on the way to $stop, after $length flops"
+        break
+      }
+      if {$stop eq "scan_out\[$chain\]"} {
+        break
+      }
+      if {[string match scan_out* $stop] || ![dict exists $scan_flops $stop] || [dict get $scan_flops $stop]} {
+        fail chains "chain $chain leaves its path after $length flops, at $stop"
+        break
+      }
+      dict set scan_flops $stop 1
+      incr length
+      set net [[$stop findITerm Q] getNet]
+    }
+    lappend lengths $length
+  }
+  set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+  if {$unchained} {
+    fail chains "$unchained scan flops are on no chain"
+  }
+  puts "Chains of [join $lengths {, }] flops"
+}
+
 if {$failures} {
   puts "$failures floorplan check(s) failed on $path"
   exit 1

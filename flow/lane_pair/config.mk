@@ -35,7 +35,10 @@ export IO_PLACER_V         = Metal4
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/partition_grid.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY       = 0.65
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
+

@@ -4,10 +4,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SYNTHESIZED AREA
+# Flops count at the area of their scan twins, which replace them after the
+# floorplan, so that the core holds the scan netlist at the planned utilization.
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $plan(scan_twins) [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $plan(scan_twins) [$master getName]]]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set sram_area [expr {$sram_area + $area}]

@@ -21,6 +21,13 @@ set plan(south_band)          80.0
 set plan(sram_halo)           5.0    ;# hard keep-out on the sides that face logic
 set plan(sram_pin_room)       15.12  ;# soft keep-out below the pin edge, four rows
 
+# SCAN
+# Every flop is swapped for its scan twin after the floorplan, and the
+# partition's flops are stitched into four chains after a first placement.
+set plan(scan_twins)          {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set plan(partition_chains)    4
+set plan(chain_band)          15.12  ;# height of one serpentine pass, four rows
+
 # LAYERS
 set plan(partition_signal_layers) {Metal1 Metal5}
 set plan(top_signal_layers)       {Metal1 TopMetal1}
