@@ -31,9 +31,11 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Scripts and settings of each stage. A change in them removes that stage's
 # databases and those after it, so the flow restarts there.
-FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan partition_macros partition_pins partition_grid
+FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan partition_macros partition_pins partition_grid scan_swap
 FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid
+PLACE_SCRIPTS_lane_pair      = scan_chains
 stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
+stage_scripts = $(patsubst %,flow/scripts/%.tcl,$(1)) $(2) /dev/null
 
 .SECONDEXPANSION:
 .PHONY: pnr-inputs-%
@@ -46,7 +48,7 @@ pnr-inputs-%: $$(NETLIST_$$*)
 	  rm -f $(call pnr_results,$*)/1_synth.*; }
 	@results=$(call pnr_results,$*); \
 	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt))); \
-	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)$$p,/dev/null)); \
+	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)$$p,$(call stage_scripts,$(PLACE_SCRIPTS_$*)))); \
 	if [ "$$floorplan" != "$$(cat $$results/floorplan.sum 2>/dev/null)" ]; then \
 	  echo "floorplan scripts or settings changed: restarting at the floorplan"; \
 	  rm -f $$results/2_* $$results/3_* $$results/$*.lef $$results/$*_*.lib; \
@@ -116,7 +118,7 @@ floorplan_check = $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_f
 floorplan-check: pnr-inputs-lane_pair
 	$(call pnr_make,lane_pair) $(call pnr_results,lane_pair)/3_place.odb
 	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/2_floorplan.odb,utilization macros keepouts layers scan)
-	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/3_place.odb,macros keepouts pins layers scan)
+	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/3_place.odb,macros keepouts pins layers scan chains)
 	@if [ -f $(call pnr_results,driggs_tsc)/3_place.odb ]; then \
 	  $(call floorplan_check,driggs_tsc,$(call pnr_results,driggs_tsc)/3_place.odb,macros keepouts pins layers scan); \
 	else \
@@ -124,7 +126,7 @@ floorplan-check: pnr-inputs-lane_pair
 	fi
 	@for case in tests/cases/floorplan_bad_*.def; do \
 	  echo "expecting $$case to fail"; \
-	  if $(call floorplan_check,lane_pair,$(CURDIR)/$$case,utilization macros keepouts pins layers scan) \
+	  if $(call floorplan_check,lane_pair,$(CURDIR)/$$case,utilization macros keepouts pins layers scan chains) \
 	      >build/lane_pair/bad_case.log 2>&1; then \
 	    echo "$$case passed the floorplan check"; exit 1; \
 	  fi; \
