@@ -42,3 +42,17 @@ export PLACE_DENSITY       = 0.65
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 
+# CLOCK TREE
+# Leaves of eight sinks at most, the kit's fanout limit, and repeaters on the
+# trunk every 150 um. Timing is repaired in the hook after the tree, once the
+# port budgets have been read against it; the hook needs the constraints'
+# path, which the flow no longer holds by then.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 150
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.1
+export HOLD_SLACK_MARGIN      = 0.1
+
