@@ -25,7 +25,7 @@ pnr_results = $(call pnr_work,$(1))/results/$(PNR_PLATFORM)/$(1)/base
 # Since -o also hides their dates, a change removes 1_synth.odb instead.
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_CTS_TCL=$(PNR_CTS_TCL) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
   -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
@@ -34,8 +34,12 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan partition_macros partition_pins partition_grid scan_swap
 FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid
 PLACE_SCRIPTS_lane_pair      = scan_chains
+CTS_SCRIPTS_lane_pair        = clock_prepare clock_repair
 stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
 stage_scripts = $(patsubst %,flow/scripts/%.tcl,$(1)) $(2) /dev/null
+
+# The tree step sources this file for the tree builder's own options.
+PNR_CTS_TCL = $(CURDIR)/tools/laypnr_cts.tcl
 
 .SECONDEXPANSION:
 .PHONY: pnr-inputs-%
@@ -48,16 +52,22 @@ pnr-inputs-%: $$(NETLIST_$$*)
 	  rm -f $(call pnr_results,$*)/1_synth.*; }
 	@results=$(call pnr_results,$*); \
 	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt))); \
-	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)$$p,$(call stage_scripts,$(PLACE_SCRIPTS_$*)))); \
+	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)/^# CLOCK TREE/p,$(call stage_scripts,$(PLACE_SCRIPTS_$*)))); \
+	cts=$$($(call stage_sum,$*,/^# CLOCK TREE/$(comma)$$p,$(call stage_scripts,$(CTS_SCRIPTS_$*),$(PNR_CTS_TCL)))); \
 	if [ "$$floorplan" != "$$(cat $$results/floorplan.sum 2>/dev/null)" ]; then \
 	  echo "floorplan scripts or settings changed: restarting at the floorplan"; \
-	  rm -f $$results/2_* $$results/3_* $$results/$*.lef $$results/$*_*.lib; \
+	  rm -f $$results/[2-6]_* $$results/$*.lef $$results/$*_*.lib; \
 	  echo $$floorplan >$$results/floorplan.sum; \
 	fi; \
 	if [ "$$place" != "$$(cat $$results/place.sum 2>/dev/null)" ]; then \
 	  echo "placement settings changed: restarting at global placement"; \
-	  rm -f $$results/3_* $$results/$*.lef $$results/$*_*.lib; \
+	  rm -f $$results/[3-6]_* $$results/$*.lef $$results/$*_*.lib; \
 	  echo $$place >$$results/place.sum; \
+	fi; \
+	if [ "$$cts" != "$$(cat $$results/cts.sum 2>/dev/null)" ]; then \
+	  echo "clock tree scripts or settings changed: restarting at the clock tree"; \
+	  rm -f $$results/[4-6]_*; \
+	  echo $$cts >$$results/cts.sum; \
 	fi
 
 comma := ,
@@ -72,6 +82,12 @@ place-%: pnr-inputs-%
 	  PLACE_OUT=$(CURDIR)/build/$*/place REPORT_STAGE=3_3_place_gp
 	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_5_report \
 	  PLACE_OUT=$(CURDIR)/build/$*/place REPORT_STAGE=3_place REPORT_ROUTABILITY=1
+
+# CLOCK TREE
+# The tree and the timing repair after it, from the placed database.
+.PHONY: cts-%
+cts-%: pnr-inputs-%
+	$(call pnr_make,$*) $(call pnr_results,$*)/4_cts.odb
 
 # The top reads the partition as a block: LEF and one timing view per corner,
 # each written in a session of its own, from the placed database.
