@@ -21,6 +21,11 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["xe_in1", "test_mode"]
+reason = "at three Farrow taps the east window ends at lane 2p+2, so xe_in1 (lane 2p+3) feeds no tap; test_mode bypasses reset synchronizers, and the partition has none"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -56,3 +56,8 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 0.1
 export HOLD_SLACK_MARGIN      = 0.1
 
+# ROUTING
+# Plain fill cells only: the decap cells break the Metal1 spacing rule.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds

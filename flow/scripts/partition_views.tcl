@@ -1,16 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $::env(RESULTS_DIR)}]
 
 # The view's SDC has no set_driving_cell: the driver would be counted into
 # every arc of the view and hide hold at the top.
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is extracted, with its clock tree propagated; a placed
+# one has estimated wires and an ideal clock.
+if {[string match 6_* $::env(VIEW_SOURCE)]} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $out/$::env(DESIGN_NAME)_$::env(CORNERS).spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $out/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
