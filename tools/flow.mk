@@ -35,6 +35,7 @@ FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan pa
 FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid
 PLACE_SCRIPTS_lane_pair      = scan_chains
 CTS_SCRIPTS_lane_pair        = clock_prepare clock_repair
+ROUTE_SCRIPTS_lane_pair      = route_layers
 stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
 stage_scripts = $(patsubst %,flow/scripts/%.tcl,$(1)) $(2) /dev/null
 
@@ -53,7 +54,8 @@ pnr-inputs-%: $$(NETLIST_$$*)
 	@results=$(call pnr_results,$*); \
 	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt))); \
 	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)/^# CLOCK TREE/p,$(call stage_scripts,$(PLACE_SCRIPTS_$*)))); \
-	cts=$$($(call stage_sum,$*,/^# CLOCK TREE/$(comma)$$p,$(call stage_scripts,$(CTS_SCRIPTS_$*),$(PNR_CTS_TCL)))); \
+	cts=$$($(call stage_sum,$*,/^# CLOCK TREE/$(comma)/^# ROUTING/p,$(call stage_scripts,$(CTS_SCRIPTS_$*),$(PNR_CTS_TCL)))); \
+	route=$$($(call stage_sum,$*,/^# ROUTING/$(comma)$$p,$(call stage_scripts,$(ROUTE_SCRIPTS_$*)))); \
 	if [ "$$floorplan" != "$$(cat $$results/floorplan.sum 2>/dev/null)" ]; then \
 	  echo "floorplan scripts or settings changed: restarting at the floorplan"; \
 	  rm -f $$results/[2-6]_* $$results/$*.lef $$results/$*_*.lib; \
@@ -68,6 +70,11 @@ pnr-inputs-%: $$(NETLIST_$$*)
 	  echo "clock tree scripts or settings changed: restarting at the clock tree"; \
 	  rm -f $$results/[4-6]_*; \
 	  echo $$cts >$$results/cts.sum; \
+	fi; \
+	if [ "$$route" != "$$(cat $$results/route.sum 2>/dev/null)" ]; then \
+	  echo "routing scripts or settings changed: restarting at global routing"; \
+	  rm -f $$results/[5-6]_*; \
+	  echo $$route >$$results/route.sum; \
 	fi
 
 comma := ,
@@ -83,11 +90,33 @@ place-%: pnr-inputs-%
 	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_5_report \
 	  PLACE_OUT=$(CURDIR)/build/$*/place REPORT_STAGE=3_place REPORT_ROUTABILITY=1
 
-# CLOCK TREE
-# The tree and the timing repair after it, from the placed database.
-.PHONY: cts-%
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage keeps its database, and a change of a stage's scripts or settings
+# restarts the flow there. The final DEF and GDS go to build/LEVEL/final.
+.PHONY: cts-% route-%
 cts-%: pnr-inputs-%
 	$(call pnr_make,$*) $(call pnr_results,$*)/4_cts.odb
+
+route-%: pnr-inputs-%
+	$(call pnr_make,$*) $(call pnr_results,$*)/6_final.gds $(call pnr_results,$*)/6_final.def $(call pnr_results,$*)/6_final.sdc
+	mkdir -p build/$*/final
+	cp $(call pnr_results,$*)/6_final.def build/$*/final/final.def
+	cp $(call pnr_results,$*)/6_final.gds build/$*/final/final.gds
+	cp $(call pnr_results,$*)/6_final.v build/$*/final/final.v
+	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=6_route_report \
+	  REPORT_OUT=$(CURDIR)/build/$*/final
+
+# The partition's views for the top, from the routed database with extracted
+# wires: the LEF and one Liberty view per corner, each in a session of its own.
+.PHONY: views-lane_pair
+views-lane_pair: route-lane_pair
+	mkdir -p build/lane_pair/views
+	grep -v '^set_driving_cell' $(call pnr_results,lane_pair)/6_final.sdc >build/lane_pair/views/views.sdc
+	for corner in slow typ fast; do \
+	  $(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=6_final VIEW_SDC=$(CURDIR)/build/lane_pair/views/views.sdc \
+	    VIEW_OUT=$(CURDIR)/build/lane_pair/views || exit 1; \
+	done
 
 # The top reads the partition as a block: LEF and one timing view per corner,
 # each written in a session of its own, from the placed database.
@@ -150,15 +179,21 @@ floorplan-check: pnr-inputs-lane_pair
 	done
 
 # PICTURES
-# laypnr draws none: openroad reads the placed DEF and saves the picture,
-# which is cut to 16 colours to stay small.
+# laypnr draws none: openroad reads the placed or the final DEF and saves the
+# picture, which is cut to 16 colours to stay small. make image-LEVEL draws
+# the placement, IMAGE_STAGE=routed the final layout.
+IMAGE_STAGE ?= placed
+image_def_placed = build/$(1)/place/3_place.def
+image_def_routed = build/$(1)/final/final.def
+
 .PHONY: image-%
 image-%:
-	mkdir -p doc/img build/$*/place
-	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH_$*) IMAGE_DEF=build/$*/place/3_place.def IMAGE_OUT=build/$*/place/3_place.png \
+	mkdir -p doc/img
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(IMAGE_WIDTH_$*) IMAGE_DEF=$(call image_def_$(IMAGE_STAGE),$*) \
+	  IMAGE_OUT=$(dir $(call image_def_$(IMAGE_STAGE),$*))$(IMAGE_STAGE).png \
 	  IMAGE_LEFS="$(shell $(call pnr_make,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed 's/^[A-Z_]*: //')" \
 	  $(IMAGE_EXE) -no_init -exit flow/scripts/layout_image.tcl
-	convert build/$*/place/3_place.png -colors 16 -strip PNG8:doc/img/$*_placed.png
+	convert $(dir $(call image_def_$(IMAGE_STAGE),$*))$(IMAGE_STAGE).png -colors 16 -strip PNG8:doc/img/$*_$(IMAGE_STAGE).png
 
 # CI EQUIVALENCE
 # The netlist of the partition's global placement, written from its database,
