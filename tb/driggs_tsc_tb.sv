@@ -1197,6 +1197,34 @@ module driggs_tsc_tb;
                        $sformatf("%s: COEF[%0d] h[%0d][%0d]", what, p, b, t));
     endtask
 
+    // Reads every coefficient of every partition; t >= T reads 0.
+    static task automatic check_coefficients(input coef_set_t expected [4], input string what);
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 4; b++)
+          for (int t = 0; t < 8; t++)
+            apb_expect(A_COEF + 14'(16'h100 * p + 4 * (8 * b + t)),
+                       (t < taps) ? {16'h0, 16'(expected[p][b][t])} : 32'h0, '1,
+                       $sformatf("%s: COEF[%0d] h[%0d][%0d]", what, p, b, t));
+    endtask
+
+    // Writes every shadow delay and applies them. The outputs are not judged
+    // while the apply is in flight, since it lands at a frame that depends on
+    // the handshake.
+    static task automatic set_delays(input logic [15:0] delays [LANES]);
+      check_t was;
+      was = check;
+      check = CHK_NONE;
+      quiet(200);
+      for (int l = 0; l < LANES; l++) begin
+        apb_write(A_DLY_SHADOW + 14'(4 * l), {16'h0, delays[l]});
+        ref_shadow[l] = delays[l];
+      end
+      apb_write(A_CMD, CMD_APPLY);
+      bench_active = delays;
+      wait_frame(apb_done_frame + LATENCY + 4);
+      check = was;
+    endtask
+
     // Reads LOG_PTR and DUMP_COUNT where no dump is near and compares them
     // with the dumps since the last core reset.
     static task automatic check_dump_counters(input string what);
@@ -1233,6 +1261,8 @@ module driggs_tsc_tb;
       logic [31:0] value;
       int unmapped [$];
       int slot_base;
+      coef_set_t written [4];
+      logic [15:0] delays [LANES];
 
       source = SRC_RANDOM;
       ref_on = 1;
@@ -1300,16 +1330,20 @@ module driggs_tsc_tb;
         ref_shadow[l] = '0;
       end
 
-      // coefficients of every partition, t >= T reads 0
+      // coefficients of every partition, t >= T reads 0; the writes beyond T
+      // must leave the taps below T as they were
       check = CHK_NONE;
       for (int p = 0; p < 4; p++)
         for (int b = 0; b < 4; b++)
           for (int t = 0; t < 8; t++) begin
             value = $urandom;
+            if (t < MAX_TAPS)
+              written[p][b][t] = int'($signed(value[15:0]));
             apb_write(A_COEF + 14'(16'h100 * p + 4 * (8 * b + t)), value);
             apb_expect(A_COEF + 14'(16'h100 * p + 4 * (8 * b + t)), (t < taps) ? {16'h0, value[15:0]} : 0, '1,
                        $sformatf("COEF[%0d] h[%0d][%0d]", p, b, t));
           end
+      check_coefficients(written, "after the writes beyond T");
       reset_coefficients();
       for (int p = 0; p < 4; p++)
         for (int b = 0; b < 4; b++)
@@ -1337,7 +1371,22 @@ module driggs_tsc_tb;
           ref_log_dump[slot] = -1;
       end
 
-      // every word of the eight capture SRAMs
+      // Delays away from zero from here to the unmapped addresses, so that
+      // every branch of the Farrow reaches the outputs. With mu at zero only
+      // h[0] does, and a stray write of another coefficient would not show.
+      for (int l = 0; l < LANES; l++)
+        delays[l] = 16'($urandom);
+      set_delays(delays);
+
+      // writes beyond T, with the outputs judged against the coefficients
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 4; b++)
+          for (int t = taps; t < 8; t++)
+            apb_write(A_COEF + 14'(16'h100 * p + 4 * (8 * b + t)), $urandom);
+      wait_frame(apb_done_frame + LATENCY + 4);
+
+      // every word of the eight capture SRAMs; a capture word shares its low
+      // address bits with a coefficient, which it must leave alone
       for (int l = 0; l < LANES; l++)
         for (int w = 0; w < CAPTURE_WORDS; w++) begin
           pattern[l][w] = $urandom;
@@ -1347,6 +1396,10 @@ module driggs_tsc_tb;
         for (int w = 0; w < CAPTURE_WORDS; w++)
           apb_expect(A_CAPTURE + 14'(16'h400 * l + 4 * w), {16'h0, pattern[l][w][15:0]}, '1,
                      $sformatf("CAPTURE[%0d] word %0d", l, w));
+      check_coefficients(bench_coef, "after the capture SRAM writes");
+      for (int l = 0; l < LANES; l++)
+        delays[l] = '0;
+      set_delays(delays);
 
       // unmapped addresses: PSLVERR, and no write takes effect
       for (int a = 16'h0828; a < 16'h0840; a += 4)
