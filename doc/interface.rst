@@ -74,6 +74,10 @@ scan_in               in    4       scan chain inputs
 scan_out              out   4       scan chain outputs (tied low in the RTL)
 ====================  ====  ======  ==========================================
 
+The top holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from one select
+to the next, and keeps at least five idle cycles between accesses to any
+partitions.
+
 The top connects ``xe_in`` of partition p to ``xw_out`` of p+1 and ``xw_in``
 of p to ``xe_out`` of p-1. Partition 0's ``xw_in`` comes from the wrap
 register W, loaded from partition 3's ``xe_out``. Partition 3's ``xe_in``

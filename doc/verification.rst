@@ -1,0 +1,121 @@
+Verification
+============
+
+The top-level testbench ``tb/driggs_tsc_tb.sv`` is self-checking and was
+written from the specification and the reference model, not from the RTL.
+It runs in Verilator, as the sign-off does, and in the simulator in four
+states. The same bench serves the partition, through instance ``u_pair0``.
+
+Reference model and cases
+-------------------------
+
+``model/driggs_model.py`` is a bit-exact model of the lanes, the pilot path,
+the CORDIC, the loop estimator, the logger and the capture, written from the
+specification. ``tests/gen_cases.py`` turns analog stimulus (a pilot tone and
+in-band tones, each lane sampled at its skewed instant and quantized) into
+the eight cases under ``tests/cases``, whose formats are described in the
+test vector formats note there. ``model/test_model.py`` holds the model's own
+checks, among them one that regenerates every case and compares it with the
+committed files.
+
+Bench runs
+----------
+
+=============  ==============================================================
+Run            Checks
+=============  ==============================================================
+workload       sustained pilot and wideband traffic with skew on every lane,
+               loop on; every sample against the model; throughput and
+               latency figures; frame bus
+skew           convergence on every lane, a weak lane, a weak lane 0 (R3, R6)
+lane0          a programmed lane 0 delay (second review case 2), delays at
+               the ends of their range
+apply          delays that change sign under traffic (R5), all eight lanes
+               loading in one frame (R4), coefficient writes, capture
+tune           tuning word change (R7, second review cases 1 and 3), commits
+               swept across a dump, the NCO table at every index, a reset
+               through the test-mode bypass with the clock stopped
+registers      every register and every word of the ten SRAMs through APB
+               (R9), coefficient read-back after writes beyond T and after
+               capture writes, at nonzero delays
+resets         each reset alone in traffic, an access right after each
+               release, minimum-length resets alone and together, resets
+               swept over every cycle of eight kinds of transfer (R8)
+collisions     each row of the interface's collision table, the hold bit
+               (second review case 4)
+=============  ==============================================================
+
+Every run also checks that the corrected outputs are zero from reset until
+``cor_valid`` rises. The workload run prints ``FIGURE
+lane_samples_per_cycle 1`` and ``FIGURE latency_cycles 15``.
+
+Coverage and mutants
+--------------------
+
+Figures from the sign-off's coverage and mutant checks on commit 28acfd1:
+
+==========  ====================  ====================  =========  ==========
+Level       Mutants, all          Mutants, control      Lines      Branches
+==========  ====================  ====================  =========  ==========
+driggs_tsc  29 of 30              19 of 20              100%       100%
+lane_pair   28 of 30              18 of 20              100%       100%
+==========  ====================  ====================  =========  ==========
+
+One coverage exclusion is made: the notch's two saturation arms. The held
+sums bound the rebuilt pilot below 4,094 and the raw sample is at most 2,048
+in magnitude, so the difference stays within 6,142 and no input reaches
+either arm.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+These survive because no input that the specification allows makes them
+visible at the top's ports. They are listed as weaknesses of the bench, not
+waived.
+
+================================================  ===============================================
+Mutant                                            Why the ports cannot show it
+================================================  ===============================================
+top: ``u_dump_reader.dump_sel`` never reset       The select is loaded at the start of every pass
+                                                  before it is used; only a partition's
+                                                  ``dump_word`` pin shows the old value.
+top: ``u_access_engine`` '!req_seen' stuck at 0   The extra acknowledge pulse ends within about
+                                                  four core cycles of an APB reset, while the
+                                                  bridge is held in reset for at least 110 ns.
+partition: ``u_farrow0.window`` never reset       A core reset also restores the Lagrange
+                                                  coefficients and zero delays, under which the
+                                                  stale tap is multiplied by zero.
+partition: ``u_config.pending_flag`` stuck at 1   Without a pending commit the tuning word shadow
+                                                  equals the active word, so a reload at every
+                                                  dump loads the same word. They differ only when
+                                                  ``scan_en`` opens the shadow's clock gate.
+partition: ``coefficient_read`` loads on every    Only a change of ``cfg_addr`` in the cycle after
+cycle (two mutants)                               a read's select would show it, and the top holds
+                                                  ``cfg_addr`` from one access to the next.
+================================================  ===============================================
+
+Own checks
+----------
+
+===================================  =========================================
+Check                                What it holds, and its bad input
+===================================  =========================================
+four-state reset check               no control or data output unknown after
+(``make xcheck``)                    reset, on the RTL and the synthesized
+                                     netlists, from an unknown start; a copy
+                                     with one reset removed fails
+scan flush                           a pattern shifted through every chain
+(``make scan-flush-lane_pair``)      appears at its output after exactly the
+                                     traced length; a fixture with a cut
+                                     chain fails
+floorplan check                      utilization, keep-outs, pin sides, macro
+(``make floorplan-check``)           orientation, layers and scan ports of the
+                                     placed partition; a bad DEF fails
+flow checks (``make ci-flow``)       no constraint that matches nothing, no
+                                     unconstrained endpoint, legal macros,
+                                     connected supplies; a bad SDC fails
+===================================  =========================================
+
+Not yet run: gate-level simulation of the bench on routed netlists (the
+sign-off's gatesim check), the scan flush of the top, and flat timing
+across both levels.
