@@ -21,6 +21,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 
+# CELLS
+# The delay cells and the drive-1 buffer and inverter are barred in every
+# step, as in synthesis, since the late kit update bans them.
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+                        sg13g2_buf_1 sg13g2_inv_1
+
 # FLOORPLAN
 # Die and core are set by the floorplan script from the synthesized area.
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/partition_floorplan.tcl
@@ -46,14 +52,16 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_chains.tcl
 # Leaves of eight sinks at most, the kit's fanout limit, and repeaters on the
 # trunk every 150 um. Timing is repaired in the hook after the tree, once the
 # port budgets have been read against it; the hook needs the constraints'
-# path, which the flow no longer holds by then.
+# path, which the flow no longer holds by then. Setup is repaired to 0.3 ns,
+# since sign-off times the slow corner with 12% more wire capacitance than
+# the flow's extraction, which cost the worst path 0.17 ns.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 150
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 0.1
+export SETUP_SLACK_MARGIN     = 0.3
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ROUTING
