@@ -24,8 +24,8 @@ foreach mode {shift_free func} {
   foreach corner $::env(CORNERS) {
     foreach {kind delay} {setup max hold min} {
       with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format end }
-      set slack [lindex [regexp -inline {([-0-9.]+)\s+\((VIOLATED|MET)\)} $text] 1]
-      puts $figures [format "%s_%s_%s_ns %s" $mode $corner $kind $slack]
+      set slacks [lmap {match value state} [regexp -all -inline {([-0-9.]+)\s+\((VIOLATED|MET)\)} $text] {set value}]
+      puts $figures [format "%s_%s_%s_ns %.2f" $mode $corner $kind [tcl::mathfunc::min {*}$slacks]]
     }
   }
   with_output_to_variable tns_text { report_tns -max -digits 3 }
