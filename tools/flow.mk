@@ -25,22 +25,33 @@ pnr_results = $(call pnr_work,$(1))/results/$(PNR_PLATFORM)/$(1)/base
 # Since -o also hides their dates, a change removes 1_synth.odb instead.
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call pnr_work,$(1)) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_CTS_TCL=$(PNR_CTS_TCL) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_CTS_TCL=$(PNR_CTS_TCL) PNR_LEVEL_TCL=$(PNR_LEVEL_TCL_$(1)) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) \
   -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 # Scripts and settings of each stage. A change in them removes that stage's
 # databases and those after it, so the flow restarts there.
 FLOORPLAN_SCRIPTS_lane_pair  = plan tracks fastroute rows partition_floorplan partition_macros partition_pins partition_grid scan_swap
-FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid
+FLOORPLAN_SCRIPTS_driggs_tsc = plan tracks fastroute rows top_floorplan top_macros top_pins top_grid scan_swap
 PLACE_SCRIPTS_lane_pair      = scan_chains
+PLACE_SCRIPTS_driggs_tsc     = top_scan_chains scan_chains top_port_buffers
 CTS_SCRIPTS_lane_pair        = clock_prepare clock_repair
+CTS_SCRIPTS_driggs_tsc       = top_clock_prepare top_clock_repair clock_repair
 ROUTE_SCRIPTS_lane_pair      = route_layers
+ROUTE_SCRIPTS_driggs_tsc     = top_route_layers route_layers
 stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
+
+# The top's floorplan also follows the partition's routed views, which give
+# the partition's outline, pins and timing.
+PARTITION_VIEWS = $(addprefix build/lane_pair/views/,lane_pair.lef lane_pair_slow.lib lane_pair_typ.lib lane_pair_fast.lib)
+FLOORPLAN_INPUTS_driggs_tsc = $(PARTITION_VIEWS)
 stage_scripts = $(patsubst %,flow/scripts/%.tcl,$(1)) $(2) /dev/null
 
 # The tree step sources this file for the tree builder's own options.
 PNR_CTS_TCL = $(CURDIR)/tools/laypnr_cts.tcl
+
+# The top's tree and routing steps also source the repair's own options.
+PNR_LEVEL_TCL_driggs_tsc = $(CURDIR)/tools/laypnr_top.tcl
 
 .SECONDEXPANSION:
 .PHONY: pnr-inputs-%
@@ -52,10 +63,10 @@ pnr-inputs-%: $$(NETLIST_$$*)
 	  cp $(SDC_$*) $(call pnr_results,$*)/1_2_yosys.sdc; \
 	  rm -f $(call pnr_results,$*)/1_synth.*; }
 	@results=$(call pnr_results,$*); \
-	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt))); \
+	floorplan=$$($(call stage_sum,$*,1$(comma)/^# PLACEMENT/p,$(patsubst %,flow/scripts/%.tcl,$(FLOORPLAN_SCRIPTS_$*)) $(wildcard flow/$*/*.txt) $(FLOORPLAN_INPUTS_$*))); \
 	place=$$($(call stage_sum,$*,/^# PLACEMENT/$(comma)/^# CLOCK TREE/p,$(call stage_scripts,$(PLACE_SCRIPTS_$*)))); \
-	cts=$$($(call stage_sum,$*,/^# CLOCK TREE/$(comma)/^# ROUTING/p,$(call stage_scripts,$(CTS_SCRIPTS_$*),$(PNR_CTS_TCL)))); \
-	route=$$($(call stage_sum,$*,/^# ROUTING/$(comma)$$p,$(call stage_scripts,$(ROUTE_SCRIPTS_$*)))); \
+	cts=$$($(call stage_sum,$*,/^# CLOCK TREE/$(comma)/^# ROUTING/p,$(call stage_scripts,$(CTS_SCRIPTS_$*),$(PNR_CTS_TCL) $(PNR_LEVEL_TCL_$*)))); \
+	route=$$($(call stage_sum,$*,/^# ROUTING/$(comma)$$p,$(call stage_scripts,$(ROUTE_SCRIPTS_$*),$(PNR_LEVEL_TCL_$*)))); \
 	if [ "$$floorplan" != "$$(cat $$results/floorplan.sum 2>/dev/null)" ]; then \
 	  echo "floorplan scripts or settings changed: restarting at the floorplan"; \
 	  rm -f $$results/[2-6]_* $$results/$*.lef $$results/$*_*.lib; \
@@ -118,20 +129,18 @@ views-lane_pair: route-lane_pair
 	    VIEW_OUT=$(CURDIR)/build/lane_pair/views || exit 1; \
 	done
 
-# The top reads the partition as a block: LEF and one timing view per corner,
-# each written in a session of its own, from the placed database.
-LANE_PAIR_VIEWS = $(call pnr_results,lane_pair)/lane_pair.lef
-$(LANE_PAIR_VIEWS): $(call pnr_results,lane_pair)/3_place.odb
-	grep -v '^set_driving_cell' $(call pnr_results,lane_pair)/3_place.sdc >$(call pnr_results,lane_pair)/views.sdc
-	for corner in slow fast; do \
-	  $(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SOURCE=3_place VIEW_SDC=$(call pnr_results,lane_pair)/views.sdc || exit 1; \
-	done
+# The top reads the partition as a block, from the views and the GDS of its
+# routed database. They are made by views-lane_pair, never from here, so a
+# step of the top can't start a run of the partition.
+PARTITION_GDS = build/lane_pair/final/final.gds
 
 .PHONY: partition-views
-partition-views: place-lane_pair $(LANE_PAIR_VIEWS)
+partition-views:
+	@for view in $(PARTITION_VIEWS) $(PARTITION_GDS); do \
+	  test -s $$view || { echo "$$view is missing: make views-lane_pair writes it"; exit 1; }; \
+	done
 
-place-driggs_tsc: partition-views
+pnr-inputs-driggs_tsc: partition-views
 
 # CI FLOW
 # The partition through global placement, then the checks on that database:
