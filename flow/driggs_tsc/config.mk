@@ -4,11 +4,13 @@ export DESIGN_NICKNAME = driggs_tsc
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 SRAM_VIEWS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PARTITION     = $(PROJECT_ROOT)/build/lane_pair/pnr/results/ihp-sg13g2/lane_pair/base
+PARTITION     = $(PROJECT_ROOT)/build/lane_pair/views
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
 # INPUTS
-# The partition is a block, read from the views of its own run.
+# The partition is a block, read from the views that its routed database
+# wrote: the abstract LEF and one Liberty view per corner. Its GDS is merged
+# at the end.
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/driggs_tsc.sdc
 export TEST_PINS_FREE  = 1
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
@@ -22,11 +24,18 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(PARTITION)/lane_pair_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(PARTITION)/lane_pair_typ.lib
+
+# CELLS
+# The delay cells and the drive-1 buffer and inverter are barred in every
+# step, as in synthesis, since the late kit update bans them.
+export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+                        sg13g2_buf_1 sg13g2_inv_1
 
 # FLOORPLAN
 # Die and core are set by the floorplan script from the partition's size and
-# the regions around it.
+# the regions around it. Every flop is swapped for its scan twin right after.
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -41,7 +50,34 @@ export IO_PLACER_V          = Metal4
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/top_grid.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
-export PLACE_DENSITY       = 0.65
-export SKIP_REPORT_METRICS = 1
+# The chains are stitched by location after the first global placement, and
+# the port buffers join the placement regions after the second.
+export PLACE_DENSITY                 = 0.65
+export SKIP_REPORT_METRICS           = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_port_buffers.tcl
+
+# CLOCK TREE
+# The tree builder balances the top's registers against the partitions'
+# insertion delay, which it reads from their Liberty views. The SRAMs' clock
+# pins leave the net while the tree is built and join register leaves after.
+# Timing is repaired in the hook after the tree, with 0.3 ns of setup margin
+# for the long links and for the wire capacitance that sign-off adds.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 150
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0.3
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ROUTING
+# Plain fill cells only: the decap cells break the Metal1 spacing rule.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                              $(PROJECT_ROOT)/build/lane_pair/final/final.gds

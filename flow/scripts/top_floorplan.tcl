@@ -1,5 +1,9 @@
 source [file join $::env(FLOW_SCRIPTS) plan.tcl]
 
+# The floorplan step repairs timing before any later step bars cells, so the
+# barred cells are set here too.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
