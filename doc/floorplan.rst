@@ -11,24 +11,33 @@ RTL freeze.
 
 .. image:: img/driggs_tsc_placed.png
 
-All figures come from the placement runs ``lp-1`` and ``top-f`` (runs
-folder), on the netlists of the first synthesis with three Farrow taps.
+The partition's figures come from the run ``lp-3`` and the top's from
+``top-f`` (runs folder), on the netlists of the first synthesis with three
+Farrow taps. The top was placed on the partition of ``lp-1``, before scan
+grew it, and its figures are due again.
 
 Partition
 ---------
+
+.. image:: img/lane_pair_routed.png
+
+The routed partition (run ``lp-3``), drawn without Metal1, Metal5 and the
+top metals, with the capture SRAMs in the north corners.
 
 Core from area
 ~~~~~~~~~~~~~~
 
 The core holds the synthesized cells and the two capture SRAMs at 54%
-utilization.
+utilization. Every flop is swapped for its scan twin right after the
+floorplan, so the floorplan script counts each flop at its twin's area.
 
 =========================================  ==============
 Item                                       Value
 =========================================  ==============
 standard cells, synthesized                590,620 um2
+the same with scan flops (3,246)           634,752 um2
 two RM_IHPSG13_1P_256x16 (236.8 x 118.78)  56,254 um2
-core area at 54%                           1,197,915 um2
+core area at 54%                           1,279,640 um2
 =========================================  ==============
 
 Shape
@@ -50,12 +59,13 @@ takes the rounding.
 ==========================  ====================  ==========================
 Item                        Value                 Source
 ==========================  ====================  ==========================
-core height                 1243.62 um            1240.9 rounded up, 329 rows
-core width                  962.88 um             area over height, 2006 sites
+core height                 1285.20 um            rounded up, 340 rows
+core width                  995.52 um             area over height, 2074 sites
 core margins                4.80 um x, 3.78 um y  10 sites, one row
-die                         972.48 x 1251.18 um
-utilization at floorplan    54.02%
-utilization after placing   54.42%                port and repair buffers
+die                         1005.12 x 1292.76 um
+utilization at floorplan    54.01%
+utilization after placing   55.82%                port and repair buffers
+utilization after routing   56.70%                clock tree, hold buffers
 ==========================  ====================  ==========================
 
 The margins are small because the partition has no supply ring. Its grid
@@ -230,19 +240,22 @@ Results at placement
 
 Slack is at the slow corner with ideal clocks and estimated wires. The top's
 figures are those of functional mode, where ``scan_en`` and ``test_mode`` are
-0.
+0. The partition's are those of the scan netlist.
 
 =====================  ===========  ===========  ===========  ===========
 Figure                 Partition,   Partition,   Top,         Top,
                        global       detailed     global       detailed
 =====================  ===========  ===========  ===========  ===========
-cells                  49,334       49,857       8,217        8,294
-cell area (um2)        591,396      595,446      142,824      143,793
-worst setup slack      +0.47 ns     +0.50 ns     +0.44 ns     -0.40 ns
+cells                  49,780       50,001       8,217        8,294
+cell area (um2)        655,831      657,958      142,824      143,793
+worst setup slack      +0.41 ns     +0.42 ns     +0.44 ns     -0.40 ns
 TNS                    0            0            0            -12.4 ns
-worst hold slack       -0.04 ns     -0.05 ns     -0.10 ns     -0.11 ns
-route demand, worst    n/a          99%          n/a          117%
+worst hold slack       +0.03 ns     +0.03 ns     -0.10 ns     -0.11 ns
+route demand, worst    n/a          93%          n/a          117%
 =====================  ===========  ===========  ===========  ===========
+
+The routed partition is recorded in the run records ``lp-2`` and ``lp-3``,
+and its sign-off in the record of the partition's sign-off.
 
 The top's miss after detailed placement is the reset recovery at frame bus
 stage 2, 4.4 mm east of the reset synchronizer (run record ``top-f``).

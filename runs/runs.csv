@@ -13,3 +13,13 @@ top-e,driggs_tsc,global placement,-9.314,-,-0.477,-,-,-,-,none
 top-e,driggs_tsc,detailed placement,-4.004,-,-0.491,13%,-,-,-,none
 top-f,driggs_tsc,global placement,0.000,0.000,-0.102,-,-,142824,8217,fcf7b6f
 top-f,driggs_tsc,detailed placement,-0.401,-12.439,-0.110,0%,-,143793,8294,fcf7b6f
+lp-2,lane_pair,global placement,0.000,0.000,0.018,-,-,644791,49934,7e453be
+lp-2,lane_pair,detailed placement,0.000,0.000,0.017,0%,-,649223,50489,7e453be
+lp-2,lane_pair,clock tree,0.000,0.000,0.100,-,-,-,-,7e453be
+lp-2,lane_pair,global route,0.000,0.000,-,0%,-,-,-,7e453be
+lp-2,lane_pair,detailed route,0.000,0.000,0.058,-,0,656962,50995,7e453be
+lp-3,lane_pair,global placement,0.000,0.000,0.027,-,-,655831,49780,7449898
+lp-3,lane_pair,detailed placement,0.000,0.000,0.027,0%,-,657958,50001,7449898
+lp-3,lane_pair,clock tree,0.000,0.000,0.100,-,-,-,-,7449898
+lp-3,lane_pair,global route,0.000,0.000,-,0%,-,-,-,7449898
+lp-3,lane_pair,detailed route,0.000,0.000,0.050,-,0,669216,50770,7449898
