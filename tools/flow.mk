@@ -103,7 +103,8 @@ place-%: pnr-inputs-%
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage keeps its database, and a change of a stage's scripts or settings
-# restarts the flow there. The final DEF and GDS go to build/LEVEL/final.
+# restarts the flow there. The final DEF and GDS go to build/LEVEL/final, and
+# only when they changed, since sign-off runs and the top read them there.
 .PHONY: cts-% route-%
 cts-%: pnr-inputs-%
 	$(call pnr_make,$*) $(call pnr_results,$*)/4_cts.odb
@@ -111,9 +112,10 @@ cts-%: pnr-inputs-%
 route-%: pnr-inputs-%
 	$(call pnr_make,$*) $(call pnr_results,$*)/6_final.gds $(call pnr_results,$*)/6_final.def $(call pnr_results,$*)/6_final.sdc
 	mkdir -p build/$*/final
-	cp $(call pnr_results,$*)/6_final.def build/$*/final/final.def
-	cp $(call pnr_results,$*)/6_final.gds build/$*/final/final.gds
-	cp $(call pnr_results,$*)/6_final.v build/$*/final/final.v
+	@for kind in def gds v; do \
+	  cmp -s $(call pnr_results,$*)/6_final.$$kind build/$*/final/final.$$kind \
+	    || cp $(call pnr_results,$*)/6_final.$$kind build/$*/final/final.$$kind; \
+	done
 	$(call pnr_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_report.tcl RUN_LOG_NAME_STEM=6_route_report \
 	  REPORT_OUT=$(CURDIR)/build/$*/final
 
