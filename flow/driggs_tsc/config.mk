@@ -65,7 +65,8 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 # insertion delay, which it reads from their Liberty views. The SRAMs' clock
 # pins leave the net while the tree is built and join register leaves after.
 # Timing is repaired in the hook after the tree, with 0.3 ns of setup margin
-# for the long links and for the wire capacitance that sign-off adds.
+# for the long links. The estimates take sign-off's wire capacitance at the
+# slow corner from the tree on.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 150
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_prepare.tcl

@@ -21,6 +21,8 @@ foreach iterm $::sram_clock_pins {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+source [file join $::env(FLOW_SCRIPTS) top_wire_rc.tcl]
+
 if {[info exists ::env(PNR_CTS_TCL)]} {
   source $::env(PNR_CTS_TCL)
 }

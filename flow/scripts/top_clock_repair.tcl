@@ -35,6 +35,66 @@ while {[llength $queue]} {
   }
 }
 
+# SRAM CLOCKS
+# Each SRAM clock pin gets a leaf cell of its own beside it, of the same
+# kind as the register leaf nearest the pin and driven from the same net, so
+# the SRAM is clocked with the registers at its pins. Hung on a register leaf
+# instead, a pin some 300 um from that leaf's driver slowed the edges of its
+# registers beyond the clock slew limit.
+set register_leaves {}
+foreach entry $trunk {
+  lassign $entry net depth x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match *df* [[[$iterm getInst] getMaster] getName]]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend register_leaves [$driver getInst]
+        }
+      }
+      break
+    }
+  }
+}
+set index 0
+foreach iterm $::sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  set nearest_distance inf
+  foreach leaf $register_leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set source NULL
+  foreach input [$nearest getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set source [$input getNet]
+    }
+  }
+  set leaf [odb::dbInst_create $block [$nearest getMaster] "clock_sram_leaf$index"]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clock_sram_net$index"]
+  $net setSigType CLOCK
+  foreach pin [$leaf getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+      $pin connect $source
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  puts [format "Clock tree: %s on a leaf of its own beside %s, %.1f um away" [[$iterm getInst] getName] \
+    [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  incr index
+}
+set ::sram_clock_pins {}
+
 set inputs {}
 foreach inst [$block getInsts] {
   if {[string match {u_adc_input.raw_lanes*} [$inst getName]]} {
@@ -63,7 +123,7 @@ for {set first 0} {$first < [llength $inputs]} {incr first 8} {
   set leaf [odb::dbInst_create $block $buffer_master "clock_input_leaf$index"]
   $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clock_input_leaf$index"]
+  set net [odb::dbNet_create $block "clock_input_net$index"]
   $net setSigType CLOCK
   [$leaf findITerm A] connect [lindex $best 0]
   [$leaf findITerm X] connect $net
@@ -78,6 +138,16 @@ for {set first 0} {$first < [llength $inputs]} {incr first 8} {
 detailed_placement
 
 source [file join $::env(FLOW_SCRIPTS) clock_repair.tcl]
+
+# SHIFT MODE RESETS
+# In test mode the reset pins reach the registers through the synchronizers'
+# bypass, bounded by one core period. The flow's constraints hold test_mode
+# at 0, so these paths are repaired here with it at 1.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
 
 # LANE INPUT HOLD
 # The lane bits need about 3.5 ns of buffers on their way into the

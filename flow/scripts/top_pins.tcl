@@ -78,14 +78,17 @@ foreach edge {west east} {
   }
 }
 
-# APB, RESETS AND TEST
+# APB, APB RESET AND TEST
 # On the west edge above the SRAM stack, in the order that place_pins finds.
+# The core reset enters beside core_clk instead (pin order file): in test mode
+# it drives every core register through the synchronizer's bypass within one
+# core period, which it could not do from the west edge.
 set sram_top 0.0
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_1P_256x32* [[$inst getMaster] getName]]} {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
   }
 }
-set west_pins [get_ports {apb_* core_rst_n scan_* test_mode}]
+set west_pins [get_ports {apb_* scan_* test_mode}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$sram_top + $plan(sram_pin_room)}] $core_top] \
   -pin_names $west_pins
