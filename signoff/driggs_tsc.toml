@@ -33,6 +33,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout; the RTL declares the ports and ties the outputs low"
 
+[[timing.offset]]
+name = ["u_adc_input.raw_lanes*"]
+reason = "the lane inputs are timed against the core_clk pin with no least delay, so their input registers hang on early leaves near the trunk; clocked with the others, some 3.5 ns late, they would need more delay in front of them at the slow corner than setup leaves"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
