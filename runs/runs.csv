@@ -23,3 +23,15 @@ lp-3,lane_pair,detailed placement,0.000,0.000,0.027,0%,-,657958,50001,7449898
 lp-3,lane_pair,clock tree,0.000,0.000,0.100,-,-,-,-,7449898
 lp-3,lane_pair,global route,0.000,0.000,-,0%,-,-,-,7449898
 lp-3,lane_pair,detailed route,0.000,0.000,0.050,-,0,669216,50770,7449898
+top-g,driggs_tsc,clock tree,-,-,-5.257,-,-,-,-,none
+top-h,driggs_tsc,global route,-,-,-,0.2%,-,-,-,none
+top-h,driggs_tsc,detailed route,-0.130,-0.183,0.030,-,0,259251,16539,none
+top-i,driggs_tsc,global route,-,-,-,0.2%,-,-,-,none
+top-j,driggs_tsc,detailed route,0.000,0.000,0.050,-,0,244851,15278,26ccff7
+top-j,driggs_tsc,sign-off timing,-2.022,-,0.054,-,-,-,-,26ccff7
+top-k,driggs_tsc,global placement,-5.391,-1448.884,-0.012,-,-,174373,8552,bfc2260
+top-k,driggs_tsc,detailed placement,-1.984,-85.714,-0.009,0%,-,179096,8778,bfc2260
+top-k,driggs_tsc,clock tree,0.000,0.000,0.100,-,-,233854,13599,bfc2260
+top-k,driggs_tsc,global route,-,-,-,0%,-,-,-,bfc2260
+top-k,driggs_tsc,detailed route,0.000,0.000,0.020,-,0,244106,14733,bfc2260
+top-k,driggs_tsc,sign-off timing,0.000,0.000,0.075,-,-,-,-,bfc2260
