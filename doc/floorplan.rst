@@ -130,6 +130,36 @@ Metal1 and Metal5 both run horizontally here, so the rails reach the grid
 through TopMetal1 and not through Metal5. The core's Metal5 straps take about
 12% of Metal5's tracks.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flop is swapped for its scan twin (``sg13g2_sdfrbpq``) after the
+floorplan, with its enable on ``scan_en``, and the four chains are stitched
+after the first global placement:
+
+- The 3,246 flops are cut into four stripes of equal count from west to
+  east, one chain each (811 or 812 flops).
+- A chain runs south through the west half of its stripe and back north
+  through the east half, in bands of four rows, so both of its ends lie near
+  the scan pins on the north edge.
+- ``scan_out`` is driven from the last flop of its chain through a buffer,
+  in place of the RTL's tie.
+
+The partition has no synchronizer, so no chain can end on a first stage.
+The floorplan check traces every chain and the enable of every flop on the
+placed partition.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the north edge between the SRAMs. The tree's leaves
+drive at most eight sinks, the kit's fanout limit, and the trunk is repeated
+every 151 um. The two SRAM clock pins are held off the net while the tree is
+built and then join the nearest register leaf with room, so that each SRAM
+is clocked with the registers at its pins and not from a macro tree of its
+own. The port budgets are read again once the tree stands, since they count
+from its mean arrival (about 1.64 ns at the slow corner).
+
 Top
 ---
 
