@@ -1,0 +1,24 @@
+# FLAT TIMING
+# make flat-timing: both levels as their sign-off runs left them, linked flat
+# in laypnr, each partition's parasitics read by path, at the slow and fast
+# corners in both modes. Any negative slack or missing input fails.
+
+FLAT_PAIR_OUT ?= build/signoff/lane_pair_full
+FLAT_TOP_OUT  ?= build/signoff/driggs_tsc_full
+FLAT_DIR      ?= build/flat
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  sdc=constraints/driggs_tsc.sdc; [ $$mode = shift ] && sdc=constraints/driggs_tsc_shift.sdc; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    PAIR_OUT=$(FLAT_PAIR_OUT) TOP_OUT=$(FLAT_TOP_OUT) MODE=$$mode CORNER=$$corner SDC=$$sdc \
+	      REPORT=$(FLAT_DIR)/$$mode.$$corner.txt \
+	      laypnr -exit -no_init -threads 4 -no_splash scripts/flat_timing.tcl \
+	      > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -h "^PASS\|^FAIL" $(FLAT_DIR)/$$mode.$$corner.log || { echo "FAIL flat timing: $$mode $$corner gave no verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
