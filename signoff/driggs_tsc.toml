@@ -27,6 +27,11 @@ lef = "build/lane_pair/views/lane_pair.lef"
 gds = "build/lane_pair/final/final.gds"
 lib = { slow = "build/lane_pair/views/lane_pair_slow.lib", fast = "build/lane_pair/views/lane_pair_fast.lib", typical = "build/lane_pair/views/lane_pair_typ.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "every access is one 32-bit word, so the byte address bits 1:0 are ignored, and the bridge takes a transfer from its setup phase and ends it with PREADY, so PENABLE carries nothing that it uses"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -42,6 +47,24 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_access_engine.ack", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the handshake's request and acknowledge, and the synchronized core reset that the APB side watches, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
+modes = ["func"]
+reason = "hold registers, stable while the request is up; the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_access_engine.response_data", "u_access_engine.response_error"]
+modes = ["func"]
+reason = "response registers, stable while the acknowledge is up; the APB side loads them on the synchronized acknowledge"
 # shift mode keeps the functional budgets
 [[timing.port]]
 name = ["adc_lane*"]
