@@ -134,7 +134,22 @@ none. No antenna violation was left.
 The sign-off timing checks (``--only timing``) passed on top-k: setup
 +0.746 ns and hold +0.075 ns over both modes and all corners, every long
 link included, and the port registers within 0.5 ns of the mean arrival.
-The whole sign-off run is in its own record.
+The long links, read in a laypnr session on sign-off's slow-corner
+parasitics of top-k, functional mode:
+
+===================================================  =========
+Link                                                 Slack
+===================================================  =========
+partition 0 west outputs to partition 3 east inputs  +1.46 ns
+partition 3 east outputs to W                        +1.82 ns
+W to partition 0 west inputs                         +5.51 ns
+``dly_apply``                                        +4.11 ns
+``dly_lane*``                                        +2.83 ns
+``dump``                                             +2.53 ns
+frame bus stage 1 to stage 2                         +2.01 ns
+===================================================  =========
+
+The whole sign-off run is in its own record (sign-off of the routed top).
 
 Left open
 ---------

@@ -35,3 +35,4 @@ top-k,driggs_tsc,clock tree,0.000,0.000,0.100,-,-,233854,13599,bfc2260
 top-k,driggs_tsc,global route,-,-,-,0%,-,-,-,bfc2260
 top-k,driggs_tsc,detailed route,0.000,0.000,0.020,-,0,244106,14733,bfc2260
 top-k,driggs_tsc,sign-off timing,0.000,0.000,0.075,-,-,-,-,bfc2260
+top-k,driggs_tsc,sign-off,0.000,0.000,0.075,-,0,244110,14733,bfc2260

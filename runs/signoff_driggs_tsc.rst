@@ -1,0 +1,55 @@
+Sign-off of the routed top (top-k)
+==================================
+
+The whole sign-off ran once on the top of ``top-k`` (``signoff run
+signoff/driggs_tsc.toml -j 8 --out build/signoff/driggs_tsc_full``), on its
+final DEF and merged GDS, the netlist of the synthesis with
+``u_frame_bus.bus_out_release``, and the partition's views and GDS of
+``lp-3``. It took 36 minutes, most of it in the decks (the extra rules run
+on one core each). 27 checks passed and four failed::
+
+   FAIL  structure    5 of 6 items passed, 7 s
+           fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], apb_penable
+   FAIL  crossings    2 of 3 items passed, 59 s
+           fail unlisted/func: 81 crossings with no [[crossing]] entry: u_access_engine.ack (core_clk) to u_apb_bridge.u_ack_sync.stage1 (apb_clk), ...
+   PASS  slack        45 of 45 items passed, 58 s
+   PASS  clocks       16 of 16 items passed, 95 s
+   PASS  lvs          11 of 11 items passed, 465 s
+   PASS  drc          3 of 3 items passed, 1477 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lane_pair: build/signoff/lane_pair_full/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for driggs_tsc: run once with --record, and commit it
+   SIGNOFF FAIL driggs_tsc (not signed off): 27 passed; failed: structure, crossings, levels, record; not applicable: frozen, rebuilt, faults
+
+The layout checks all passed: placement, macros, grid, antenna, routing,
+power, IR drop, DRC and LVS, as did equivalence, the bench on the netlists,
+coverage and mutants.
+
+- ``structure`` and ``crossings`` asked for entries that the configuration
+  lacked. Every access is one word, so the byte address bits 1:0 are
+  ignored, and the bridge takes a transfer from its setup phase, so PENABLE
+  is unread. These are listed under ``[[allow]]``. The request, the
+  acknowledge and the synchronized core reset are listed as synchronizers,
+  and the hold and response registers as data qualified by them. Both
+  checks were run again alone (``--only structure,crossings``) and passed,
+  7 of 7 and 6 of 6.
+- ``levels`` needs the partition's own whole run to pass on the same GDS and
+  RTL. That run ended FAIL on its register check, so the top stays open
+  with it.
+- ``record`` needs a whole run with ``--record``, which this one was not.
+
+=======================  ============
+Figure                   top-k
+=======================  ============
+setup slack              +0.746 ns
+hold slack               +0.075 ns
+die area                 7.633 mm2
+cell area (top)          244,110 um2
+signal wire length       2.47 m
+power                    181.3 mW
+lane latency (bench)     15 cycles
+samples per lane, cycle  1
+=======================  ============
+
+The two open items stand in ``signoff/pending``.
