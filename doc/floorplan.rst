@@ -11,10 +11,13 @@ RTL freeze.
 
 .. image:: img/driggs_tsc_placed.png
 
-The partition's figures come from the run ``lp-3`` and the top's from
-``top-f`` (runs folder), on the netlists of the first synthesis with three
-Farrow taps. The top was placed on the partition of ``lp-1``, before scan
-grew it, and its figures are due again.
+The partition's figures come from the run ``lp-3`` and the top's regions
+from ``top-f`` (runs folder), on the netlists of the first synthesis with
+three Farrow taps. The top of ``top-f`` was placed on the partition of
+``lp-1``, before scan; once the partition grew for its scan flops (``lp-3``,
+995.52 x 1285.20 um core), the same derivation gave the routed top of
+``top-k`` a die of 4785.12 x 1595.16 um (ratio 3.0) and a west region of
+525.12 um. The table of regions below keeps the ``top-f`` figures.
 
 Partition
 ---------
@@ -243,7 +246,10 @@ cor_lane2p, 2p+1        south    centred below partition p, file order
 cor_valid               south    middle of the edge
 fbus_in*, fbus_in_valid west     upward from the bottom of the core, 0.84 um
 fbus_out*               east     upward from the bottom of the core
-apb_*, resets, scan     west     above the SRAM stack, by the pin placer
+core_rst_n              north    beside core_clk, with the analog core's
+                                 signals, since its test-mode path into
+                                 every partition misses from the west edge
+apb_*, apb_rst_n, scan  west     above the SRAM stack, by the pin placer
 ======================  =======  ==============================================
 
 Layers and grid
