@@ -93,6 +93,24 @@ Shift mode has 40 ns of period, so its setup slack is over 32 ns at every
 corner; its hold is that of the functional mode, since the flow repaired the
 scan paths with the enable left free.
 
+Third run (lp-3, whole)
+-----------------------
+
+With the ``[[retimed]]`` entries in place, a third whole run on the same
+layout (commit 6d1727c and later, files unchanged) gave the verdict in one
+piece, in about 24 minutes with 8 jobs::
+
+   PASS  gatesim      16 of 16 items passed, 825 s
+   PASS  mutants      2 of 2 items passed, 962 s
+   PASS  drc          3 of 3 items passed, 1156 s
+   PASS  rtl          7 of 7 items passed, 1156 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+It was run with ``--record``, and its figures equal those already in
+``runs/signoff.csv``.
+
 Not checked here
 ----------------
 
