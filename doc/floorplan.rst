@@ -244,7 +244,7 @@ adc_lane2p, 2p+1        north    centred on partition p, file order, 1.92 um
 core_clk                north    middle of the edge
 cor_lane2p, 2p+1        south    centred below partition p, file order
 cor_valid               south    middle of the edge
-fbus_in*, fbus_in_valid west     upward from the bottom of the core, 0.84 um
+fbus_in, fbus_in_valid  west     upward from the bottom of the core, 0.84 um
 fbus_out*               east     upward from the bottom of the core
 core_rst_n              north    beside core_clk, with the analog core's
                                  signals, since its test-mode path into

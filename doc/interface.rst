@@ -187,7 +187,7 @@ tuning commit and dump      A commit whose broadcast reaches the partition pins
 CMD.CAPTURE while busy      Ignored.
 CMD.TUNE while pending      Sends the current ``TUNE_W`` again. The commit still
                             takes effect at the next dump.
-writes of CMD bits together Each bit acts. An apply and a capture in one write
+CMD bits written together   Each bit acts. An apply and a capture in one write
                             are independent.
 STATUS and a pass           STATUS changes only at the end of each pass.
 ==========================  ===================================================
