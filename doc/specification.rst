@@ -502,8 +502,27 @@ register placed at the SRAM's pins.
 Floorplan
 ---------
 
-The die is a 3:1 rectangle. Its sizes are derived from the first synthesis
-in the floorplan document (Driggs-TSC floorplan), and fixed at RTL freeze.
+The die is a 3:1 rectangle. Its sizes are derived from the synthesized
+partition in the floorplan document (Driggs-TSC floorplan), and are fixed at
+RTL freeze as below. The partition's core holds its cells, counted at their
+scan twins' area, and its two SRAMs at 54% utilization; the die follows from
+four partitions, the channels, the bands and the west region.
+
+========================  ======================  ============================
+Item                      Size                    From
+========================  ======================  ============================
+partition core            995.52 x 1285.20 um     1,279,442 um2 at 54.01%
+partition outline         1005.12 x 1292.76 um    core and its margins
+die                       4785.12 x 1595.16 um    3:1, 7.633 mm2
+core of the die           4744.80 x 1557.36 um    ring margins of 20.16 and
+                                                  18.90 um
+west region               525.12 um wide          core width less partitions
+                                                  and channels (at least 500)
+channels                  39.84 um, five          west of, between and east of
+                                                  the partitions
+north band                181.44 um               48 rows, at least 180 um
+south band                83.16 um                22 rows, at least 80 um
+========================  ======================  ============================
 
 - West region, at least 500 um wide, full height: APB slave, register bank,
   dump reader, CORDIC, loop, shadow delays, logger and the two 256x32 SRAMs
