@@ -27,8 +27,8 @@ step() {
 step model python3 -m pytest -q model/test_model.py
 
 # FUNCTION
-step signoff_top signoff run signoff/driggs_tsc.toml --only lock,design,bench -j 4 --out build/signoff/ci_top
-step signoff_pair signoff run signoff/lane_pair.toml --only lock,design,bench -j 4 --out build/signoff/ci_pair
+step signoff_top signoff run signoff/driggs_tsc.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_top
+step signoff_pair signoff run signoff/lane_pair.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci_pair
 step mutants_top signoff run signoff/driggs_tsc.toml --only mutants -j 8 --out build/signoff/ci_mutants_top
 step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out build/signoff/ci_mutants_pair
 
