@@ -1,4 +1,20 @@
 name,figure,value
+driggs_tsc,bench_cycles,33820
+driggs_tsc,bench_lane_samples_per_cycle,1
+driggs_tsc,bench_latency_cycles,15
+driggs_tsc,cell_area_um2,244106
+driggs_tsc,core_area_um2,7.38936e+06
+driggs_tsc,die_area_um2,7.63303e+06
+driggs_tsc,excepted_endpoints,3554
+driggs_tsc,exceptions,16
+driggs_tsc,hold_slack_ns,0.075068
+driggs_tsc,max_delays_ns,7.5
+driggs_tsc,period_ns,7.5
+driggs_tsc,power_mw,181.327
+driggs_tsc,setup_slack_ns,0.746449
+driggs_tsc,synth_cells,5696
+driggs_tsc,timed_endpoints,11879
+driggs_tsc,wire_length_um,2.47291e+06
 lane_pair,bench_cycles,33820
 lane_pair,bench_lane_samples_per_cycle,1
 lane_pair,bench_latency_cycles,15

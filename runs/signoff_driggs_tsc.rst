@@ -53,3 +53,36 @@ samples per lane, cycle  1
 =======================  ============
 
 The two open items stand in ``signoff/pending``.
+
+Second whole run (top-k, with --record)
+---------------------------------------
+
+After the partition's whole run passed, the top's whole run was made again
+on the same files with ``--record`` (about 30 minutes with 8 jobs). Every
+check passed; the two failures were the pending rows themselves, which no
+longer covered a failing item::
+
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  mutants      2 of 2 items passed, 524 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/lane_pair: nothing fails under the pending row driggs_tsc:levels:lane_pair: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row driggs_tsc:record: remove the row
+   SIGNOFF FAIL driggs_tsc (not signed off): 29 passed; failed: levels, record; not applicable: frozen, rebuilt, faults
+
+The rows were removed, and ``--only lock,levels`` then passed. The run wrote
+the top's figures into ``runs/signoff.csv``. A whole run that gives SIGNOFF
+PASS in one piece with the rows removed is the next step; flat timing
+(own check, ``runs/flat_timing.rst``) still stands open, so the design is
+not signed off.
+
+=======================  ============
+Figure                   top-k
+=======================  ============
+setup slack              +0.746 ns
+hold slack               +0.075 ns
+power                    181.3 mW
+timed endpoints          11,879
+=======================  ============
