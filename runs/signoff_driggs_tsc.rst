@@ -86,3 +86,16 @@ hold slack               +0.075 ns
 power                    181.3 mW
 timed endpoints          11,879
 =======================  ============
+
+Third whole run (top-k)
+-----------------------
+
+With the stale rows removed, a third whole run on the same files (6 jobs,
+about 30 minutes) gave the verdict in one piece, with the record compared
+against ``runs/signoff.csv``::
+
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels of the frozen design now give SIGNOFF PASS. The project's flat
+timing check still fails (``runs/flat_timing.rst``), so the design is not yet
+signed off as a whole.
