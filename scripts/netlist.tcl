@@ -68,7 +68,7 @@ proc declared_bits {declaration} {
 # Port directions of every cell, and which cells are plain buffers or
 # inverters, from the bodies of the kit's cell models.
 proc read_cells {path} {
-    global cell_outputs cell_kind
+    global cell_outputs cell_inputs cell_kind
     set text [strip_comments [read_text $path]]
     foreach chunk [split [string map {endmodule \x01} $text] \x01] {
         if {![regexp {\mmodule\s+(\w+)\s*\([^;]*\);(.*)$} $chunk -> name body]} {
@@ -83,6 +83,7 @@ proc read_cells {path} {
             lappend inputs {*}[declared_bits $names]
         }
         set cell_outputs($name) $outputs
+        set cell_inputs($name) $inputs
         regsub -all {specify.*?endspecify} $body "" logic
         set gates [regexp -all -inline {\m(buf|not|and|or|nand|nor|xor|xnor|bufif[01]|notif[01]|\w+)\s*\(} $logic]
         set cell_kind($name) other
@@ -98,14 +99,21 @@ proc read_cells {path} {
     if {[array size cell_outputs] == 0} {
         fail "no cell models in $path"
     }
+    set cell_inputs(assign) A
+    set cell_outputs(assign) X
+    set cell_kind(assign) buffer
 }
 
 # NETLIST
 # Fills inst_cell, inst_pins, net_loads, net_driver and the port lists of the
-# named module. Each assign becomes a buffer.
+# named module. Each assign becomes a buffer. A pin of a block (a module read
+# before, see read_block) is split into one pin a bit.
 proc read_netlist {path top} {
-    global cell_outputs cell_kind inst_cell inst_pins net_loads net_driver
-    global module_inputs module_outputs statement_of
+    global cell_outputs inst_cell inst_pins net_loads net_driver net_range
+    global module_inputs module_outputs block_ranges
+    foreach name {inst_cell inst_pins net_loads net_driver net_range} {
+        array unset $name
+    }
     set text [strip_comments [read_text $path]]
     if {![regexp -indices "\\mmodule\\s+\\\\?$top\\M\[^;\]*;" $text header]} {
         fail "no module $top in $path"
@@ -124,24 +132,25 @@ proc read_netlist {path top} {
         if {$statement eq ""} {
             continue
         }
-        if {[regexp {^input\s+(.*)$} $statement -> names]} {
-            lappend module_inputs {*}[declared_bits $names]
+        if {[regexp {^(input|output)\s+(.*)$} $statement -> direction names]} {
+            note_range $names
+            lappend module_${direction}s {*}[declared_bits $names]
             continue
         }
-        if {[regexp {^output\s+(.*)$} $statement -> names]} {
-            lappend module_outputs {*}[declared_bits $names]
-            continue
-        }
-        if {[regexp {^(wire|inout|reg|supply[01]|tri)\M} $statement]} {
+        if {[regexp {^(wire|inout|reg|supply[01]|tri)\M(.*)$} $statement -> kind names]} {
+            note_range $names
             continue
         }
         if {[regexp {^assign\s+(.*?)\s*=\s*(.*)$} $statement -> left right]} {
-            set lefts [concat_parts $left]
-            set rights [concat_parts $right]
+            set lefts [expression_bits $left]
+            set rights [expression_bits $right]
             if {[llength $lefts] != [llength $rights]} {
                 fail "cannot split the assignment $statement"
             }
             foreach target $lefts source $rights {
+                if {$source eq "" || $target eq ""} {
+                    continue
+                }
                 set inst "assign[incr assigns]"
                 set inst_cell($inst) assign
                 set inst_pins($inst) [list A $source X $target]
@@ -157,35 +166,97 @@ proc read_netlist {path top} {
         set inst_cell($inst) $cell
         set pins {}
         foreach {match pin expression} [regexp -all -inline {\.(\w+)\s*\(([^()]*)\)} $connections] {
-            set net [net_name $expression]
-            if {$net eq "" || [string index $net 0] eq "\{"} {
-                continue
-            }
-            lappend pins $pin $net
-            if {[info exists cell_outputs($cell)] && $pin in $cell_outputs($cell)} {
-                set net_driver($net) [list $inst $pin]
+            if {[info exists block_ranges($cell)]} {
+                set pairs [block_pin_bits $cell $pin $expression]
             } else {
-                lappend net_loads($net) [list $inst $pin]
+                set pairs [list $pin [net_name $expression]]
+            }
+            foreach {bit net} $pairs {
+                if {$net eq "" || [string index $net 0] eq "\{"} {
+                    continue
+                }
+                lappend pins $bit $net
+                if {[info exists cell_outputs($cell)] && $bit in $cell_outputs($cell)} {
+                    set net_driver($net) [list $inst $bit]
+                } else {
+                    lappend net_loads($net) [list $inst $bit]
+                }
             }
         }
         set inst_pins($inst) $pins
     }
-    if {[info exists cell_kind]} {
-        set cell_kind(assign) buffer
+}
+
+# Ranges of a declaration such as "[3:0] scan_in, scan_out".
+proc note_range {declaration} {
+    global net_range
+    if {![regexp {^\s*(?:wire|reg|logic)?\s*\[\s*(\d+)\s*:\s*(\d+)\s*\](.*)$} $declaration -> msb lsb names]} {
+        return
+    }
+    foreach name [split $names ","] {
+        set name [net_name $name]
+        if {$name ne ""} {
+            set net_range($name) [list $msb $lsb]
+        }
     }
 }
 
-# Parts of "{a, b[2]}" or of a single name, most significant first.
-proc concat_parts {expression} {
+proc range_bits {name msb lsb} {
+    set bits {}
+    set step [expr {$msb >= $lsb ? -1 : 1}]
+    for {set bit $msb} {1} {incr bit $step} {
+        lappend bits "$name\[$bit\]"
+        if {$bit == $lsb} {
+            break
+        }
+    }
+    return $bits
+}
+
+# Bits of a connection, most significant first. A bit of a constant is an
+# empty name.
+proc expression_bits {expression} {
+    global net_range
     set expression [string trim $expression]
     if {[regexp {^\{(.*)\}$} $expression -> inner]} {
-        set parts {}
+        set bits {}
         foreach part [split $inner ","] {
-            lappend parts [net_name $part]
+            lappend bits {*}[expression_bits $part]
         }
-        return $parts
+        return $bits
     }
-    return [list [net_name $expression]]
+    if {[regexp {^(\d+)\s*'[sS]?[bBoOdDhH]} $expression -> width]} {
+        return [lrepeat $width ""]
+    }
+    if {[string index $expression 0] ne "\\"
+        && [regexp {^([A-Za-z_][\w$]*)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]$} $expression -> name msb lsb]} {
+        return [range_bits $name $msb $lsb]
+    }
+    set name [net_name $expression]
+    if {[info exists net_range($name)]} {
+        return [range_bits $name {*}$net_range($name)]
+    }
+    return [list $name]
+}
+
+proc block_pin_bits {cell pin expression} {
+    global block_ranges
+    set bits [expression_bits $expression]
+    if {![dict exists $block_ranges($cell) $pin]} {
+        if {[llength $bits] != 1} {
+            fail "pin $pin of $cell takes one bit, not [llength $bits]"
+        }
+        return [list $pin [lindex $bits 0]]
+    }
+    set pins [range_bits $pin {*}[dict get $block_ranges($cell) $pin]]
+    if {[llength $pins] != [llength $bits]} {
+        fail "pin $pin of $cell takes [llength $pins] bits, not [llength $bits]"
+    }
+    set pairs {}
+    foreach bit $pins net $bits {
+        lappend pairs $bit $net
+    }
+    return $pairs
 }
 
 proc pin_net {inst pin} {
@@ -201,11 +272,71 @@ proc is_scan_flop {inst} {
     return [dict exists $inst_pins($inst) $scan_data_pin]
 }
 
+# CLOCKS
+# The input port behind a clock net, through buffers, inverters and clock
+# gates, and the number of inversions on the way (0 or 1).
+proc clock_of_net {net} {
+    global net_driver inst_cell cell_kind cell_inputs input_ports clock_memo
+    set path {}
+    set inversions 0
+    for {set step 0} {$step < 1000} {incr step} {
+        if {[info exists clock_memo($net)]} {
+            lassign $clock_memo($net) port rest
+            set inversions [expr {$inversions ^ $rest}]
+            break
+        }
+        if {[dict exists $input_ports $net]} {
+            set port $net
+            break
+        }
+        if {![info exists net_driver($net)]} {
+            return [list "" "nothing drives $net"]
+        }
+        set inst [lindex $net_driver($net) 0]
+        set cell $inst_cell($inst)
+        set kind [expr {[info exists cell_kind($cell)] ? $cell_kind($cell) : "other"}]
+        lappend path $net $inversions
+        if {$kind eq "buffer" || $kind eq "inverter"} {
+            set net [pin_net $inst [lindex $cell_inputs($cell) 0]]
+            if {$kind eq "inverter"} {
+                set inversions [expr {!$inversions}]
+            }
+        } elseif {[lindex $net_driver($net) 1] eq "GCLK"} {
+            set net [pin_net $inst CLK]
+        } else {
+            return [list "" "$net comes from $inst ($cell)"]
+        }
+    }
+    if {$step == 1000} {
+        return [list "" "the clock loops at $net"]
+    }
+    foreach {seen before} $path {
+        set clock_memo($seen) [list $port [expr {$inversions ^ $before}]]
+    }
+    return [list $port $inversions]
+}
+
+# Adds flops to the last run of a chain, or starts a run where the clock or
+# the edge changes. A run is {clock falling count first}.
+proc add_run {runsName clock falling count first} {
+    upvar $runsName runs
+    if {[llength $runs] > 0} {
+        lassign [lindex $runs end] last_clock last_falling last_count
+        if {$last_clock eq $clock && $last_falling == $falling} {
+            lset runs end 2 [expr {$last_count + $count}]
+            return
+        }
+    }
+    lappend runs [list $clock $falling $count $first]
+}
+
 # SCAN CHAINS
-# Every scan data pin and scan output reached from a net through buffers and
-# inverters, each with the number of inversions on the way (0 or 1).
+# Every scan data pin, block scan input and scan output reached from a net
+# through buffers and inverters, each with the number of inversions on the
+# way (0 or 1).
 proc reach {start inverted} {
-    global net_loads inst_cell inst_pins cell_kind cell_outputs module_outputs scan_data_pin scan_outputs
+    global net_loads inst_cell inst_pins cell_kind cell_outputs scan_data_pin scan_outputs
+    global block_chains scan_in_pattern
     set found {}
     set seen [dict create]
     set pending [list [list $start $inverted]]
@@ -227,13 +358,14 @@ proc reach {start inverted} {
             set cell $inst_cell($inst)
             set kind [expr {[info exists cell_kind($cell)] ? $cell_kind($cell) : "other"}]
             if {$kind eq "buffer" || $kind eq "inverter"} {
-                set output [expr {$cell eq "assign" ? "X" : [lindex $cell_outputs($cell) 0]}]
-                set next [pin_net $inst $output]
+                set next [pin_net $inst [lindex $cell_outputs($cell) 0]]
                 if {$next ne ""} {
                     lappend pending [list $next [expr {$kind eq "inverter" ? !$parity : $parity}]]
                 }
             } elseif {$pin eq $scan_data_pin} {
                 lappend found [list flop $inst $parity]
+            } elseif {[info exists block_chains($cell)] && [regexp $scan_in_pattern $pin -> index]} {
+                lappend found [list block $inst $parity $index]
             }
         }
     }
@@ -243,20 +375,23 @@ proc reach {start inverted} {
 proc describe {found} {
     set names {}
     foreach item $found {
-        lappend names [lindex $item 1]
+        lassign $item type name parity index
+        lappend names [expr {$type eq "block" ? "$name chain $index" : $name}]
     }
     return [join $names ", "]
 }
 
 proc trace_chain {index scan_in scan_out} {
-    global data_outputs inst_pins
-    set flops_seen [dict create]
+    global data_outputs inst_cell block_chains on_chain
     set start "$scan_in\[$index\]"
     set end "$scan_out\[$index\]"
     set flops {}
+    set through {}
+    set runs {}
+    set length 0
     set parity 0
     set found [reach $start 0]
-    set where "$start"
+    set where $start
     while 1 {
         if {[llength $found] == 0} {
             return [list error "chain $index is cut after $where: no scan data pin or $end follows"]
@@ -264,19 +399,53 @@ proc trace_chain {index scan_in scan_out} {
         if {[llength $found] > 1} {
             return [list error "chain $index forks after $where: [describe $found]"]
         }
-        lassign [lindex $found 0] type name step
+        lassign [lindex $found 0] type name step block_index
         set parity [expr {$parity ^ $step}]
         if {$type eq "port"} {
             if {$name ne $end} {
                 return [list error "chain $index from $start ends on $name"]
             }
-            return [list ok [llength $flops] $parity [lindex $flops 0] [lindex $flops end]]
+            return [list ok [dict create length $length parity $parity runs $runs flops $flops through $through]]
         }
-        if {[dict exists $flops_seen $name]} {
+
+        if {$type eq "block"} {
+            set key "$name chain $block_index"
+            if {[dict exists $on_chain $key]} {
+                return [list error "chain $index passes $key, which chain [dict get $on_chain $key] has passed"]
+            }
+            dict set on_chain $key $index
+            set segment [lindex $block_chains($inst_cell($name)) $block_index]
+            lappend through "$name/$block_index"
+            incr length [dict get $segment length]
+            set parity [expr {$parity ^ [dict get $segment parity]}]
+            foreach run [dict get $segment runs] {
+                lassign $run port falling count first
+                lassign [clock_of_net [pin_net $name $port]] clock inversions
+                if {$clock eq ""} {
+                    return [list error "chain $index: pin $port of $name has no clock ($inversions)"]
+                }
+                add_run runs $clock [expr {$falling ^ $inversions}] $count "$name/$first"
+            }
+            set where $key
+            set net [pin_net $name "$scan_out\[$block_index\]"]
+            set found {}
+            if {$net ne ""} {
+                set found [reach $net 0]
+            }
+            continue
+        }
+
+        if {[dict exists $on_chain $name]} {
             return [list error "chain $index loops back to $name"]
         }
-        dict set flops_seen $name 1
+        dict set on_chain $name $index
         lappend flops $name
+        incr length
+        lassign [clock_of_net [pin_net $name CLK]] clock inversions
+        if {$clock eq ""} {
+            return [list error "chain $index: $name has no clock ($inversions)"]
+        }
+        add_run runs $clock $inversions 1 $name
         set where $name
         set found {}
         foreach {pin inversion} $data_outputs {
@@ -288,21 +457,45 @@ proc trace_chain {index scan_in scan_out} {
     }
 }
 
-proc chains_command {arguments} {
-    global module_inputs inst_pins
-    set options [dict create --scan-in scan_in --scan-out scan_out --svh "" --table ""]
-    set netlist [parse_options $arguments options {--cells --top}]
-    read_cells [dict get $options --cells]
-    set top [dict get $options --top]
-    read_netlist $netlist $top
-    set scan_in [dict get $options --scan-in]
-    set scan_out [dict get $options --scan-out]
-    set ::scan_outputs [dict create]
-    foreach port $::module_outputs {
-        if {[string match "$scan_out\\\[*" $port]} {
-            dict set ::scan_outputs $port 1
+# One clock a chain, and falling-edge flops only ahead of the rising-edge
+# ones. A falling-edge flop behind a rising-edge flop takes the same bit in
+# the same cycle, so the chain shifts one cycle short of its flop count.
+proc check_runs {index runs} {
+    set clocks [lsort -unique [lmap run $runs {lindex $run 0}]]
+    if {[llength $clocks] > 1} {
+        return "chain $index mixes the clocks [join $clocks { and }]"
+    }
+    set rising ""
+    foreach run $runs {
+        lassign $run clock falling count first
+        if {!$falling && $rising eq ""} {
+            set rising $first
+        }
+        if {$falling && $rising ne ""} {
+            return "chain $index: falling-edge flop $first follows rising-edge flop $rising"
         }
     }
+    return ""
+}
+
+# Traces every chain of the module read last. Returns the report lines, the
+# errors and the traced chains.
+proc trace_module {netlist top scan_in scan_out through} {
+    global module_inputs module_outputs inst_pins inst_cell block_chains on_chain
+    global scan_outputs input_ports clock_memo scan_in_pattern
+    array unset clock_memo
+    set on_chain [dict create]
+    set scan_outputs [dict create]
+    foreach port $module_outputs {
+        if {[string match "$scan_out\\\[*" $port]} {
+            dict set scan_outputs $port 1
+        }
+    }
+    set input_ports [dict create]
+    foreach port $module_inputs {
+        dict set input_ports $port 1
+    }
+    set scan_in_pattern "^[regsub -all {\W} $scan_in {\\&}]\\\[(\\d+)\\\]$"
 
     set count 0
     while {"$scan_in\[$count\]" in $module_inputs} {
@@ -312,35 +505,146 @@ proc chains_command {arguments} {
         fail "$top has no input $scan_in"
     }
 
-    set lengths {}
-    set parities {}
+    set chains {}
     set rows {}
     set errors {}
-    set chained 0
     for {set index 0} {$index < $count} {incr index} {
-        set result [trace_chain $index $scan_in $scan_out]
-        if {[lindex $result 0] eq "error"} {
-            lappend errors [lindex $result 1]
+        lassign [trace_chain $index $scan_in $scan_out] status result
+        if {$status eq "error"} {
+            lappend errors $result
+            lappend chains {}
             continue
         }
-        lassign $result status length parity first last
-        lappend lengths $length
-        lappend parities $parity
-        lappend rows [format "%-6d %7d  %-9s %s -> %s" $index $length [expr {$parity ? "yes" : "no"}] $first $last]
-        incr chained $length
+        lappend chains $result
+        set runs [dict get $result runs]
+        set problem [check_runs $index $runs]
+        if {$problem ne ""} {
+            lappend errors $problem
+        }
+        set falling 0
+        foreach run $runs {
+            if {[lindex $run 1]} {
+                incr falling [lindex $run 2]
+            }
+        }
+        set flops [dict get $result flops]
+        if {[dict get $result length] == 0} {
+            lappend errors "chain $index holds no flop"
+        }
+        set row [format "%-6d %7d %8d  %-9s %-9s %5d" $index [dict get $result length] $falling \
+            [expr {[dict get $result parity] ? "yes" : "no"}] [lindex $runs 0 0] [llength $flops]]
+        if {[llength $flops] > 0} {
+            append row "  [lindex $flops 0] -> [lindex $flops end]"
+        }
+        if {[llength [dict get $result through]] > 0} {
+            append row "  after [join [dict get $result through] { }]"
+        }
+        lappend rows $row
     }
 
+    # Every scan flop and every chain of every block on a chain
     set scan_flops 0
-    foreach inst [array names inst_pins] {
+    set missing {}
+    set blocks {}
+    foreach inst [lsort [array names inst_pins]] {
         if {[is_scan_flop $inst]} {
             incr scan_flops
+            if {![dict exists $on_chain $inst]} {
+                lappend missing $inst
+            }
+        } elseif {[info exists block_chains($inst_cell($inst))]} {
+            lappend blocks $inst
+            for {set chain 0} {$chain < [llength $block_chains($inst_cell($inst))]} {incr chain} {
+                if {![dict exists $on_chain "$inst chain $chain"]} {
+                    lappend errors "chain $chain of $inst is on no chain of $top"
+                }
+            }
+        }
+    }
+    if {[llength $missing] > 0} {
+        lappend errors "[llength $missing] scan flops are on no chain: [join [lrange $missing 0 4] {, }]"
+    }
+
+    # Chain k through chain k of each listed block, in the listed order
+    foreach inst $through {
+        if {$inst ni $blocks} {
+            fail "$inst is no block instance of $top"
+        }
+    }
+    if {[llength $through] > 0} {
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            if {$chain eq {}} {
+                continue
+            }
+            set first [lindex $through 0]
+            set expected {}
+            if {$index < [llength $block_chains($inst_cell($first))]} {
+                set expected [lmap inst $through {string cat $inst / $index}]
+            }
+            if {[dict get $chain through] ne $expected} {
+                set passed [expr {[llength [dict get $chain through]] ? [join [dict get $chain through] " "] : "no block"}]
+                set wanted [expr {[llength $expected] ? [join $expected " "] : "no block"}]
+                lappend errors "chain $index passes $passed, not $wanted"
+            }
         }
     }
 
+    set chained [expr {$scan_flops - [llength $missing]}]
     set report [list "netlist $netlist, module $top" \
-        "scan flops $scan_flops, on chains $chained" \
-        [format "%-6s %7s  %-9s %s" chain length inverted "first -> last"] {*}$rows]
+        "scan flops $scan_flops, on chains $chained"]
+    foreach inst $blocks {
+        set lengths [lmap chain $block_chains($inst_cell($inst)) {dict get $chain length}]
+        lappend report "block $inst ($inst_cell($inst)), chains of [join $lengths {, }] flops"
+    }
+    lappend report [format "%-6s %7s %8s  %-9s %-9s %5s  %s" chain length falling inverted clock own "first -> last of its own flops"] {*}$rows
+    return [list $report $errors $chains $count]
+}
+
+# Reads a block's netlist and traces its chains, which the netlist above
+# then takes as segments of its own.
+proc read_block {path scan_in scan_out} {
+    global block_chains block_ranges cell_outputs cell_inputs cell_kind module_inputs module_outputs net_range
+    if {![regexp {\mmodule\s+\\?([\w$]+)} [strip_comments [read_text $path]] -> block]} {
+        fail "no module in $path"
+    }
+    read_netlist $path $block
+    lassign [trace_module $path $block $scan_in $scan_out {}] report errors chains
     puts [join $report "\n"]
+    if {[llength $errors] > 0} {
+        fail "in $block: [join $errors "\n"]"
+    }
+    set block_chains($block) $chains
+    set cell_outputs($block) $module_outputs
+    set cell_inputs($block) $module_inputs
+    set cell_kind($block) other
+    set block_ranges($block) [dict create]
+    foreach port [concat $module_inputs $module_outputs] {
+        regsub {\[\d+\]$} $port "" port
+        if {[info exists net_range($port)]} {
+            dict set block_ranges($block) $port $net_range($port)
+        }
+    }
+    return $report
+}
+
+proc chains_command {arguments} {
+    global module_inputs
+    set options [dict create --scan-in scan_in --scan-out scan_out --svh "" --table "" --block {} --through {}]
+    set netlist [parse_options $arguments options {--cells --top} {--block}]
+    read_cells [dict get $options --cells]
+    set scan_in [dict get $options --scan-in]
+    set scan_out [dict get $options --scan-out]
+    set report {}
+    foreach block [dict get $options --block] {
+        lappend report {*}[read_block $block $scan_in $scan_out] ""
+    }
+
+    set top [dict get $options --top]
+    read_netlist $netlist $top
+    lassign [trace_module $netlist $top $scan_in $scan_out [dict get $options --through]] lines errors chains count
+    lappend report {*}$lines
+    puts [join $lines "\n"]
     if {[llength $errors] > 0} {
         puts stderr [join $errors "\n"]
         exit 1
@@ -349,6 +653,8 @@ proc chains_command {arguments} {
         write_text [dict get $options --table] "[join $report "\n"]\n"
     }
     if {[dict get $options --svh] ne ""} {
+        set lengths [lmap chain $chains {dict get $chain length}]
+        set parities [lmap chain $chains {dict get $chain parity}]
         set lines [list "`define SCAN_DUT $top"]
         if {"apb_clk" in $module_inputs} {
             lappend lines "`define SCAN_APB_CLOCK"
@@ -429,12 +735,15 @@ proc write_text {path text} {
     close $channel
 }
 
-proc parse_options {arguments optionsName required} {
+proc parse_options {arguments optionsName required {repeatable {}}} {
     upvar $optionsName options
     set rest {}
     while {[llength $arguments] > 0} {
         set arguments [lassign $arguments word]
-        if {[string match --* $word]} {
+        if {$word in $repeatable} {
+            set arguments [lassign $arguments value]
+            dict lappend options $word $value
+        } elseif {[string match --* $word]} {
             set arguments [lassign $arguments value]
             dict set options $word $value
         } else {
@@ -460,7 +769,8 @@ switch -- [lindex $argv 0] {
         drop_reset_command [lrange $argv 1 end]
     }
     default {
-        fail "usage: netlist.tcl chains --cells CELLS.v --top MODULE \[--svh FILE\] \[--table FILE\] NETLIST
+        fail "usage: netlist.tcl chains --cells CELLS.v --top MODULE \[--block BLOCK.v\]... \[--through \"INSTANCE...\"\]
+                     \[--svh FILE\] \[--table FILE\] NETLIST
        netlist.tcl drop-reset --cells CELLS.v --register NAME|--port PORT --output FILE NETLIST"
     }
 }
