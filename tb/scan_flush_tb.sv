@@ -48,8 +48,13 @@ module scan_flush_tb;
   endfunction
 
   // SHIFT AND COMPARE
-  // scan_in changes at the falling edge, so the bit driven before rising edge
-  // n is seen at scan_out at falling edge n + length.
+  // scan_in changes a quarter period after the falling edge and scan_out is
+  // read a quarter period after the rising edge, away from both edges: a
+  // chain led by falling-edge flops must take each bit at the next falling
+  // edge, not race for it. The bit driven before rising edge n is read after
+  // rising edge n + length - 1 on every chain that is stitched as traced.
+  localparam realtime QUARTER = SHIFT_PERIOD / 4.0;
+
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
@@ -63,11 +68,13 @@ module scan_flush_tb;
     end
 
     @(negedge shift_clk);
+    #(QUARTER);
     for (int chain = 0; chain < CHAINS; chain++)
       scan_in[chain] = pattern_bit(chain, 0);
 
     for (int cycle = 1; cycle <= SHIFT_CYCLES; cycle++) begin
-      @(negedge shift_clk);
+      @(posedge shift_clk);
+      #(QUARTER);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= CHAIN_LENGTH[chain]) begin
           logic expected;
@@ -79,8 +86,12 @@ module scan_flush_tb;
               first_mismatch[chain] = cycle;
           end
         end
-        scan_in[chain] = pattern_bit(chain, cycle);
       end
+
+      @(negedge shift_clk);
+      #(QUARTER);
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = pattern_bit(chain, cycle);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
