@@ -1,9 +1,12 @@
 # SCAN FLUSH
 # make scan-flush-lane_pair NETLIST=FILE traces the stitched chains of a
 # partition netlist (scripts/netlist.tcl) and shifts a pattern through every
-# chain in poppy with tb/scan_flush_tb.sv, scan_en and test_mode high. Cell
-# and SRAM models are those of the reset check (xcheck.mk). make
-# scan-flush-check runs the same steps on the fixtures in tests/cases.
+# chain in poppy with tb/scan_flush_tb.sv, scan_en and test_mode high. make
+# scan-flush-driggs_tsc TOP_NETLIST=FILE PAIR_NETLIST=FILE does the same for
+# the top's eight chains with the partition's netlist linked under it, with
+# both clocks shifting. Cell and SRAM models are those of the reset check
+# (xcheck.mk). make scan-flush-check runs the same steps on the fixtures in
+# tests/cases.
 
 SCAN_DIR     ?= build/scan
 SCAN_SEED    ?= 1
@@ -11,13 +14,18 @@ SCAN_TIMEOUT ?= 600
 SCAN_CELLS    = $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCAN_BENCH    = tb/scan_flush_tb.sv
 
-# $(1) run folder, $(2) module, $(3) netlist. Copies the netlist first, so
-# that the trace and the shift see the same file while a layout rewrites it.
+# $(1) run folder, $(2) module, $(3) netlist, $(4) netlist of the blocks
+# that it instantiates, $(5) those instances in chain order. Copies the
+# netlists first, so that the trace and the shift see the same files while a
+# layout rewrites them.
 define scan_trace
 	@rm -rf $(1)
 	@mkdir -p $(1)
+	@for file in $(3) $(4); do test -s $$file || { echo "FAIL $(1): no netlist $$file"; exit 1; }; done
 	cp $(3) $(1)/netlist.v
+	$(if $(4),cp $(4) $(1)/block.v)
 	tclsh scripts/netlist.tcl chains --cells $(SCAN_CELLS) --top $(2) \
+	  $(if $(4),--block $(1)/block.v --through "$(5)") \
 	  --svh $(1)/chains.svh --table $(1)/chains.txt $(1)/netlist.v
 endef
 
@@ -38,7 +46,40 @@ define scan_pass
 	fi
 endef
 
-.PHONY: scan-flush-lane_pair scan-flush-check
+# $(1) run folder, $(2) module, $(3) bad netlist, $(4) block netlist, $(5)
+# block instances, $(6) the trace's message. The trace must refuse the
+# netlist with that message.
+define scan_refused
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@if tclsh scripts/netlist.tcl chains --cells $(SCAN_CELLS) --top $(2) \
+	    $(if $(4),--block $(4) --through "$(5)") $(3) > $(1)/trace.log 2>&1; then \
+	  echo "FAIL: the trace accepted $(3)"; exit 1; \
+	elif grep -qF "$(6)" $(1)/trace.log; then \
+	  echo "PASS: the trace refused $(3)"; grep -hF "$(6)" $(1)/trace.log; \
+	else \
+	  echo "FAIL: the trace stopped on $(3) for another reason"; cat $(1)/trace.log; exit 1; \
+	fi
+endef
+
+# $(1) run folder, $(2) design files, $(3) folder of the good chains.svh, $(4)
+# the chain that must show wrong bits. A time-out or a build fault is no
+# proof of the check.
+define scan_found
+	$(call scan_sim,$(1),$(2),$(3))
+	@if [ "$$(cat $(1)/exit)" = 1 ] && grep -qx "SCAN FLUSH FAIL" $(1)/sim.log \
+	    && grep -q "chain $(4): first wrong bit" $(1)/sim.log; then \
+	  echo "PASS: the shift found the fault on chain $(4)"; \
+	else \
+	  echo "FAIL: the shift passed the fault on chain $(4) (exit $$(cat $(1)/exit))"; tail -15 $(1)/sim.log; exit 1; \
+	fi
+endef
+
+TOP_NETLIST     ?= build/driggs_tsc/final/final.v
+PAIR_NETLIST    ?= build/lane_pair/final/final.v
+SCAN_PARTITIONS  = u_pair0 u_pair1 u_pair2 u_pair3
+
+.PHONY: scan-flush-lane_pair scan-flush-driggs_tsc scan-flush-check
 
 scan-flush-lane_pair: NETLIST ?= build/lane_pair/final/final.v
 scan-flush-lane_pair:
@@ -46,27 +87,28 @@ scan-flush-lane_pair:
 	$(call scan_sim,$(SCAN_DIR)/lane_pair,$(SCAN_DIR)/lane_pair/netlist.v,$(SCAN_DIR)/lane_pair)
 	$(call scan_pass,$(SCAN_DIR)/lane_pair)
 
-# The fixture has one chain of six flops, with a clock gate, three inversions
-# and an assign on the way. Its cut copy must be refused by the trace, and
-# must also fail the shift when given the whole fixture's chain length.
+# Chains 0 to 3 of the top pass chain 0 to 3 of every partition, from u_pair0
+# to u_pair3 as the RTL connects them, before the top's own flops.
+scan-flush-driggs_tsc:
+	$(call scan_trace,$(SCAN_DIR)/driggs_tsc,driggs_tsc,$(TOP_NETLIST),$(PAIR_NETLIST),$(SCAN_PARTITIONS))
+	$(call scan_sim,$(SCAN_DIR)/driggs_tsc,$(SCAN_DIR)/driggs_tsc/block.v $(SCAN_DIR)/driggs_tsc/netlist.v,$(SCAN_DIR)/driggs_tsc)
+	$(call scan_pass,$(SCAN_DIR)/driggs_tsc)
+
+# The partition fixture has one chain of six flops, with a clock gate, three
+# inversions and an assign on the way. The top fixture runs two chains
+# through two instances of a two-chain block, one chain led by falling-edge
+# flops and one on apb_clk. Each bad copy must be refused by the trace, and
+# must also fail the shift when given the chain lengths of its good netlist.
 scan-flush-check:
 	$(call scan_trace,$(SCAN_DIR)/fixture,scan_fixture,tests/cases/scan_fixture.v)
 	$(call scan_sim,$(SCAN_DIR)/fixture,$(SCAN_DIR)/fixture/netlist.v,$(SCAN_DIR)/fixture)
 	$(call scan_pass,$(SCAN_DIR)/fixture)
-	@rm -rf $(SCAN_DIR)/fixture_cut
-	@mkdir -p $(SCAN_DIR)/fixture_cut
-	@if tclsh scripts/netlist.tcl chains --cells $(SCAN_CELLS) --top scan_fixture \
-	    tests/cases/scan_fixture_cut.v > $(SCAN_DIR)/fixture_cut/trace.log 2>&1; then \
-	  echo "FAIL: the trace accepted the cut chain"; exit 1; \
-	elif grep -q "chain 0 is cut after u_flop3" $(SCAN_DIR)/fixture_cut/trace.log; then \
-	  echo "PASS: the trace refused the cut chain"; grep -h "is cut" $(SCAN_DIR)/fixture_cut/trace.log; \
-	else \
-	  echo "FAIL: the trace stopped for another reason"; cat $(SCAN_DIR)/fixture_cut/trace.log; exit 1; \
-	fi
-	$(call scan_sim,$(SCAN_DIR)/fixture_cut,tests/cases/scan_fixture_cut.v,$(SCAN_DIR)/fixture)
-	@if [ "$$(cat $(SCAN_DIR)/fixture_cut/exit)" = 1 ] && grep -qx "SCAN FLUSH FAIL" $(SCAN_DIR)/fixture_cut/sim.log \
-	    && grep -q "chain 0: first wrong bit" $(SCAN_DIR)/fixture_cut/sim.log; then \
-	  echo "PASS: the shift found the cut chain"; \
-	else \
-	  echo "FAIL: the shift passed the cut chain (exit $$(cat $(SCAN_DIR)/fixture_cut/exit))"; tail -15 $(SCAN_DIR)/fixture_cut/sim.log; exit 1; \
-	fi
+	$(call scan_refused,$(SCAN_DIR)/fixture_cut,scan_fixture,tests/cases/scan_fixture_cut.v,,,chain 0 is cut after u_flop3)
+	$(call scan_found,$(SCAN_DIR)/fixture_cut,tests/cases/scan_fixture_cut.v,$(SCAN_DIR)/fixture,0)
+	$(call scan_trace,$(SCAN_DIR)/fixture_top,scan_top_fixture,tests/cases/scan_top_fixture.v,tests/cases/scan_block_fixture.v,u_block0 u_block1)
+	$(call scan_sim,$(SCAN_DIR)/fixture_top,$(SCAN_DIR)/fixture_top/block.v $(SCAN_DIR)/fixture_top/netlist.v,$(SCAN_DIR)/fixture_top)
+	$(call scan_pass,$(SCAN_DIR)/fixture_top)
+	$(call scan_refused,$(SCAN_DIR)/fixture_top_falling,scan_top_fixture,tests/cases/scan_top_fixture_falling.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 2: falling-edge flop u_fall1 follows rising-edge flop u_core2)
+	$(call scan_found,$(SCAN_DIR)/fixture_top_falling,tests/cases/scan_block_fixture.v tests/cases/scan_top_fixture_falling.v,$(SCAN_DIR)/fixture_top,2)
+	$(call scan_refused,$(SCAN_DIR)/fixture_top_cut,scan_top_fixture,tests/cases/scan_top_fixture_cut.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 0 is cut after u_block0 chain 0)
+	$(call scan_found,$(SCAN_DIR)/fixture_top_cut,tests/cases/scan_block_fixture.v tests/cases/scan_top_fixture_cut.v,$(SCAN_DIR)/fixture_top,0)
