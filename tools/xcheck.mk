@@ -85,3 +85,45 @@ xcheck-bad-netlist: $(XCHECK_NETLIST_lane_pair) $(XCHECK_NETLIST_driggs_tsc)
 	  --register "valid_count[0]" --output $(XCHECK_DIR)/lane_pair_no_reset.v $(XCHECK_NETLIST_lane_pair)
 	$(call xcheck_sim,$(XCHECK_DIR)/bad_netlist,$(XCHECK_DIR)/lane_pair_no_reset.v $(XCHECK_NETLIST_driggs_tsc))
 	$(call xcheck_fail,$(XCHECK_DIR)/bad_netlist)
+
+# ROUTED NETLISTS
+# The same bench on the routed partition under the top's RTL, then on the
+# routed top with the routed partition linked under it, scan inputs low as in
+# every run. The netlists are copied first, as a layout may be rewriting them.
+TOP_NETLIST    ?= build/driggs_tsc/final/final.v
+PAIR_NETLIST   ?= build/lane_pair/final/final.v
+XCHECK_TOP_RTL  = $(filter-out rtl/lane_pair.sv,$(call synth_files,driggs_tsc))
+
+# $(1) folder of the copies, $(2) netlists as NAME=FILE
+define xcheck_copy
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for pair in $(2); do \
+	  file=$${pair#*=}; test -s $$file || { echo "FAIL: no netlist $$file"; exit 1; }; \
+	  cp $$file $(1)/$${pair%%=*}.v; echo "$$file -> $(1)/$${pair%%=*}.v"; \
+	done
+endef
+
+.PHONY: xcheck-routed xcheck-routed-pair xcheck-routed-top xcheck-routed-bad
+
+xcheck-routed: xcheck-routed-pair xcheck-routed-top xcheck-routed-bad
+
+xcheck-routed-pair:
+	$(call xcheck_copy,$(XCHECK_DIR)/routed_pair_inputs,lane_pair=$(PAIR_NETLIST))
+	$(call xcheck_sim,$(XCHECK_DIR)/routed_pair,$(XCHECK_TOP_RTL) $(XCHECK_DIR)/routed_pair_inputs/lane_pair.v)
+	$(call xcheck_pass,$(XCHECK_DIR)/routed_pair)
+
+xcheck-routed-top:
+	$(call xcheck_copy,$(XCHECK_DIR)/routed_top_inputs,lane_pair=$(PAIR_NETLIST) driggs_tsc=$(TOP_NETLIST))
+	$(call xcheck_sim,$(XCHECK_DIR)/routed_top,$(XCHECK_DIR)/routed_top_inputs/lane_pair.v $(XCHECK_DIR)/routed_top_inputs/driggs_tsc.v)
+	$(call xcheck_pass,$(XCHECK_DIR)/routed_top)
+
+# The routed partition with the lost reset of the bad netlist run, under the
+# routed top, must fail.
+xcheck-routed-bad:
+	$(call xcheck_copy,$(XCHECK_DIR)/routed_bad_inputs,lane_pair=$(PAIR_NETLIST) driggs_tsc=$(TOP_NETLIST))
+	tclsh scripts/netlist.tcl drop-reset --cells $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  --register "valid_count[0]" --output $(XCHECK_DIR)/routed_bad_inputs/lane_pair_no_reset.v \
+	  $(XCHECK_DIR)/routed_bad_inputs/lane_pair.v
+	$(call xcheck_sim,$(XCHECK_DIR)/routed_bad,$(XCHECK_DIR)/routed_bad_inputs/lane_pair_no_reset.v $(XCHECK_DIR)/routed_bad_inputs/driggs_tsc.v)
+	$(call xcheck_fail,$(XCHECK_DIR)/routed_bad)
