@@ -77,3 +77,20 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# OUTLINE
+# Fixed at RTL freeze: 4785.12 x 1595.16 um, 3:1, from the partitions at 54% utilization.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7633100
+
+[[goal]]
+figure = "die_width_um"
+min = 4785.0
+max = 4785.2
+
+[[goal]]
+figure = "die_height_um"
+min = 1595.0
+max = 1595.3

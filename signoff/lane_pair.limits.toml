@@ -22,3 +22,20 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# OUTLINE
+# Fixed at RTL freeze: 1005.12 x 1292.76 um, the partition at 54% utilization.
+
+[[goal]]
+figure = "die_area_um2"
+max = 1299400
+
+[[goal]]
+figure = "die_width_um"
+min = 1005.0
+max = 1005.2
+
+[[goal]]
+figure = "die_height_um"
+min = 1292.7
+max = 1292.8
