@@ -24,21 +24,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $sram_area) / $plan(utilization)}]
 
-# CORE SHAPE
-# The top die is 3:1 with four partitions in a row, so the partition width
-# follows from its height: W = 0.75 H + K, and W H is the core area.
-set offset [expr {(6.0 * $plan(partition_margin_y) + 3.0 * ($plan(south_band) + $plan(north_band))
-                   + 6.0 * $plan(top_margin_y) - 2.0 * $plan(top_margin_x)
-                   - 5.0 * $plan(channel) - $plan(west_min)) / 4.0 - 2.0 * $plan(partition_margin_x)}]
-set height [expr {(-$offset + sqrt($offset * $offset + 3.0 * $core_area)) / 1.5}]
-set core_height [snap_up $height $plan(row_height)]
-set core_width [snap_down [expr {$core_area / $core_height}] $plan(site_width)]
-
-set die_width [expr {$core_width + 2.0 * $plan(partition_margin_x)}]
-set die_height [expr {$core_height + 2.0 * $plan(partition_margin_y)}]
+# OUTLINE
+# The die is fixed (plan.tcl, derived in the floorplan document); the
+# utilization that the synthesized area gives in it is reported, and the
+# floorplan stops where it would leave too little room for the tree and the
+# repairs.
+lassign $plan(partition_die) die_width die_height
+set core_width [expr {$die_width - 2.0 * $plan(partition_margin_x)}]
+set core_height [expr {$die_height - 2.0 * $plan(partition_margin_y)}]
 set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+if {$utilization > $plan(utilization_max)} {
+  error [format "partition utilization %.1f%% in the fixed outline, above %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $plan(utilization_max)}]]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $plan(partition_margin_x) $plan(partition_margin_y) \

@@ -1,7 +1,12 @@
 # FLOORPLAN FIGURES
 # Sizes in microns. The derivation of each is in the floorplan document.
-set plan(utilization)         0.54   ;# partition cells and SRAMs over its core
-set plan(utilization_margin)  0.01   ;# allowed error after snapping to rows and sites
+# OUTLINES
+# Fixed at the RTL freeze, from the partition at 54% utilization and a 3:1
+# die. They are set as figures and no longer follow the synthesized area.
+set plan(partition_die)       {1005.12 1292.76}
+set plan(top_die)             {4785.12 1595.16}
+set plan(utilization)         0.54   ;# partition cells and SRAMs over its core, at the freeze
+set plan(utilization_max)     0.60   ;# the floorplan stops above this
 set plan(aspect)              3.0    ;# top die width over height
 
 set plan(site_width)          0.48
@@ -14,8 +19,8 @@ set plan(top_margin_y)        18.90
 
 set plan(west_min)            500.0  ;# top west region, a 417 um SRAM and its halo
 set plan(channel)             39.84  ;# plain channels beside partitions, at most 40 on the site grid
-set plan(north_band)          180.0
-set plan(south_band)          80.0
+set plan(north_band)          181.44 ;# 48 rows
+set plan(south_band)          83.16  ;# 22 rows
 
 # SRAM KEEP-OUTS
 set plan(sram_halo)           5.0    ;# hard keep-out on the sides that face logic

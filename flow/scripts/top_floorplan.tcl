@@ -56,18 +56,23 @@ set tracks_per_um [expr {$dbu / double([[$tech findLayer Metal3] getPitchY]) + $
 set trunk_band [expr {[dict size $trunks] / (0.6 * $tracks_per_um)}]
 
 # REGIONS
-# Height: south band, partition, north band, and the margins. The bands are
-# rounded up to whole rows, so partitions sit on the row grid. The north band
-# is no lower than the plan's, which also holds the input registers.
-set south_band [snap_up $plan(south_band) $plan(row_height)]
-set north_band [snap_up [expr {max($plan(north_band), $trunk_band)}] $plan(row_height)]
-set core_height [expr {$south_band + $partition_height + $north_band}]
-set die_height [expr {$core_height + 2.0 * $plan(top_margin_y)}]
-
-# Width: three times the height; the west region takes what the partitions
-# and the five channels leave.
-set die_width [snap_down [expr {$plan(aspect) * $die_height}] $plan(site_width)]
+# The die is fixed (plan.tcl, derived in the floorplan document). Its height
+# holds the south band, the partition, the north band and the margins; its
+# width the west region, the four partitions and the five channels. The
+# floorplan stops where the partition's outline or the trunks no longer fit
+# the fixed figures.
+lassign $plan(top_die) die_width die_height
 set core_width [expr {$die_width - 2.0 * $plan(top_margin_x)}]
+set core_height [expr {$die_height - 2.0 * $plan(top_margin_y)}]
+set south_band $plan(south_band)
+set north_band [expr {$core_height - $south_band - $partition_height}]
+if {abs($north_band - $plan(north_band)) > 0.005} {
+  error [format "north band %.2f um, the plan has %.2f um: the partition is %.2f um high" \
+    $north_band $plan(north_band) $partition_height]
+}
+if {$trunk_band > $north_band} {
+  error [format "the north band trunks need %.2f um, the band is %.2f um" $trunk_band $north_band]
+}
 set west_width [expr {$core_width - 4.0 * $partition_width - 5.0 * $plan(channel)}]
 if {$west_width < $plan(west_min)} {
   error [format "west region %.2f um, below %.0f um" $west_width $plan(west_min)]
