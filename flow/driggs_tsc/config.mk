@@ -28,10 +28,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_t
                              $(PARTITION)/lane_pair_typ.lib
 
 # CELLS
-# The delay cells and the drive-1 buffer and inverter are barred in every
-# step, as in synthesis, since the late kit update bans them.
-export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
-                        sg13g2_buf_1 sg13g2_inv_1
+# The frozen build uses the kit as installed: the platform's own dont_use
+# list applies and nothing is added to it. The late kit update's bans (delay
+# cells, drive-1 buffers and inverters) are applied by the ECO alone.
 
 # FLOORPLAN
 # Die and core are set by the floorplan script from the partition's size and

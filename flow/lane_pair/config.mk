@@ -22,10 +22,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 
 # CELLS
-# The delay cells and the drive-1 buffer and inverter are barred in every
-# step, as in synthesis, since the late kit update bans them.
-export DONT_USE_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
-                        sg13g2_buf_1 sg13g2_inv_1
+# The frozen build uses the kit as installed: the platform's own dont_use
+# list applies and nothing is added to it. The late kit update's bans (delay
+# cells, drive-1 buffers and inverters) are applied by the ECO alone.
 
 # FLOORPLAN
 # Die and core are set by the floorplan script from the synthesized area.
