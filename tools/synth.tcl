@@ -24,9 +24,11 @@ foreach sram $srams {
 }
 
 # CELLS
-# Scan flops are swapped in after the floorplan. The delay cells and the drive-1
-# buffer and inverter are barred already, since the late kit update bans them.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_buf_1 sg13g2_inv_1 sg13g2_ebufn_* sg13g2_einvn_*}
+# The kit's own dont_use cells (the platform's list), the scan flops, which are
+# swapped in after the floorplan, and the tri-state drivers, which the design
+# has no use for. The frozen build uses every other cell of the kit as
+# installed; the late kit update's bans are applied by the ECO alone.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count [dict get $options threads]
 
