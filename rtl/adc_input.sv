@@ -6,12 +6,25 @@ module adc_input (
   output logic [95:0]  raw_lanes
 );
 
+  logic [95:0] sampled;
+
+  // PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_lanes <= '0;
+      sampled <= '0;
     end else begin
-      raw_lanes <= adc_lanes;
+      sampled <= adc_lanes;
     end
+  end
+
+  // FALLING-EDGE STAGE
+  // The pin registers are clocked early and the partitions' input registers
+  // late, so this stage takes each sample half a cycle in between, and
+  // neither link needs delay for hold. It has no reset, since a reset tree
+  // would have only half a cycle to reach it, and it takes the cleared pin
+  // registers' zeros at the first falling edge of a reset.
+  always_ff @(negedge clk) begin
+    raw_lanes <= sampled;
   end
 
 endmodule

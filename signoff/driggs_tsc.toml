@@ -39,8 +39,8 @@ stage = "layout"
 reason = "scan flops are swapped and stitched in the layout; the RTL declares the ports and ties the outputs low"
 
 [[timing.offset]]
-name = ["u_adc_input.raw_lanes*"]
-reason = "the lane inputs are timed against the core_clk pin with no least delay, so their input registers hang on early leaves near the trunk; clocked with the others, some 3.5 ns late, they would need more delay in front of them at the slow corner than setup leaves"
+name = ["u_adc_input.sampled*"]
+reason = "the lane inputs are timed against the core_clk pin with no least delay, so the registers that sample them hang on early leaves near the trunk; clocked with the others, some 3.5 ns late, they would need more delay in front of them at the slow corner than setup leaves. The falling-edge stage behind them stays on the tree"
 
 [[crossing]]
 scheme = "reset"

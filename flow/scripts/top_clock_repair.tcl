@@ -2,13 +2,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LANE INPUT REGISTERS
-# The lane inputs are timed against the clock pin with no least delay, so an
-# input register clocked with the others, some 3.5 ns after the pin at the
-# slow corner, needs that much delay in front of it at the slow corner and
-# half as much at the fast one, and the two no longer fit between the setup
-# and hold bounds. The input registers are therefore clocked early, from the
-# trunk nearest them, eight to a new leaf, and the delay that hold needs moves
-# to their paths into the partitions, which scale with the clock.
+# The lane inputs are timed against the clock pin with no least delay, so the
+# registers that sample them (u_adc_input.sampled) are clocked early, from the
+# trunk nearest them, eight to a new leaf. Clocked with the others, some 3.5 ns
+# after the pin at the slow corner, they would need more delay in front of them
+# than setup leaves. The falling-edge stage behind them (u_adc_input.raw_lanes)
+# stays on the tree: it takes each sample half a cycle after these registers
+# and launches it half a cycle before the partitions take it.
 set trunk {}
 set queue [list [[$block findBTerm core_clk] getNet] 0 0]
 while {[llength $queue]} {
@@ -97,7 +97,7 @@ set ::sram_clock_pins {}
 
 set inputs {}
 foreach inst [$block getInsts] {
-  if {[string match {u_adc_input.raw_lanes*} [$inst getName]]} {
+  if {[string match {u_adc_input.sampled*} [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend inputs [list $x $y $inst]
   }
@@ -149,12 +149,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 
-# LANE INPUT HOLD
-# The lane bits need about 3.5 ns of buffers on their way into the
-# partitions at the slow corner, since the delay cells are barred. The first
-# repair stops at its buffer limit well short of that, so hold is repaired
-# again with a higher limit.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+# HOLD
+# Hold is repaired once more after the shift-mode resets, which may have
+# shortened paths.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,6 +43,31 @@ proc clock_port {inst} {
   return ""
 }
 
+# Counts the inverters on a flop's clock path back to its port: an odd count
+# marks a falling-edge flop.
+proc falling_edge {inst} {
+  set inverters 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match *_inv_* [[$driver getMaster] getName]]} {
+          incr inverters
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  expr {$inverters % 2}
+}
+
 proc first_stage {inst} {
   regexp {(_sync|_reset)\.stage1} [$inst getName]
 }
@@ -117,18 +142,25 @@ proc columns_westward {flops width} {
 
 # SCAN FLOPS BY DOMAIN
 set core_flops {}
+set falling_flops {}
 set apb_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [dict values $plan(scan_twins)]} {
     continue
   }
   switch [clock_port $inst] {
-    core_clk { lappend core_flops $inst }
+    core_clk {
+      if {[falling_edge $inst]} {
+        lappend falling_flops $inst
+      } else {
+        lappend core_flops $inst
+      }
+    }
     apb_clk { lappend apb_flops $inst }
     default { error "scan flop [$inst getName] has no clock port" }
   }
 }
-puts "Scan: [llength $core_flops] core flops and [llength $apb_flops] APB flops in the top"
+puts "Scan: [llength $core_flops] rising-edge and [llength $falling_flops] falling-edge core flops and [llength $apb_flops] APB flops in the top"
 
 # PARTITIONS
 # Chains 0 to 3 run through the four partitions in the RTL and leave the
@@ -177,11 +209,27 @@ foreach stripe [lreverse [stripes $north 4]] {
 
 # CHAINS 4 TO 6
 # The other core flops in three stripes, each chain running south through
-# the west half of its stripe and back north through the east half.
-foreach stripe [stripes $rest 3] {
+# the west half of its stripe and back north through the east half. The
+# falling-edge flops (the lane stage behind the input registers) run as one
+# group in each of these chains, right behind its first flop, which is the
+# rising-edge flop nearest the group. Directly behind
+# the scan input they would leave the port half a cycle in functional mode,
+# since the flops' scan data pins are timed whatever scan_en holds. The first
+# of each group takes its bit in the same cycle as the flop ahead of it, so
+# each of these chains is one shift cycle shorter than its flop count.
+set groups [stripes $falling_flops 3]
+foreach stripe [stripes $rest 3] group $groups {
+  lassign [center [lindex $group 0]] group_x group_y
+  set nearest [lindex [lsort -integer -command [list apply {{x y a b} {
+    lassign [center $a] ax ay
+    lassign [center $b] bx by
+    expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
+  }} $group_x $group_y] $stripe] 0]
+  set stripe [lsearch -all -inline -not -exact $stripe $nearest]
   set middle [expr {[llength $stripe] / 2}]
   set order [concat [serpentine [lrange $stripe 0 $middle-1] $band 1] \
                     [serpentine [lrange $stripe $middle end] $band 0]]
+  set order [concat [list $nearest] $group $order]
   stitch $chain [port_net "scan_in\[$chain\]"] $order
   incr chain
 }
