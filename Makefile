@@ -19,3 +19,21 @@ place-all: place-lane_pair place-driggs_tsc
 
 ci:
 	scripts/ci_steps.sh
+
+# DC electromigration of the supply grids, on the current files of both levels' sign-off runs
+EM_PAIR_OUT ?= build/signoff/lane_pair_full
+EM_TOP_OUT ?= build/signoff/driggs_tsc_full
+
+.PHONY: em-check em-check-bad
+em-check:
+	python3 scripts/em_check.py $(EM_PAIR_OUT) $(EM_TOP_OUT) --out build/em
+
+# Passes only when each bad case ends as it must: 1 for a current over its limit,
+# 2 for a row that no shape of the grid holds.
+em-check-bad:
+	@for case in em_overload:1 em_stray:2; do \
+	  python3 scripts/em_check.py tests/cases/$${case%:*} --out build/em/bad \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef; \
+	  status=$$?; \
+	  if [ $$status -ne $${case#*:} ]; then echo "$${case%:*} ended with $$status, not $${case#*:}"; exit 1; fi; \
+	done
