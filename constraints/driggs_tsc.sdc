@@ -9,13 +9,18 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk apb_clk}]
 # synchronizers, and the held words they qualify are stable while the flag moves.
 # Each direction is bounded by one core period, so that a held word settles
 # before its flag leaves the synchronizer. Hold does not apply between
-# asynchronous clocks.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# asynchronous clocks. The exceptions name the crossing registers, so that
+# any other path between the clocks stays timed and shows.
+set apb_to_core [get_pins {u_access_engine.u_req_sync.stage1*/D u_access_engine.write*/D
+                           u_access_engine.address*/D u_access_engine.wdata*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
+set_false_path -hold -from [get_clocks apb_clk] -to $apb_to_core
 # The same bound holds from the core side, for the acknowledge, the read data
 # and the synchronized core reset.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set core_to_apb [get_pins {u_apb_bridge.u_ack_sync.stage1*/D u_apb_bridge.u_core_reset_sync.stage1*/D
+                           u_apb_bridge.prdata*/D u_apb_bridge.pslverr*/D}]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_apb
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_apb
 
 # OCV DERATES
 set_timing_derate -early -cell_delay 0.95
