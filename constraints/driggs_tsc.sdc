@@ -98,3 +98,13 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # test pins, timed only where the flow leaves them free
 set_input_delay {*}$core -max 3.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+# In the flow alone, scan_en's paths into the APB domain and into the
+# falling-edge lane stage are left out: they are no shift paths, and sign-off
+# holds scan_en at one value in each mode.
+if {[info exists ::env(TEST_PINS_FREE)]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
+    set falling_enables [get_pins -quiet u_adc_input.raw_lanes*/SCE]
+    if {[llength $falling_enables]} {
+        set_false_path -from [get_ports scan_en] -through $falling_enables
+    }
+}
