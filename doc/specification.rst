@@ -541,3 +541,45 @@ south band                83.16 um                22 rows, at least 80 um
 - Partitions route signals on Metal1 to Metal5, with their grid on Metal5
   and TopMetal1. The top routes Metal1 to TopMetal1 and joins the partitions
   from TopMetal2, which carries power only.
+
+Late kit update
+---------------
+
+After sign-off the design is frozen, and a late update of the kit is applied
+to the frozen routed databases of the partition and the top as an ECO. The
+update bans the delay cells and the drive-1 buffers and inverters, and adds
+12% to the wire capacitance of every routing layer. ``make eco-kit`` derives
+both from the installed kit at build time, and nothing of the kit is
+committed.
+
+The banned list is found by query of every standard-cell Liberty file of the
+flow's platform:
+
+- Buffers and inverters are the cells whose function is a copy or the
+  inverse of their one input.
+- Drive is counted in steps of the weakest inverter's drive resistance, and
+  every buffer and inverter of drive 1 is banned.
+- A delay cell is a buffer with at least twice the intrinsic delay of the
+  quickest buffer of its drive.
+
+On the installed kit this gives ``sg13g2_buf_1``, ``sg13g2_inv_1`` and the
+three ``sg13g2_dlygate4sd*_1`` cells, in every corner.
+
+The 12% goes on the coupling and fringe capacitance of the extraction rules
+and on the capacitance per length of every routing layer in the wire values
+that steer repair. TopMetal1 and TopMetal2, which the platform's wire values
+leave to the technology LEF, get the LEF's capacitance plus 12%. Sign-off
+reads the kit's own rules with 12% more capacitance at the slow corner and
+12% less at the fast one, so the updated rules keep that spread: 1.254 times
+the kit's capacitance at the slow corner, 1.12 at the typical and 0.986 at
+the fast one.
+
+The ECO replaces each drive-1 buffer or inverter by the allowed cell of its
+function with the weakest drive, in place where the row has room. Each chain
+of delay cells becomes one such buffer, and hold repair adds back the delay
+that its paths need from allowed cells. Slew, capacitance, setup and hold
+are then repaired at both corners with the banned cells barred, and only the
+changed nets are routed again. The outline, the partition pins and the SRAM
+places stay as they were, which ``make eco-check`` holds together with the
+absence of banned instances. Each ECO build has its own sign-off
+configuration with the same locked limits.
