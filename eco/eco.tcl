@@ -204,27 +204,24 @@ foreach master $banned {
   puts "ECO: $master becomes $best[expr {$master in $delay_gates ? ", as a delay gate" : ""}]"
 }
 
-set chains 0
-set removed 0
+# The chains are all traced before the first edit.
+set chains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $delay_gates} {
     continue
   }
-  set driver [[[input_iterm $inst] getNet] getITerms]
-  set fed_by_gate 0
-  foreach iterm $driver {
+  set head 1
+  foreach iterm [[[input_iterm $inst] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $delay_gates} {
-      set fed_by_gate 1
+      set head 0
     }
   }
-  if {$fed_by_gate} {
+  if {!$head} {
     continue
   }
-  # from the first gate of a chain, follow single loads through gates
-  set chain {}
-  set next $inst
+  set chain [list $inst]
   while {1} {
-    set net [output_net $next]
+    set net [output_net [lindex $chain end]]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
       break
@@ -234,28 +231,29 @@ foreach inst [$block getInsts] {
       break
     }
     lappend chain $load
-    set next $load
   }
-  incr chains
-  if {[llength $chain]} {
-    set last_net [output_net [lindex $chain end]]
-    set first_output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set dropped_nets [list [$first_output getNet]]
-    foreach gate [lrange $chain 0 end-1] {
-      lappend dropped_nets [output_net $gate]
-    }
-    foreach gate $chain {
-      odb::dbInst_destroy $gate
-      incr removed
-    }
-    $first_output disconnect
-    $first_output connect $last_net
-    foreach net $dropped_nets {
-      odb::dbNet_destroy $net
-    }
+  lappend chains $chain
+}
+
+set removed 0
+foreach chain $chains {
+  if {[llength $chain] == 1} {
+    continue
+  }
+  set last_net [output_net [lindex $chain end]]
+  set first_output [lindex [lmap iterm [[lindex $chain 0] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set dropped_nets [lmap gate [lrange $chain 0 end-1] {output_net $gate}]
+  foreach gate [lrange $chain 1 end] {
+    odb::dbInst_destroy $gate
+    incr removed
+  }
+  $first_output disconnect
+  $first_output connect $last_net
+  foreach net $dropped_nets {
+    odb::dbNet_destroy $net
   }
 }
-figure delay_gate_chains $chains
+figure delay_gate_chains [llength $chains]
 figure delay_gates_removed $removed
 
 # A dont_touch instance, such as a clock leaf placed by the flow's own
