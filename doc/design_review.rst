@@ -175,3 +175,87 @@ Second review
      - Testbench: hold set, shadows written, no automatic apply, software
        apply loads all eight at once.
      - bench run collisions passes
+
+Third review: lane capture through a falling-edge stage
+-------------------------------------------------------
+
+The lane samples now reach the partitions through a falling-edge stage
+behind the input registers (specification, lane datapath and clocks). The
+changed plan went to a reader who had only the requirements and that plan.
+The cases below are the ones that reader worked through, with what we did
+about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - A rising-edge flop ahead of a falling-edge flop in a chain loses what
+       it captured at the first unload shift, and every load forces the two
+       to one value.
+     - medium
+     - Each falling-edge flop follows the input register that drives its data
+       input, so the pair shifts as one stage and the input register's
+       capture reaches scan out through its partner. No chain ends on a
+       falling-edge flop.
+     - Scan flush of the top's eight chains on the routed netlists, with the
+       chain lengths of the trace.
+     - see verification notes
+   * - L2
+     - Clocked with the top's late registers, the stage's scan data path into
+       an early input register fails setup in functional mode.
+     - medium
+     - The stage is clocked midway between the input registers and the
+       partitions' registers (inverter leaves placed on the trunk by the
+       clock script).
+     - Top sign-off, setup in functional mode (scan data pins are timed).
+     - top-l sign-off
+   * - L3
+     - The plan claimed half a cycle of hold margin from the input registers
+       to the stage. Clocked with the late registers, the stage fires only
+       about 0.65 ns before the input registers' next edge, and the margin
+       is about 0.4 ns.
+     - medium
+     - As L2. The aim is the mean of the input registers' and the other
+       registers' arrivals, so each link keeps about half a cycle less the
+       arrival spread.
+     - Top sign-off and flat timing, both links, both corners.
+     - top-l sign-off, flat timing
+   * - L4
+     - A scan step from an early input register to a late register fails
+       hold in both modes by up to 3.3 ns.
+     - medium
+     - Every input register is followed in its chain by its falling-edge
+       partner, which launches half a cycle later from mid-tree.
+     - Top sign-off, hold in shift and functional mode.
+     - top-l sign-off
+   * - L5
+     - A chain ending on a late top flop leaves ``scan_out`` 0.31 ns in
+       functional mode.
+     - none
+     - No change. Port budgets count from the mean clock arrival of the
+       registers, not from the clock pin, so the 3.4 ns budget starts at the
+       late flops' edge.
+     - Top sign-off, port budgets.
+     - top-l sign-off
+   * - L6
+     - The RTL ties ``scan_out`` low and the stitched netlist drives it, so
+       an equivalence check fails on every scan output.
+     - none
+     - No change. The sign-off's equivalence holds the inserted scan inputs
+       and compares the stitched netlist with the scan ports set aside.
+     - Sign-off equivalence at both levels.
+     - lp-4 and top-l sign-off
+
+The reader also left open questions. The clock's duty cycle is not given by
+the requirements; the half-cycle links keep more than a nanosecond each, so
+the integration notes state the duty cycle that the design tolerates. The
+lane inputs keep their hold buffers in front of the input registers, since
+their least delay is 0 against the pin; the late kit update's ECO rebuilds
+them from allowed cells.

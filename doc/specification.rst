@@ -57,7 +57,7 @@ pipeline of one lane is:
 =====  ================================================  ==========
 Stage  Register                                          Level
 =====  ================================================  ==========
-1      input register                                    top
+1      input register, then its falling-edge stage       top
 2      partition input register, capture SRAM write      partition
 3      notch output N                                    partition
 4      tap registers T (own, west and east lanes)        partition
@@ -67,6 +67,11 @@ Stage  Register                                          Level
 9-14   Horner steps, two stages each                     partition
 15     round, saturate, output register                  partition
 =====  ================================================  ==========
+
+Stage 1 is two registers in one cycle. The input registers sample the pins
+on the rising edge, and a falling-edge stage takes their value half a cycle
+later and drives the partitions' input registers. The falling-edge stage has
+no reset and adds no cycle.
 
 The corrected sample of frame k leaves the output register at the rising
 edge 14 cycles after the one that sampled frame k at the input pins, so the
@@ -421,6 +426,14 @@ apb_clk    20 ns func, 40 ns    system bus, asynchronous west
 The only crossings are the APB handshake (``req``, ``ack`` and the held
 words that they qualify) and each domain's view of the other's reset.
 
+The lane inputs are timed against the ``core_clk`` pin, while the partitions'
+registers are clocked at the end of the top's tree and their own (about
+3.4 ns after the pin at the slow corner and 1.9 ns at the fast one). The
+input registers therefore hang on early leaves of the tree, and the samples
+reach the partitions through the falling-edge stage of stage 1, which is
+clocked with the top's other registers. Each link then has half a cycle for
+setup and half a cycle of hold margin, and needs no delay cells.
+
 Resets
 ------
 
@@ -476,7 +489,11 @@ across domains. Each partition has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``). The top has eight: chains 0 to 3 run through the four
 partitions in order and end in core-domain flops of the top, chains 4 to 6
 hold the rest of the top's core-domain flops, and chain 7 holds the APB
-domain. No chain ends on a synchronizer's first stage. ``test_mode`` bypasses
+domain. No chain ends on a synchronizer's first stage. The 96 falling-edge
+flops of stage 1 form one group in each of chains 4 to 6, right behind the
+chain's first flop. The first flop of a group takes its bit in the same cycle
+as the flop ahead of it, so chains 4 to 6 shift in one cycle fewer than their
+flop counts. ``test_mode`` bypasses
 the reset synchronizers. In the RTL the scan outputs are tied low and the
 chains are stitched in the layout.
 

@@ -64,7 +64,8 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 # insertion delay, which it reads from their Liberty views. The SRAMs' clock
 # pins leave the net while the tree is built and join register leaves after.
 # Timing is repaired in the hook after the tree, with 0.3 ns of setup margin
-# for the long links. The estimates take sign-off's wire capacitance at the
+# for the long links and 0.15 ns of hold margin, since 0.1 ns left a scan
+# input 10 ps short after routing. The estimates take sign-off's wire capacitance at the
 # slow corner from the tree on.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 150
@@ -73,7 +74,7 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 0.3
-export HOLD_SLACK_MARGIN      = 0.1
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ROUTING
 # Plain fill cells only: the decap cells break the Metal1 spacing rule.

@@ -135,6 +135,153 @@ for {set first 0} {$first < [llength $inputs]} {incr first 8} {
   puts [format "Clock tree: input registers %d to %d on %s, trunk depth %d" $first \
     [expr {$first + [llength $cluster] - 1}] [[lindex $best 0] getName] [lindex $best 1]]
 }
+# FALLING-EDGE STAGE
+# The lane stage behind the input registers is clocked midway between them
+# and the partitions' registers, so that both of its links keep close to half
+# a cycle of margin for setup and for hold. Clocked with the top's other
+# registers it would fire only some 0.65 ns before the input registers' next
+# edge. Its flops leave the tree builder's inverter copies for inverter
+# leaves of their own, eight to a leaf, on the trunk net within reach whose
+# arrival comes nearest the midpoint.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set input_arrival [mean_arrival [get_pins u_adc_input.sampled*/CLK]]
+set late_pins {}
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+  if {![regexp {^(u_adc_input\.|u_pair)} [get_full_name $pin]] && [string match *df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend late_pins $pin
+  }
+}
+set register_arrival [mean_arrival $late_pins]
+set target [expr {($input_arrival + $register_arrival) / 2.0}]
+puts [format "Clock tree: input registers at %.2f ns, other registers at %.2f ns, falling-edge stage aimed at %.2f ns" \
+  $input_arrival $register_arrival $target]
+
+set falling {}
+foreach inst [$block getInsts] {
+  if {[string match {u_adc_input.raw_lanes*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend falling [list $x $y $inst]
+  }
+}
+set falling [lsort -integer -index 0 $falling]
+set old_drivers {}
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set reach [expr {round(300 * $dbu)}]
+for {set first 0} {$first < [llength $falling]} {incr first 8} {
+  set cluster [lrange $falling $first [expr {$first + 7}]]
+  set x [expr {round([tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / double([llength $cluster]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / double([llength $cluster]))}]
+  set best {}
+  set best_error inf
+  foreach entry $trunk {
+    lassign $entry net depth driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      continue
+    }
+    set driver_pin {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver_pin eq ""} {
+      continue
+    }
+    set error [expr {abs([get_property $driver_pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net within reach of the falling-edge flops at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+  }
+  set index [expr {$first / 8}]
+  set leaf [odb::dbInst_create $block $inverter_master "clock_falling_leaf$index"]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clock_falling_net$index"]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect $best
+  [$leaf findITerm Y] connect $net
+  foreach entry $cluster {
+    set iterm [[lindex $entry 2] findITerm CLK]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} {
+      error "falling-edge flop [[lindex $entry 2] getName] has no clock net"
+    }
+    foreach driver [$old getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set old_drivers [[$driver getInst] getName] 1
+      }
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "Clock tree: falling-edge flops %d to %d on an inverter leaf from %s, %.0f ps from the aim" $first \
+    [expr {$first + [llength $cluster] - 1}] [$best getName] [expr {1000 * $best_error}]]
+}
+
+# The inverter copies that drove the stage, and any tree cell left with no
+# load behind them, go.
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set removed 0
+set queue [dict keys $old_drivers]
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set output [output_net_of $inst]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  incr removed
+  foreach input $inputs {
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend queue [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+}
+puts "Clock tree: $removed cells that drove only the falling-edge stage removed"
+
 detailed_placement
 
 source [file join $::env(FLOW_SCRIPTS) clock_repair.tcl]

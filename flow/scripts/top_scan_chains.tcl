@@ -72,11 +72,37 @@ proc first_stage {inst} {
   regexp {(_sync|_reset)\.stage1} [$inst getName]
 }
 
+# Puts each falling-edge flop right behind the flop that drives its data
+# input. The pair then shifts as one stage, and what the first flop captured
+# reaches the second through its data input, so no captured bit is lost.
+proc with_falling {order} {
+  # No chain ends on a falling-edge flop, which would leave scan_out only
+  # half a cycle in functional mode.
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+  set result {}
+  foreach inst $order {
+    lappend result $inst
+    if {[dict exists $::falling_behind [$inst getName]]} {
+      lappend result {*}[dict get $::falling_behind [$inst getName]]
+    }
+  }
+  return $result
+}
+
 # Wires one chain from a head net through the flops in order to its scan
 # output port. A chain never ends on a synchronizer's first stage, which is
 # moved one place up where it would.
 proc stitch {chain head order} {
   set block [ord::get_db_block]
+  set order [with_falling $order]
   for {set index [expr {[llength $order] - 1}]} {$index > 0 && [first_stage [lindex $order $index]]} {incr index -1} {
     set order [lreplace $order $index-1 $index [lindex $order $index] [lindex $order $index-1]]
   }
@@ -161,6 +187,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan: [llength $core_flops] rising-edge and [llength $falling_flops] falling-edge core flops and [llength $apb_flops] APB flops in the top"
+set ::falling_behind {}
+foreach inst $falling_flops {
+  set driver NULL
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [lsearch -exact $core_flops $driver] < 0} {
+    error "falling-edge flop [$inst getName] is not driven by a rising-edge core flop"
+  }
+  dict lappend ::falling_behind [$driver getName] $inst
+}
 
 # PARTITIONS
 # Chains 0 to 3 run through the four partitions in the RTL and leave the
@@ -209,27 +248,11 @@ foreach stripe [lreverse [stripes $north 4]] {
 
 # CHAINS 4 TO 6
 # The other core flops in three stripes, each chain running south through
-# the west half of its stripe and back north through the east half. The
-# falling-edge flops (the lane stage behind the input registers) run as one
-# group in each of these chains, right behind its first flop, which is the
-# rising-edge flop nearest the group. Directly behind
-# the scan input they would leave the port half a cycle in functional mode,
-# since the flops' scan data pins are timed whatever scan_en holds. The first
-# of each group takes its bit in the same cycle as the flop ahead of it, so
-# each of these chains is one shift cycle shorter than its flop count.
-set groups [stripes $falling_flops 3]
-foreach stripe [stripes $rest 3] group $groups {
-  lassign [center [lindex $group 0]] group_x group_y
-  set nearest [lindex [lsort -integer -command [list apply {{x y a b} {
-    lassign [center $a] ax ay
-    lassign [center $b] bx by
-    expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
-  }} $group_x $group_y] $stripe] 0]
-  set stripe [lsearch -all -inline -not -exact $stripe $nearest]
+# the west half of its stripe and back north through the east half.
+foreach stripe [stripes $rest 3] {
   set middle [expr {[llength $stripe] / 2}]
   set order [concat [serpentine [lrange $stripe 0 $middle-1] $band 1] \
                     [serpentine [lrange $stripe $middle end] $band 0]]
-  set order [concat [list $nearest] $group $order]
   stitch $chain [port_net "scan_in\[$chain\]"] $order
   incr chain
 }
