@@ -3,7 +3,7 @@ include $(sort $(wildcard tools/*.mk))
 
 .DEFAULT_GOAL := help
 
-.PHONY: help synth place-all ci
+.PHONY: help synth place-all ci signoff
 
 help:
 	@echo "make synth              netlists of both levels"
@@ -12,6 +12,7 @@ help:
 	@echo "make ci-flow            partition through global placement, with its checks"
 	@echo "make floorplan-check    placed levels against the floorplan targets"
 	@echo "make ci                 the checks that run on every landing"
+	@echo "make signoff            both levels, frozen and ECO, to GDS, sign-off and own checks"
 
 synth: $(NETLIST_lane_pair) $(NETLIST_driggs_tsc)
 
@@ -37,3 +38,6 @@ em-check-bad:
 	  status=$$?; \
 	  if [ $$status -ne $${case#*:} ]; then echo "$${case%:*} ended with $$status, not $${case#*:}"; exit 1; fi; \
 	done
+
+signoff:
+	scripts/signoff_all.sh

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Builds every level of the frozen and the ECO design from the checkout, runs
+# the sign-off command whole on each, then the project's own checks. A miss
+# fails the run unless signoff/pending lists its key. Each step's log is in
+# build/signoff_all/.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/signoff_all
+mkdir -p "$out"
+jobs=${SIGNOFF_JOBS:-8}
+passed=()
+pending=()
+failed=()
+
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+  local key=$1
+  shift
+  local log=$out/$key.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed+=("$key")
+    echo "PASS $key ($((SECONDS - start)) s)"
+  elif listed "$key"; then
+    pending+=("$key")
+    echo "PENDING $key ($((SECONDS - start)) s): $(grep "^$key[[:space:]]" signoff/pending | cut -c1-120)"
+  else
+    failed+=("$key")
+    echo "FAIL $key ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Only SIGNOFF PASS passes here. SIGNOFF OPEN, where every miss is on the
+# pending list, shows as pending under the step's own key.
+signoff_whole() {
+  signoff run "$1" -j "$jobs" --out "$2" || return 1
+  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PASS")' "$2/report.json"
+}
+
+# FROZEN BUILD
+step build_lane_pair make views-lane_pair
+step build_driggs_tsc make route-driggs_tsc
+step signoff_lane_pair signoff_whole signoff/lane_pair.toml build/signoff/lane_pair_full
+step signoff_driggs_tsc signoff_whole signoff/driggs_tsc.toml build/signoff/driggs_tsc_full
+
+# OWN CHECKS, FROZEN
+step flat_timing make flat-timing
+step scan_flush make scan-flush-lane_pair scan-flush-driggs_tsc
+step xcheck_routed make xcheck-routed
+step floorplan make floorplan-check-routed
+step em make em-check
+
+# ECO BUILD
+step eco_build make eco-lane_pair eco-views-lane_pair eco-driggs_tsc
+step eco_signoff_lane_pair signoff_whole signoff/lane_pair_eco.toml build/signoff/lane_pair_eco
+step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/signoff/driggs_tsc_eco
+
+# OWN CHECKS, ECO
+step eco_check make eco-check
+step eco_flat_timing make flat-timing-eco
+step eco_scan_flush make scan-flush-eco
+step eco_em make em-check-eco
+
+echo "${#passed[@]} passed, ${#pending[@]} pending, ${#failed[@]} failed"
+if [ "${#pending[@]}" -gt 0 ]; then
+  echo "pending: ${pending[*]}"
+fi
+if [ "${#failed[@]}" -gt 0 ]; then
+  echo "failed: ${failed[*]}"
+  exit 1
+fi
