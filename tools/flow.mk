@@ -220,3 +220,10 @@ ci-eqcheck: ci-flow
 ci-def: floorplan-check
 	$(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_def \
 	  NETLIST_STAGE=3_place NETLIST_OUT=$(CURDIR)/build/lane_pair/place/place.v DEF_OUT=$(CURDIR)/build/lane_pair/place/place.def
+
+# ROUTED FLOORPLAN CHECK
+# The same targets on the final databases of both levels.
+.PHONY: floorplan-check-routed
+floorplan-check-routed:
+	$(call floorplan_check,lane_pair,$(call pnr_results,lane_pair)/6_final.odb,macros keepouts pins layers scan chains)
+	$(call floorplan_check,driggs_tsc,$(call pnr_results,driggs_tsc)/6_final.odb,macros keepouts pins layers scan)
