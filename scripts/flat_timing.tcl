@@ -25,7 +25,9 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+# The standard cells come from the flow platform's Liberty, as in the flow and
+# in sign-off: the kit's libs.ref holds a later revision of the same views.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
