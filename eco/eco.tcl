@@ -28,11 +28,14 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # The updated kit's values, read as sign-off reads the kit's own rules: 12%
 # more capacitance at the slow corner and 12% less at the fast one. They
 # come after the routing settings, which at the top set the frozen kit's.
-set spread {slow 1.12 fast 0.88}
+# The typical corner is loaded too, for the clock edges that sign-off
+# judges there.
+set spread {slow 1.12 typ 1.0 fast 0.88}
 set file [open $kit/setRC.tcl]
 set wire_values [split [read $file] "\n"]
 close $file
-dict for {corner factor} $spread {
+foreach corner $::env(CORNERS) {
+  set factor [dict get $spread $corner]
   foreach line $wire_values {
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
@@ -57,7 +60,8 @@ proc extract {rules name} {
   set file [open $spef]
   set text [read $file]
   close $file
-  dict for {corner factor} $::spread {
+  foreach corner $::env(CORNERS) {
+    set factor [dict get $::spread $corner]
     set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
     set file [open $::out/$name.$corner.spef w]
     puts -nonewline $file $scaled
@@ -274,11 +278,70 @@ figure banned_replaced $resized
 
 # REPAIR
 # Slew, capacitance and fanout first, then setup in the functional view and
-# hold with scan_en free, at both corners, on the extracted wires and with
+# hold with scan_en free, at every corner, on the extracted wires and with
 # the updated kit's values for the nets that the repair changes. No logic is
 # rebuilt, so the netlist stays a sized and buffered copy of the frozen one.
-set setup_margin 0.05
-set hold_margin 0.03
+# The margins cover the difference between this extraction and sign-off's,
+# which read the same paths up to 0.1 ns apart in either direction.
+set setup_margin 0.15
+set hold_margin 0.05
+
+# CLOCK EDGES
+# Sign-off holds the slew at register clock pins to 150 ps at the typical
+# corner, and the updated wires slow the last stages of the tree. The driver
+# of each clock net that breaks 140 ps there takes the next stronger allowed
+# cell of its function.
+set clock_slew_limit 0.14
+proc stronger_cell {master} {
+  set pin [liberty_output $master]
+  set own [get_property $pin drive_resistance]
+  set best ""
+  set best_resistance 0
+  foreach cell [get_lib_cells */*] {
+    set candidate [liberty_output [get_name $cell]]
+    if {[get_property $cell dont_use] || $candidate eq ""
+        || [get_property $candidate function] ne [get_property $pin function]} {
+      continue
+    }
+    set resistance [get_property $candidate drive_resistance]
+    if {$resistance < 0.9 * $own && $resistance > $best_resistance} {
+      set best [get_name $cell]
+      set best_resistance $resistance
+    }
+  }
+  return $best
+}
+
+proc slow_clock_drivers {} {
+  set over 0
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text { report_slews -scenes typ -digits 3 $pin }
+    set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $slews] || [tcl::mathfunc::max {*}$slews] <= $::clock_slew_limit} {
+      continue
+    }
+    incr over
+    set net [[[$::block findITerm [get_full_name $pin]] getNet] getName]
+    foreach driver [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  list $over [dict keys $drivers]
+}
+
+proc strengthen {drivers} {
+  foreach name $drivers {
+    set master [[[$::block findInst $name] getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "ECO: no stronger cell than $master for clock driver $name"
+      continue
+    }
+    replace_cell $name $stronger
+    puts "ECO: clock driver $name from $master to $stronger"
+  }
+}
 
 # LEGALIZE AND ROUTE
 # Cells that the round left as they were are locked, so only new and
@@ -312,6 +375,9 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  lassign [slow_clock_drivers] over drivers
+  figure round${round}_clock_pins_over $over
+  strengthen $drivers
 
   set changed [changed_since $round_cells]
   set locked {}
@@ -365,11 +431,13 @@ for {set round 1} {$round <= 3} {incr round} {
 
   extract $rules eco
   set worst [report_timing_figures round$round]
-  if {$worst >= 0.0} {
+  lassign [slow_clock_drivers] clock_pins_over drivers
+  if {$worst >= 0.0 && $clock_pins_over == 0} {
     break
   }
 }
 figure timing [expr {$worst >= 0.0 ? "met" : "missed"}]
+figure clock_pins_over $clock_pins_over
 figure antenna_violations [check_antennas]
 
 # FILL
