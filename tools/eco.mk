@@ -73,7 +73,7 @@ $(call eco_dir,$(1))/final.def: $(call eco_dir,$(1))/inputs.sha256 $(ECO_KIT)/ba
 	rm -rf $(call eco_dir,$(1))/pnr $(call eco_dir,$(1))/reports $(call eco_dir,$(1))/final.*
 	mkdir -p $$(call eco_results,$(1))
 	cp $$(ECO_FROZEN_$(1)) $$(call eco_results,$(1))/frozen.odb
-	$$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS="slow typ fast" \
 	  ECO_START=$$(call eco_results,$(1))/frozen.odb ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
 	  ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_OUT=$(CURDIR)/$(call eco_dir,$(1))/reports > /dev/null \
 	  || { tail -30 $(call eco_dir,$(1))/pnr/logs/$$(PNR_PLATFORM)/$(1)/eco/eco.log; exit 1; }
