@@ -98,13 +98,17 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 # test pins, timed only where the flow leaves them free
 set_input_delay {*}$core -max 3.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
-# In the flow alone, scan_en's paths into the APB domain and into the
-# falling-edge lane stage are left out: they are no shift paths, and sign-off
-# holds scan_en at one value in each mode.
 if {[info exists ::env(TEST_PINS_FREE)]} {
-    set_false_path -from [get_ports scan_en] -to [get_clocks apb_clk]
-    set falling_enables [get_pins -quiet u_adc_input.raw_lanes*/SCE]
-    if {[llength $falling_enables]} {
-        set_false_path -from [get_ports scan_en] -through $falling_enables
-    }
+    # The least input delays count from the mean clock arrival, which moves
+    # by tens of picoseconds between the tree and the extracted layout, so
+    # the flow takes them 0.1 ns early. A scan input 47 ps short of hold at
+    # sign-off led to this.
+    set_input_delay {*}$core -min -0.1 [concat $core_scan_in [get_ports fbus_in*]]
+    set_input_delay {*}$apb -min -0.1 [concat $apb_inputs [get_ports {scan_in[7]}]]
+    # scan_en's own paths are left out of the flow: it is free there only so
+    # that the shift paths get their hold repair, and sign-off holds it at one
+    # value in each mode. Timed at the functional period against the early
+    # input registers and the falling-edge stage, they held the repair on
+    # misses that no mode has.
+    set_false_path -from [get_ports scan_en]
 }

@@ -1,3 +1,4 @@
+source [file join $::env(FLOW_SCRIPTS) top_diodes.tcl]
 source [file join $::env(FLOW_SCRIPTS) route_layers.tcl]
 source [file join $::env(FLOW_SCRIPTS) top_wire_rc.tcl]
 
