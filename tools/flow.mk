@@ -38,7 +38,7 @@ PLACE_SCRIPTS_driggs_tsc     = top_scan_chains scan_chains top_port_buffers
 CTS_SCRIPTS_lane_pair        = clock_prepare clock_repair
 CTS_SCRIPTS_driggs_tsc       = top_clock_prepare top_wire_rc top_clock_repair clock_repair
 ROUTE_SCRIPTS_lane_pair      = route_layers
-ROUTE_SCRIPTS_driggs_tsc     = top_route_layers top_wire_rc route_layers
+ROUTE_SCRIPTS_driggs_tsc     = top_route_layers top_diodes top_wire_rc route_layers
 stage_sum = { sed -n '$(2)' flow/$(1)/config.mk; cat $(3); } | sha1sum | cut -d' ' -f1
 
 # The top's floorplan also follows the partition's routed views, which give
