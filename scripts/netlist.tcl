@@ -316,18 +316,36 @@ proc clock_of_net {net} {
     return [list $port $inversions]
 }
 
-# Adds flops to the last run of a chain, or starts a run where the clock or
-# the edge changes. A run is {clock falling count first}.
-proc add_run {runsName clock falling count first} {
-    upvar $runsName runs
-    if {[llength $runs] > 0} {
-        lassign [lindex $runs end] last_clock last_falling last_count
-        if {$last_clock eq $clock && $last_falling == $falling} {
-            lset runs end 2 [expr {$last_count + $count}]
-            return
+# Whether a flop's Q or Q_N reaches the data input of another flop through
+# buffers and inverters only.
+proc drives_data {from to} {
+    global net_loads inst_cell cell_kind cell_outputs data_outputs
+    set pending {}
+    foreach {pin inversion} $data_outputs {
+        set net [pin_net $from $pin]
+        if {$net ne ""} {
+            lappend pending $net
         }
     }
-    lappend runs [list $clock $falling $count $first]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net] || ![info exists net_loads($net)]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach load $net_loads($net) {
+            lassign $load inst pin
+            if {$inst eq $to && $pin eq "D"} {
+                return 1
+            }
+            set cell $inst_cell($inst)
+            if {[info exists cell_kind($cell)] && $cell_kind($cell) in {buffer inverter}} {
+                lappend pending [pin_net $inst [lindex $cell_outputs($cell) 0]]
+            }
+        }
+    }
+    return 0
 }
 
 # SCAN CHAINS
@@ -381,15 +399,30 @@ proc describe {found} {
     return [join $names ", "]
 }
 
+# Falling-edge flops may lead a chain, follow each other, or follow the
+# rising-edge flop that drives their data input. In that last case the pair
+# takes one bit a cycle (the falling-edge flop takes its partner's new bit
+# half a cycle later), so it shifts as one stage, and the partner's capture
+# reaches the falling-edge flop through its data input. Behind any other
+# rising-edge flop, that flop's capture would be lost at the first unload
+# shift. A chain ending on a falling-edge flop would hold its last bit into
+# the next cycle and is refused too.
 proc trace_chain {index scan_in scan_out} {
     global data_outputs inst_cell block_chains on_chain
     set start "$scan_in\[$index\]"
     set end "$scan_out\[$index\]"
     set flops {}
     set through {}
-    set runs {}
+    set clocks {}
     set length 0
+    set shift 0
+    set falling 0
     set parity 0
+    set last_edge ""
+    set last_flop ""
+    set last_own 0
+    set first_flop ""
+    set first_edge ""
     set found [reach $start 0]
     set where $start
     while 1 {
@@ -405,7 +438,15 @@ proc trace_chain {index scan_in scan_out} {
             if {$name ne $end} {
                 return [list error "chain $index from $start ends on $name"]
             }
-            return [list ok [dict create length $length parity $parity runs $runs flops $flops through $through]]
+            if {$last_edge eq "falling"} {
+                return [list error "chain $index ends on falling-edge flop $last_flop"]
+            }
+            if {[llength $clocks] > 1} {
+                return [list error "chain $index mixes the clocks [join $clocks { and }]"]
+            }
+            return [list ok [dict create length $length shift $shift falling $falling parity $parity \
+                clock [lindex $clocks 0] flops $flops through $through \
+                first_flop $first_flop first_edge $first_edge last_flop $last_flop]]
         }
 
         if {$type eq "block"} {
@@ -415,17 +456,32 @@ proc trace_chain {index scan_in scan_out} {
             }
             dict set on_chain $key $index
             set segment [lindex $block_chains($inst_cell($name)) $block_index]
-            lappend through "$name/$block_index"
-            incr length [dict get $segment length]
-            set parity [expr {$parity ^ [dict get $segment parity]}]
-            foreach run [dict get $segment runs] {
-                lassign $run port falling count first
-                lassign [clock_of_net [pin_net $name $port]] clock inversions
-                if {$clock eq ""} {
-                    return [list error "chain $index: pin $port of $name has no clock ($inversions)"]
-                }
-                add_run runs $clock [expr {$falling ^ $inversions}] $count "$name/$first"
+            lassign [clock_of_net [pin_net $name [dict get $segment clock]]] clock inversions
+            if {$clock eq ""} {
+                return [list error "chain $index: clock pin of $name has no clock ($inversions)"]
             }
+            if {$inversions} {
+                return [list error "chain $index: the clock of $name arrives inverted from $clock"]
+            }
+            set head "$name/[dict get $segment first_flop]"
+            if {[dict get $segment first_edge] eq "falling" && $last_edge eq "rising"} {
+                return [list error "chain $index: falling-edge flop $head follows rising-edge flop $last_flop across the block's pins"]
+            }
+            if {$first_flop eq ""} {
+                set first_flop $head
+                set first_edge [dict get $segment first_edge]
+            }
+            lappend through "$name/$block_index"
+            if {$clock ni $clocks} {
+                lappend clocks $clock
+            }
+            incr length [dict get $segment length]
+            incr shift [dict get $segment shift]
+            incr falling [dict get $segment falling]
+            set parity [expr {$parity ^ [dict get $segment parity]}]
+            set last_edge rising
+            set last_flop "$name/[dict get $segment last_flop]"
+            set last_own 0
             set where $key
             set net [pin_net $name "$scan_out\[$block_index\]"]
             set found {}
@@ -439,13 +495,36 @@ proc trace_chain {index scan_in scan_out} {
             return [list error "chain $index loops back to $name"]
         }
         dict set on_chain $name $index
-        lappend flops $name
-        incr length
         lassign [clock_of_net [pin_net $name CLK]] clock inversions
         if {$clock eq ""} {
             return [list error "chain $index: $name has no clock ($inversions)"]
         }
-        add_run runs $clock $inversions 1 $name
+        if {$clock ni $clocks} {
+            lappend clocks $clock
+        }
+        set edge [expr {$inversions ? "falling" : "rising"}]
+        if {$first_flop eq ""} {
+            set first_flop $name
+            set first_edge $edge
+        }
+        if {$edge eq "falling" && $last_edge eq "rising"} {
+            if {!$last_own} {
+                return [list error "chain $index: falling-edge flop $name follows rising-edge flop $last_flop across the block's pins"]
+            }
+            if {![drives_data $last_flop $name]} {
+                return [list error "chain $index: falling-edge flop $name follows rising-edge flop $last_flop, which does not drive its data input"]
+            }
+        } else {
+            incr shift
+        }
+        if {$edge eq "falling"} {
+            incr falling
+        }
+        lappend flops $name
+        incr length
+        set last_edge $edge
+        set last_flop $name
+        set last_own 1
         set where $name
         set found {}
         foreach {pin inversion} $data_outputs {
@@ -455,27 +534,6 @@ proc trace_chain {index scan_in scan_out} {
             }
         }
     }
-}
-
-# One clock a chain, and falling-edge flops only ahead of the rising-edge
-# ones. A falling-edge flop behind a rising-edge flop takes the same bit in
-# the same cycle, so the chain shifts one cycle short of its flop count.
-proc check_runs {index runs} {
-    set clocks [lsort -unique [lmap run $runs {lindex $run 0}]]
-    if {[llength $clocks] > 1} {
-        return "chain $index mixes the clocks [join $clocks { and }]"
-    }
-    set rising ""
-    foreach run $runs {
-        lassign $run clock falling count first
-        if {!$falling && $rising eq ""} {
-            set rising $first
-        }
-        if {$falling && $rising ne ""} {
-            return "chain $index: falling-edge flop $first follows rising-edge flop $rising"
-        }
-    }
-    return ""
 }
 
 # Traces every chain of the module read last. Returns the report lines, the
@@ -516,23 +574,12 @@ proc trace_module {netlist top scan_in scan_out through} {
             continue
         }
         lappend chains $result
-        set runs [dict get $result runs]
-        set problem [check_runs $index $runs]
-        if {$problem ne ""} {
-            lappend errors $problem
-        }
-        set falling 0
-        foreach run $runs {
-            if {[lindex $run 1]} {
-                incr falling [lindex $run 2]
-            }
-        }
-        set flops [dict get $result flops]
         if {[dict get $result length] == 0} {
             lappend errors "chain $index holds no flop"
         }
-        set row [format "%-6d %7d %8d  %-9s %-9s %5d" $index [dict get $result length] $falling \
-            [expr {[dict get $result parity] ? "yes" : "no"}] [lindex $runs 0 0] [llength $flops]]
+        set flops [dict get $result flops]
+        set row [format "%-6d %6d %6d %8d  %-9s %-9s %5d" $index [dict get $result length] [dict get $result shift] \
+            [dict get $result falling] [expr {[dict get $result parity] ? "yes" : "no"}] [dict get $result clock] [llength $flops]]
         if {[llength $flops] > 0} {
             append row "  [lindex $flops 0] -> [lindex $flops end]"
         }
@@ -597,7 +644,7 @@ proc trace_module {netlist top scan_in scan_out through} {
         set lengths [lmap chain $block_chains($inst_cell($inst)) {dict get $chain length}]
         lappend report "block $inst ($inst_cell($inst)), chains of [join $lengths {, }] flops"
     }
-    lappend report [format "%-6s %7s %8s  %-9s %-9s %5s  %s" chain length falling inverted clock own "first -> last of its own flops"] {*}$rows
+    lappend report [format "%-6s %6s %6s %8s  %-9s %-9s %5s  %s" chain flops shift falling inverted clock own "first -> last of its own flops"] {*}$rows
     return [list $report $errors $chains $count]
 }
 
@@ -653,13 +700,15 @@ proc chains_command {arguments} {
         write_text [dict get $options --table] "[join $report "\n"]\n"
     }
     if {[dict get $options --svh] ne ""} {
-        set lengths [lmap chain $chains {dict get $chain length}]
+        set flops [lmap chain $chains {dict get $chain length}]
+        set lengths [lmap chain $chains {dict get $chain shift}]
         set parities [lmap chain $chains {dict get $chain parity}]
         set lines [list "`define SCAN_DUT $top"]
         if {"apb_clk" in $module_inputs} {
             lappend lines "`define SCAN_APB_CLOCK"
         }
         lappend lines "localparam int CHAINS = $count;"
+        lappend lines "localparam int CHAIN_FLOPS \[CHAINS\] = '{[join $flops {, }]};"
         lappend lines "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
         lappend lines "localparam bit CHAIN_INVERTED \[CHAINS\] = '{[join $parities {, }]};"
         write_text [dict get $options --svh] "[join $lines "\n"]\n"
