@@ -2,7 +2,8 @@
 
 module scan_flush_tb;
 
-  // Chain count, lengths and inversions, traced from the netlist.
+  // Chain count, flop counts, lengths in shift cycles and inversions, traced
+  // from the netlist.
   `include "chains.svh"
 
   localparam realtime SHIFT_PERIOD = 40.0;
@@ -95,8 +96,8 @@ module scan_flush_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: length %0d, %0d bits compared, %0d wrong", chain, CHAIN_LENGTH[chain],
-               compared[chain], mismatches[chain]);
+      $display("chain %0d: %0d flops, length %0d, %0d bits compared, %0d wrong", chain, CHAIN_FLOPS[chain],
+               CHAIN_LENGTH[chain], compared[chain], mismatches[chain]);
       if (mismatches[chain] > 0 || compared[chain] < CHAIN_LENGTH[chain]) begin
         $error("chain %0d: first wrong bit at shift cycle %0d", chain, first_mismatch[chain]);
         failed_chains++;
