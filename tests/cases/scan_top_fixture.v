@@ -23,16 +23,19 @@ module scan_top_fixture (core_clk, core_rst_n, apb_clk, apb_rst_n, scan_en, test
   wire c0;
   wire c1;
   wire f0;
+  wire s0;
+  wire s0_held;
   wire f1;
+  wire s1;
+  wire f2;
   wire c2;
-  wire c3;
-  wire c4;
   wire a0;
   wire a1;
 
   sg13g2_buf_4 u_core_buffer (.A(core_clk), .X(core_leaf));
   sg13g2_inv_2 u_core_inverter (.A(core_leaf), .Y(core_falling));
   sg13g2_buf_2 u_scan_in0 (.A(scan_in[0]), .X(chain0_in));
+  sg13g2_buf_2 u_hold_buffer (.A(s0), .X(s0_held));
 
   scan_block_fixture u_block0 (.core_clk(core_leaf),
     .core_rst_n(core_rst_n),
@@ -64,15 +67,16 @@ module scan_top_fixture (core_clk, core_rst_n, apb_clk, apb_rst_n, scan_en, test
   sg13g2_buf_2 u_scan_out1 (.A(c1), .X(scan_out[1]));
 
   sg13g2_sdfrbpq_1 u_fall0 (.CLK(core_falling), .D(data_in[0]), .RESET_B(core_rst_n), .SCD(scan_in[2]), .SCE(scan_en), .Q(f0));
-  sg13g2_sdfrbpq_1 u_fall1 (.CLK(core_falling), .D(data_in[1]), .RESET_B(core_rst_n), .SCD(f0), .SCE(scan_en), .Q(f1));
-  sg13g2_sdfrbpq_1 u_core2 (.CLK(core_leaf), .D(f0), .RESET_B(core_rst_n), .SCD(f1), .SCE(scan_en), .Q(c2));
-  sg13g2_sdfrbpq_1 u_core3 (.CLK(core_clk), .D(f1), .RESET_B(core_rst_n), .SCD(c2), .SCE(scan_en), .Q(c3));
-  sg13g2_sdfrbpq_1 u_core4 (.CLK(core_leaf), .D(c3), .RESET_B(core_rst_n), .SCD(c3), .SCE(scan_en), .Q(c4));
-  sg13g2_buf_2 u_scan_out2 (.A(c4), .X(scan_out[2]));
+  sg13g2_sdfrbpq_1 u_sample0 (.CLK(core_leaf), .D(data_in[1]), .RESET_B(core_rst_n), .SCD(f0), .SCE(scan_en), .Q(s0));
+  sg13g2_sdfrbpq_1 u_fall1 (.CLK(core_falling), .D(s0_held), .RESET_B(core_rst_n), .SCD(s0), .SCE(scan_en), .Q(f1));
+  sg13g2_sdfrbpq_2 u_sample1 (.CLK(core_clk), .D(f0), .RESET_B(core_rst_n), .SCD(f1), .SCE(scan_en), .Q(s1));
+  sg13g2_sdfrbpq_1 u_fall2 (.CLK(core_falling), .D(s1), .RESET_B(core_rst_n), .SCD(s1), .SCE(scan_en), .Q(f2));
+  sg13g2_sdfrbpq_1 u_core2 (.CLK(core_leaf), .D(f1), .RESET_B(core_rst_n), .SCD(f2), .SCE(scan_en), .Q(c2));
+  sg13g2_buf_2 u_scan_out2 (.A(c2), .X(scan_out[2]));
 
-  sg13g2_sdfrbpq_1 u_apb0 (.CLK(apb_clk), .D(c4), .RESET_B(apb_rst_n), .SCD(scan_in[3]), .SCE(scan_en), .Q(a0));
+  sg13g2_sdfrbpq_1 u_apb0 (.CLK(apb_clk), .D(c2), .RESET_B(apb_rst_n), .SCD(scan_in[3]), .SCE(scan_en), .Q(a0));
   sg13g2_sdfrbpq_1 u_apb1 (.CLK(apb_clk), .D(a0), .RESET_B(apb_rst_n), .SCD(a0), .SCE(scan_en), .Q(a1));
   sg13g2_buf_2 u_scan_out3 (.A(a1), .X(scan_out[3]));
 
-  assign data_out = {a1, c4, c1, c0};
+  assign data_out = {a1, f2, c1, c0};
 endmodule
