@@ -78,6 +78,7 @@ endef
 TOP_NETLIST     ?= build/driggs_tsc/final/final.v
 PAIR_NETLIST    ?= build/lane_pair/final/final.v
 SCAN_PARTITIONS  = u_pair0 u_pair1 u_pair2 u_pair3
+COMMA            = ,
 
 .PHONY: scan-flush-lane_pair scan-flush-driggs_tsc scan-flush-check
 
@@ -96,9 +97,13 @@ scan-flush-driggs_tsc:
 
 # The partition fixture has one chain of six flops, with a clock gate, three
 # inversions and an assign on the way. The top fixture runs two chains
-# through two instances of a two-chain block, one chain led by falling-edge
-# flops and one on apb_clk. Each bad copy must be refused by the trace, and
-# must also fail the shift when given the chain lengths of its good netlist.
+# through two instances of a two-chain block, one chain with falling-edge
+# flops and one on apb_clk. Each bad copy must be refused by the trace. The
+# cut copies and the one ending on a falling-edge flop must also fail the
+# shift when given the chain lengths of the good netlist. The copy with a
+# falling-edge flop behind a flop that does not drive it shifts as many
+# cycles as the good one (it loses a capture, which a flush cannot show), so
+# only the trace can refuse it.
 scan-flush-check:
 	$(call scan_trace,$(SCAN_DIR)/fixture,scan_fixture,tests/cases/scan_fixture.v)
 	$(call scan_sim,$(SCAN_DIR)/fixture,$(SCAN_DIR)/fixture/netlist.v,$(SCAN_DIR)/fixture)
@@ -108,7 +113,8 @@ scan-flush-check:
 	$(call scan_trace,$(SCAN_DIR)/fixture_top,scan_top_fixture,tests/cases/scan_top_fixture.v,tests/cases/scan_block_fixture.v,u_block0 u_block1)
 	$(call scan_sim,$(SCAN_DIR)/fixture_top,$(SCAN_DIR)/fixture_top/block.v $(SCAN_DIR)/fixture_top/netlist.v,$(SCAN_DIR)/fixture_top)
 	$(call scan_pass,$(SCAN_DIR)/fixture_top)
-	$(call scan_refused,$(SCAN_DIR)/fixture_top_falling,scan_top_fixture,tests/cases/scan_top_fixture_falling.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 2: falling-edge flop u_fall1 follows rising-edge flop u_core2)
-	$(call scan_found,$(SCAN_DIR)/fixture_top_falling,tests/cases/scan_block_fixture.v tests/cases/scan_top_fixture_falling.v,$(SCAN_DIR)/fixture_top,2)
+	$(call scan_refused,$(SCAN_DIR)/fixture_top_falling,scan_top_fixture,tests/cases/scan_top_fixture_falling.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 2: falling-edge flop u_fall2 follows rising-edge flop u_core2$(COMMA) which does not drive its data input)
+	$(call scan_refused,$(SCAN_DIR)/fixture_top_tail,scan_top_fixture,tests/cases/scan_top_fixture_tail.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 2 ends on falling-edge flop u_fall2)
+	$(call scan_found,$(SCAN_DIR)/fixture_top_tail,tests/cases/scan_block_fixture.v tests/cases/scan_top_fixture_tail.v,$(SCAN_DIR)/fixture_top,2)
 	$(call scan_refused,$(SCAN_DIR)/fixture_top_cut,scan_top_fixture,tests/cases/scan_top_fixture_cut.v,tests/cases/scan_block_fixture.v,u_block0 u_block1,chain 0 is cut after u_block0 chain 0)
 	$(call scan_found,$(SCAN_DIR)/fixture_top_cut,tests/cases/scan_block_fixture.v tests/cases/scan_top_fixture_cut.v,$(SCAN_DIR)/fixture_top,0)
