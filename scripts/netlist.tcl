@@ -589,7 +589,9 @@ proc trace_module {netlist top scan_in scan_out through} {
         lappend rows $row
     }
 
-    # Every scan flop and every chain of every block on a chain
+    # Every scan flop and every chain of every block on a chain, once every
+    # chain was traced to its end
+    set traced [expr {[llength $errors] == 0}]
     set scan_flops 0
     set missing {}
     set blocks {}
@@ -602,13 +604,13 @@ proc trace_module {netlist top scan_in scan_out through} {
         } elseif {[info exists block_chains($inst_cell($inst))]} {
             lappend blocks $inst
             for {set chain 0} {$chain < [llength $block_chains($inst_cell($inst))]} {incr chain} {
-                if {![dict exists $on_chain "$inst chain $chain"]} {
+                if {$traced && ![dict exists $on_chain "$inst chain $chain"]} {
                     lappend errors "chain $chain of $inst is on no chain of $top"
                 }
             }
         }
     }
-    if {[llength $missing] > 0} {
+    if {$traced && [llength $missing] > 0} {
         lappend errors "[llength $missing] scan flops are on no chain: [join [lrange $missing 0 4] {, }]"
     }
 
