@@ -101,13 +101,19 @@ Own checks
 Check                                What it holds, and its bad input
 ===================================  =========================================
 four-state reset check               no control or data output unknown after
-(``make xcheck``)                    reset, on the RTL and the synthesized
-                                     netlists, from an unknown start; a copy
-                                     with one reset removed fails
-scan flush                           a pattern shifted through every chain
-(``make scan-flush-lane_pair``)      appears at its output after exactly the
-                                     traced length; a fixture with a cut
-                                     chain fails
+(``make xcheck``,                    reset, from an unknown start, on the RTL,
+``make xcheck-routed``)              the synthesized netlists and the routed
+                                     ones; a copy with one reset removed
+                                     fails, synthesized and routed
+scan flush                           every chain traced through the
+(``make scan-flush-lane_pair``,      partitions, one clock a chain, each
+``make scan-flush-driggs_tsc``)      falling-edge flop at a chain's head or
+                                     behind the flop that drives it; a
+                                     pattern shifted through every chain
+                                     appears at its output after exactly the
+                                     traced length; fixtures with a cut
+                                     chain, a cut link between blocks and
+                                     misplaced falling-edge flops fail
 floorplan check                      utilization, keep-outs, pin sides, macro
 (``make floorplan-check``)           orientation, layers and scan ports of the
                                      placed partition; a bad DEF fails
@@ -116,6 +122,49 @@ flow checks (``make ci-flow``)       no constraint that matches nothing, no
                                      connected supplies; a bad SDC fails
 ===================================  =========================================
 
+Routed netlists
+~~~~~~~~~~~~~~~
+
+Both checks were run on the routed netlists of ``top-l`` over ``lp-4`` and
+of ``top-k`` over ``lp-3``. The scan flush shifts all eight chains of the top
+at once, with both clocks on the shift clock and ``scan_en`` and
+``test_mode`` high, and the partition's own netlist linked under the top.
+Chains 0 to 3 pass chain 0 to 3 of ``u_pair0`` to ``u_pair3`` (811, 812,
+811 and 812 flops in both partitions) before the top's own flops. In
+``top-l`` each of the 96 falling-edge lane flops follows the input register
+that drives it, and each such pair shifts as one stage, so a chain's length
+in shift cycles is its flop count less its falling-edge flops.
+
+=====  ================================  ===========  ===========  ===========  ======
+Chain  Path                              top-l flops  top-l shift  top-k flops  Result
+=====  ================================  ===========  ===========  ===========  ======
+0      ``core_clk``, partitions and top  3,361        3,325        3,323        pass
+1      ``core_clk``, partitions and top  3,361        3,328        3,327        pass
+2      ``core_clk``, partitions and top  3,328        3,325        3,323        pass
+3      ``core_clk``, partitions and top  3,328        3,328        3,326        pass
+4      ``core_clk``, top                 424          424          426          pass
+5      ``core_clk``, top                 448          424          426          pass
+6      ``core_clk``, top                 424          424          427          pass
+7      ``apb_clk``, top                  88           88           88           pass
+=====  ================================  ===========  ===========  ===========  ======
+
+The falling-edge flops of ``top-l`` sit on chains 0, 1, 2 and 5 (36, 33, 3
+and 24). ``top-k`` has none, so its lengths in shift cycles equal its flop
+counts.
+
+Every bit of every chain came out right, at the traced length, in both
+pairs. The partition alone (``make scan-flush-lane_pair``) passed on
+``lp-4``. The reset check passed on ``lp-4`` under the top's RTL and on
+``top-l`` over ``lp-4`` (635 samples, ``cor_valid`` high in 554, no unknown
+output, five APB accesses), and the same on ``lp-3`` and ``top-k``. The
+``lp-4`` copy with the reset of ``valid_count[0]`` removed failed on
+``cor_valid``, as it must.
+
+Earlier layouts of ``top-l`` were refused by the trace. Two put each group
+of falling-edge flops behind the nearest rising-edge flop, which does not
+drive them, so that flop's capture would be lost. Given each chain's flop
+count as its length, the shift of the first of these found wrong bits on
+chains 4 to 6. A third ended chain 5 on a falling-edge flop.
+
 Not yet run: gate-level simulation of the bench on routed netlists (the
-sign-off's gatesim check), the scan flush of the top, and flat timing
-across both levels.
+sign-off's gatesim check) and flat timing across both levels.
