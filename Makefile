@@ -41,3 +41,19 @@ em-check-bad:
 
 signoff:
 	scripts/signoff_all.sh
+
+# OWN CHECKS OF THE ECO BUILD
+# The frozen build's checks, pointed at the ECO's netlists and at the ECO's
+# sign-off runs, whose parasitics carry the updated wire capacitance.
+.PHONY: flat-timing-eco scan-flush-eco em-check-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_PAIR_OUT=build/signoff/lane_pair_eco \
+	  FLAT_TOP_OUT=build/signoff/driggs_tsc_eco FLAT_DIR=build/flat_eco
+
+scan-flush-eco:
+	$(MAKE) --no-print-directory scan-flush-lane_pair scan-flush-driggs_tsc SCAN_DIR=build/scan_eco \
+	  NETLIST=build/lane_pair/eco/final.v TOP_NETLIST=build/driggs_tsc/eco/final.v PAIR_NETLIST=build/lane_pair/eco/final.v
+
+em-check-eco:
+	$(MAKE) --no-print-directory em-check EM_PAIR_OUT=build/signoff/lane_pair_eco \
+	  EM_TOP_OUT=build/signoff/driggs_tsc_eco

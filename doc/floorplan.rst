@@ -3,21 +3,19 @@ Driggs-TSC floorplan
 
 The die holds the top's west region and four copies of the ``lane_pair``
 partition in a row, with a north band above them and a south band below. We
-size the partition first, from its synthesized area, and the die follows
-from the partition and the regions around it. The scripts in
-``flow/scripts`` compute every figure below from the netlist and from the
-constants in ``plan.tcl``, so a new synthesis moves the outline with it until
-RTL freeze.
+sized the partition from its synthesized area at 54% utilization, and the die
+followed from the partition and the regions around it. At RTL freeze both
+outlines became fixed figures in ``plan.tcl``: the partition is 1005.12 x
+1292.76 um and the die 4785.12 x 1595.16 um. The floorplan scripts set them as
+given and stop if the synthesized area no longer fits the partition
+(utilization above 60%) or if the partition, bands and channels no longer add
+up to the die. A new synthesis now moves only the utilization.
 
 .. image:: img/driggs_tsc_placed.png
 
-The partition's figures come from the run ``lp-3`` and the top's regions
-from ``top-f`` (runs folder), on the netlists of the first synthesis with
-three Farrow taps. The top of ``top-f`` was placed on the partition of
-``lp-1``, before scan; once the partition grew for its scan flops (``lp-3``,
-995.52 x 1285.20 um core), the same derivation gave the routed top of
-``top-k`` a die of 4785.12 x 1595.16 um (ratio 3.0) and a west region of
-525.12 um. The table of regions below keeps the ``top-f`` figures.
+The derivation below is the one made at freeze, on the netlists of the first
+synthesis with three Farrow taps and scan flops counted. The figures after
+placement and routing come from the runs named with them (runs folder).
 
 Partition
 ---------
@@ -172,19 +170,20 @@ Regions
 ===================  ===============  =========================================
 Region               Size             Derivation
 ===================  ===============  =========================================
-south band           83.16 um         80 um rounded up to 22 rows
-partitions           1251.18 um       partition die
+south band           83.16 um         at least 80 um for the two frame bus
+                                      stages, 22 rows
+partitions           1292.76 um       partition die
 north band           181.44 um        at least 180 um, 48 rows (below)
 top margins          18.90 um y,      room for the TopMetal1 and TopMetal2
                      20.16 um x       ring (4.5 + 5 + 2 + 5 um)
-die height           1553.58 um       sum of the above
-die width            4660.32 um       3 x height, rounded down to sites
+die height           1595.16 um       sum of the above
+die width            4785.12 um       3 x height, rounded down to sites
 channels             39.84 um         five: west of, between and east of the
                                       partitions, at most 40 um on the sites
-west region          530.88 um        core width less partitions and channels
+west region          525.12 um        core width less partitions and channels
 ===================  ===============  =========================================
 
-The die ratio is 2.9997. The channel east of partition 3 carries the wrap
+The die ratio is 2.9998. The channel east of partition 3 carries the wrap
 links from its east pins up to the north band. The channels are placement
 blockages, so they stay plain.
 
@@ -225,11 +224,15 @@ Macros and placement regions
   of the north band, frame bus stage 1 in the south band's west 300 um and
   stage 2 in its east 300 um.
 - The west units (APB bridge, register bank, dump reader, CORDIC, loop,
-  shadow delays, logger) are left to the placer. Held to the west region,
-  they crowded its north-east corner, where all 410 trunks enter the north
-  band, and 3% of the die went over its routing capacity (run records
-  ``top-b`` to ``top-e``). Free, the placer puts those that talk to the
-  partitions in the north band over partition 0.
+  shadow delays, logger) are left to the placer, and the west region holds
+  only the telemetry SRAMs, the wrap register's strip and the APB and scan
+  pins. The placer puts the units that talk to the partitions in the north
+  band over partition 0 and the rest beside the SRAMs. We first held them to
+  the west region, as planned, and they crowded its north-east corner, where
+  all 410 north band trunks leave it: 3% of the die went over its routing
+  capacity (run records ``top-b`` to ``top-e``). The west region below the
+  SRAMs is left mostly empty, so the top's cell count fits the die with room
+  to spare.
 
 Pins
 ~~~~

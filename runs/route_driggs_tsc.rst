@@ -157,3 +157,52 @@ Left open
 - The core's clock latency is 3.3 ns at the slow corner, set by the
   partitions' 1.5 ns and the far corners of the south band.
 - The floorplan document still places the core reset pin on the west edge.
+
+Runs top-l: the lane samples through a falling-edge stage
+---------------------------------------------------------
+
+The closure of the frozen design changed three things at the top: the kit as
+installed (no late-kit bar), the fixed outline, and the lane samples passing
+a falling-edge stage on their way to the partitions (the record of the lane
+capture has the cause and the numbers). The layout ran ten times in about an
+hour, each to GDS in three to four minutes on 8 threads. The runs that
+decided something:
+
+=====  =================================================  ==================================
+Run    What the run showed                                What followed
+=====  =================================================  ==================================
+l1     11,363 cells (14,733 before); recovery to the      the stage lost its reset
+       stage only half a cycle, -0.02 ns
+l2     scan input straight into a falling-edge flop:      stage moved behind a rising flop,
+       half a cycle from the port, -0.33 ns, since scan   then paired (review)
+       data pins are timed in functional mode
+l3     +0.61 ns setup, 856 hold cells                     changed plan sent for review
+l7     stage at mid-tree (aim 2.26 ns), pairs in the      no chain ends on a falling flop
+       chains; chain 5 ended on a falling flop,
+       ``scan_out[5]`` -0.13 ns
+l8     hold -0.01 ns on ``scan_in[6]`` in the flow        hold margin 0.15 ns; first sign-off
+l9     sign-off of l8: 3 antenna nets into partition 3    diodes on every net into a
+       (ratio up to 425 of 200), hold -0.047 ns on        partition input; mean-arrival
+       ``scan_in[6]``                                     inputs 0.1 ns early in the flow
+l10    +0.05 ns: repair held on scan_en paths to the      scan_en's own paths left out of
+       early registers (-0.78 ns, no mode has them)       the flow's timing
+=====  =================================================  ==================================
+
+The run signed off is the tenth, ``top-l`` below (commit a572024).
+
+=====================  ===========  ===========
+Figure                 top-k        top-l
+=====================  ===========  ===========
+cells (no fill)        14,733       11,771
+cell area              244,106 um2  210,757 um2
+hold cells             about 4,200  1,172
+delay cells            0            796
+drive-1 buffers and    0            3,175
+inverters
+partition diodes       0            648
+worst setup, slow,     +0.78 ns     +0.32 ns
+extracted (flow)
+worst hold, fast,      +0.03 ns     +0.04 ns
+extracted (flow)
+router violations      0            0
+=====================  ===========  ===========

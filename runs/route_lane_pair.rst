@@ -152,3 +152,39 @@ Left open
   clock pin is on the north edge and the trunk runs down the whole core.
 - Fast-corner hold ends up to 0.04 ns under the repair margin once
   extracted.
+
+Run lp-4: the kit as installed, fixed outline
+---------------------------------------------
+
+``lp-4`` is the partition of the closure of the frozen design (commit
+9847238). Two things changed against ``lp-3``: synthesis and every layout
+step no longer bar the delay cells and the drive-1 buffer and inverter, which
+only the late kit update bans, and the floorplan takes the outline as fixed
+figures instead of deriving it from the synthesized area. The RTL of the
+partition is unchanged.
+
+=====================  ===========  ===========
+Figure                 lp-3         lp-4
+=====================  ===========  ===========
+cells synthesized      47,303       47,461
+cells (no fill)        50,770       51,112
+cell area              669,216 um2  654,579 um2
+utilization, routed    56.70%       55.56%
+delay cells, routed    0            62
+drive-1 buffers and    0            7,812
+inverters, routed
+clock latency (tree)   1.59-1.68    1.62-1.71
+                       ns           ns
+worst setup, slow,     +0.38 ns     +0.33 ns
+extracted (flow)
+worst hold, fast,      +0.07 ns     +0.07 ns
+extracted (flow)
+sign-off setup, slow   +0.400 ns    +0.307 ns
+sign-off hold, fast    +0.050 ns    +0.054 ns
+router violations      0            0
+=====================  ===========  ===========
+
+The cell area fell by 2%, mostly because the repairs now use drive-1
+buffers and inverters where they suffice. Those 7,874 banned instances are
+what the ECO has to replace. The whole sign-off passed at the first run
+(below).

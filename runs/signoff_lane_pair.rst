@@ -118,3 +118,23 @@ Not checked here
   supplies. The top's share and the flat drop are checked at the top.
 - DRC ran without the kit's density rules, since no metal fill is drawn yet.
 - Timing across the hierarchy (flat) is not part of this run.
+
+Run lp-4
+--------
+
+The whole sign-off ran once on ``lp-4`` with ``--record`` (``signoff run
+signoff/lane_pair.toml -j 8 --record --out build/signoff/lane_pair_full``,
+about 28 minutes) and gave the verdict in one piece::
+
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS lane_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals now include the locked outline (die area, width and height), which
+the fixed floorplan meets exactly. Setup is +0.307 ns at the slow corner and
+hold +0.054 ns at the fast one; power is 39.2 mW and the static drop 0.039%.
+The figures were written to runs/signoff.csv. The project's own
+electromigration check on this run's currents gave a worst ratio of 0.082,
+on Metal1.
