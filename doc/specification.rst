@@ -431,8 +431,9 @@ registers are clocked at the end of the top's tree and their own (about
 3.4 ns after the pin at the slow corner and 1.9 ns at the fast one). The
 input registers therefore hang on early leaves of the tree, and the samples
 reach the partitions through the falling-edge stage of stage 1, which is
-clocked with the top's other registers. Each link then has half a cycle for
-setup and half a cycle of hold margin, and needs no delay cells.
+clocked midway between the input registers and the partitions' registers.
+Each link then keeps about half a cycle less the spread of those arrivals for
+setup and for hold, and needs no delay cells.
 
 Resets
 ------
@@ -489,11 +490,12 @@ across domains. Each partition has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``). The top has eight: chains 0 to 3 run through the four
 partitions in order and end in core-domain flops of the top, chains 4 to 6
 hold the rest of the top's core-domain flops, and chain 7 holds the APB
-domain. No chain ends on a synchronizer's first stage. The 96 falling-edge
-flops of stage 1 form one group in each of chains 4 to 6, right behind the
-chain's first flop. The first flop of a group takes its bit in the same cycle
-as the flop ahead of it, so chains 4 to 6 shift in one cycle fewer than their
-flop counts. ``test_mode`` bypasses
+domain. No chain ends on a synchronizer's first stage. Each of the 96 falling-edge
+flops of stage 1 follows, in its chain, the input register that drives its
+data input. The pair shifts as one stage, and what the input register
+captures reaches the chain's output through its partner, so a chain shifts
+in as many cycles as it has flops less its falling-edge flops. No chain ends
+on a falling-edge flop. ``test_mode`` bypasses
 the reset synchronizers. In the RTL the scan outputs are tied low and the
 chains are stitched in the layout.
 
