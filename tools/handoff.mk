@@ -59,13 +59,14 @@ handoff_pnr = laypnr -exit -no_init -no_splash -threads $(HANDOFF_THREADS) /dev/
 # whose names its SPEF uses. A run counts only if it was made on the layout
 # and views handed off: a finished run by the hashes of its report, one still
 # running by its copy of the DEF. Files are written to LEVEL.partial and take
-# its place only when all are there, so a failed level leaves no folder behind.
+# its place only when all are there. A failed level also removes the folder
+# of an earlier hand-off, which no longer matches the build.
 define handoff_level
 set -e; \
 out=$(HANDOFF_ROOT)/$(1)/$(2); work=$$out.partial; logs=$(HANDOFF_ROOT)/logs; \
 layout=$(call handoff_layout_$(1),$(2)); views=$(handoff_views_$(1)); run=$(HANDOFF_RUN_$(1)_$(2)); \
 partition_gds=$(if $(filter driggs_tsc,$(2)),$(handoff_partition_gds_$(1))); \
-trap 'rm -rf $$work' EXIT; \
+trap 'rm -rf $$work; test -n "$$finished" || rm -rf $$out' EXIT; finished=; \
 \
 missing=0; \
 need() { test -s "$$1" || { echo "handoff $(1)/$(2): missing $$1 ($$2)"; missing=1; }; }; \
@@ -137,7 +138,7 @@ test $$changed = 0 || commit="$$commit, with $$changed tracked files changed in 
   echo; \
   (cd $$work && sha256sum $$(ls | sort)); } > $$logs/$(1)_$(2)_MANIFEST; \
 mv $$logs/$(1)_$(2)_MANIFEST $$work/MANIFEST; \
-rm -rf $$out; mv $$work $$out; \
+rm -rf $$out; mv $$work $$out; finished=1; \
 echo "handoff $(1)/$(2): $$(ls $$out | wc -l) files in $$out, sign-off run $$verdict$${extracted:+, extracted here:$$extracted}"
 endef
 
