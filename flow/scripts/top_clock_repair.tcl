@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
 }
 set falling [lsort -integer -index 0 $falling]
 set old_drivers {}
-set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_8]
 set reach [expr {round(300 * $dbu)}]
 for {set first 0} {$first < [llength $falling]} {incr first 8} {
   set cluster [lrange $falling $first [expr {$first + 7}]]

@@ -75,24 +75,41 @@ proc first_stage {inst} {
 # Puts each falling-edge flop right behind the flop that drives its data
 # input. The pair then shifts as one stage, and what the first flop captured
 # reaches the second through its data input, so no captured bit is lost.
+# The flop after a pair is one clocked with the tree, never another early
+# input register: the falling-edge flop launches at mid-tree, half a cycle
+# before an early register would take its bit. The last such flop is kept
+# for the chain's end, since scan_out from a falling-edge flop would have
+# only half a cycle in functional mode.
 proc with_falling {order} {
-  # No chain ends on a falling-edge flop, which would leave scan_out only
-  # half a cycle in functional mode.
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
+  set last_late -1
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
+      set last_late $index
       break
     }
   }
-  if {$index >= 0 && $index < $last} {
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  set tail {}
+  if {$last_late >= 0} {
+    set tail [lindex $order $last_late]
+    set order [lreplace $order $last_late $last_late]
   }
   set result {}
-  foreach inst $order {
+  while {[llength $order]} {
+    set order [lassign $order inst]
     lappend result $inst
-    if {[dict exists $::falling_behind [$inst getName]]} {
-      lappend result {*}[dict get $::falling_behind [$inst getName]]
+    if {![dict exists $::falling_behind [$inst getName]]} {
+      continue
     }
+    lappend result {*}[dict get $::falling_behind [$inst getName]]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
+        set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+        break
+      }
+    }
+  }
+  if {$tail ne ""} {
+    lappend result $tail
   }
   return $result
 }
