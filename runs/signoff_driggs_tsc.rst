@@ -99,3 +99,65 @@ against ``runs/signoff.csv``::
 Both levels of the frozen design now give SIGNOFF PASS. The project's flat
 timing check still fails (``runs/flat_timing.rst``), so the design is not yet
 signed off as a whole.
+
+Closure runs (top-l)
+--------------------
+
+The top of the closure, with the falling-edge lane stage, ran the whole
+sign-off three times (``signoff run signoff/driggs_tsc.toml -j 8 --record
+--out build/signoff/driggs_tsc_full``, about 30 minutes each).
+
+The first, on the eighth layout, was stopped once it had failed two
+checks::
+
+   FAIL  antenna  3 nets break an antenna rule: net1167 on Metal3 at u_pair3/xe_in0[0]
+                  (ratio 405.32, at most 200.00), net1188 on Metal4 at u_pair3/xe_in0[5] ...
+   FAIL  slack    hold/func/fast_1p32V_m40C: -0.046702 ns, scan_in[6] to
+                  u_loop_estimator.correction[1]$_DFFE_PP0P_/SCD
+
+The router's own antenna check had passed those nets, and the scan input's
+least delay counts from a mean clock arrival that had moved after the tree.
+The tenth layout carries diodes on every net into a partition input and
+gives the flow's hold repair 0.1 ns of room on such inputs (record of the
+top's layout runs). Its whole run passed::
+
+   SIGNOFF PASS driggs_tsc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its worst setup, +0.183 ns at the slow corner, was on the scan data path
+from a falling-edge flop to the early input register after it in the chain,
+which the late kit update would have eaten. The eleventh layout follows
+each pair with a register on the tree, and drives the stage from drive-8
+inverter leaves; it is the one signed off below.
+
+=======================  ============  ============
+Figure                   top-k         top-l (10th)
+=======================  ============  ============
+setup slack              +0.746 ns     +0.183 ns
+hold slack               +0.075 ns     +0.024 ns
+power                    181.3 mW      175.2 mW
+static drop              within 1%     0.047%
+cell area                244,110 um2   210,757 um2
+=======================  ============  ============
+
+The top's sign-off counts 16 exceptions. What each covers, in endpoints,
+from the audit of the tenth layout's run:
+
+===================================================  ======  ======
+Exception (comment)                                  func    shift
+===================================================  ======  ======
+APB to core bound, crossing registers (max delay)    46      46
+APB to core, no hold                                 46      46
+core to APB bound, crossing registers (max delay)    35      34
+core to APB, no hold                                 35      34
+reset pins bound (max delay)                         7       1,613
+reset pins, no hold                                  7       1,613
+===================================================  ======  ======
+
+The crossing exceptions now name their registers (the 46 held-word and
+request registers of the access engine, and the 35 acknowledge, reset and
+read-data registers of the bridge), where they named both clocks before; the
+counts are the same, but a new path between the clocks would now be timed
+and show. The reset pins' exceptions cover the synchronizers in functional
+mode and, in shift mode, every register that the test-mode bypass reaches:
+exactly the reset trees that their comment names. The remaining four are the
+case analysis on ``scan_en`` and ``test_mode`` in each mode.

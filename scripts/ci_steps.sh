@@ -35,6 +35,7 @@ step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out b
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_flush make scan-flush-check
+step electromigration make em-check-bad
 
 # LAYOUT FLOW OF THE PARTITION
 step flow make ci-flow
