@@ -186,9 +186,17 @@ l9     sign-off of l8: 3 antenna nets into partition 3    diodes on every net in
        ``scan_in[6]``                                     inputs 0.1 ns early in the flow
 l10    +0.05 ns: repair held on scan_en paths to the      scan_en's own paths left out of
        early registers (-0.78 ns, no mode has them)       the flow's timing
+l11    sign-off of l10 passed, worst setup +0.183 ns on   a register on the tree after each
+       the scan data path from a falling-edge flop to     pair; drive-8 inverter leaves for
+       the early input register after it                  the stage (ECO trial: slew)
+l12    sign-off of l11: ``scan_out[1]``'s register        scan output registers more than
+       0.93 ns after the mean arrival (port skew, at      0.2 ns off the mean get a leaf of
+       most 0.5 ns)                                       their own
+l13    flow hold +0.02 ns on ``fbus_out``, a port         mean-arrival outputs 0.1 ns
+       budget counted from the mean arrival               tighter in the flow
 =====  =================================================  ==================================
 
-The run signed off is the tenth, ``top-l`` below (commit a572024).
+The run signed off is the fourteenth, ``top-l`` below.
 
 =====================  ===========  ===========
 Figure                 top-k        top-l
