@@ -20,16 +20,20 @@ close $file
 set_dont_use [concat $banned $::env(DONT_USE_CELLS)]
 
 # ROUTING SETTINGS
-# The frozen flow's, from the floorplan and from before global routing.
+# The frozen flow's layers and their global routing room, and the level's
+# own options of the router. The flow's hook before global routing is not
+# sourced whole, since at the top it also adds cells.
 source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join $::env(FLOW_SCRIPTS) route_layers.tcl]
+if {[info exists ::env(PNR_LEVEL_TCL)] && $::env(PNR_LEVEL_TCL) ne ""} {
+  source $::env(PNR_LEVEL_TCL)
+}
 
 # WIRE VALUES
 # The updated kit's values, read as sign-off reads the kit's own rules: 12%
-# more capacitance at the slow corner and 12% less at the fast one. They
-# come after the routing settings, which at the top set the frozen kit's.
-# The typical corner is loaded too, for the clock edges that sign-off
-# judges there.
+# more capacitance at the slow corner and 12% less at the fast one. The
+# typical corner is loaded too, for the clock edges that sign-off judges
+# there.
 set spread {slow 1.12 typ 1.0 fast 0.88}
 set file [open $kit/setRC.tcl]
 set wire_values [split [read $file] "\n"]
