@@ -52,8 +52,7 @@ eco-kit: $(ECO_KIT)/banned.txt
 # The frozen database is copied into the ECO's own results, and the ECO
 # starts from that copy. The stock flow's GDS step then merges the ECO's DEF
 # with the SRAMs' GDS and, at the top, with the partition's ECO GDS.
-ECO_SCRIPTS = eco/eco.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl \
-  flow/scripts/top_route_layers.tcl flow/scripts/top_wire_rc.tcl $(PNR_LEVEL_TCL_driggs_tsc)
+ECO_SCRIPTS = eco/eco.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
 ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc
 ECO_INPUTS_driggs_tsc = $(ECO_FROZEN_driggs_tsc) flow/driggs_tsc/config.mk constraints/driggs_tsc.sdc \
   $(addprefix $(call eco_dir,lane_pair)/views/,lane_pair.lef lane_pair_slow.lib lane_pair_typ.lib lane_pair_fast.lib) \
