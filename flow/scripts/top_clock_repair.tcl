@@ -318,6 +318,12 @@ foreach index {0 1 2 3 4 5 6} {
   if {abs($arrival - $register_arrival) <= 0.2} {
     continue
   }
+  set clock_net [[$flop findITerm CLK] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+      error "scan_out\[$index\] register [$flop getName] is behind a clock gate"
+    }
+  }
   lassign [$flop getLocation] x y
   set best {}
   set best_error inf

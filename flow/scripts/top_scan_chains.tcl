@@ -77,21 +77,32 @@ proc first_stage {inst} {
 # reaches the second through its data input, so no captured bit is lost.
 # The flop after a pair is one clocked with the tree, never another early
 # input register: the falling-edge flop launches at mid-tree, half a cycle
-# before an early register would take its bit. The last such flop is kept
-# for the chain's end, since scan_out from a falling-edge flop would have
-# only half a cycle in functional mode.
+# before an early register would take its bit. A chain starts on a register
+# of the tree, behind its port buffer, and ends on one that no clock gate
+# drives, so that the clock script can move it to the mean arrival; scan_out
+# from a falling-edge flop would have only half a cycle in functional mode.
 proc with_falling {order} {
-  set last_late -1
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
-      set last_late $index
-      break
+  set plain {}
+  foreach inst $order {
+    if {![dict exists $::falling_behind [$inst getName]]} {
+      lappend plain $inst
     }
   }
   set tail {}
-  if {$last_late >= 0} {
-    set tail [lindex $order $last_late]
-    set order [lreplace $order $last_late $last_late]
+  for {set index [expr {[llength $plain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![gated [lindex $plain $index]]} {
+      set tail [lindex $plain $index]
+      break
+    }
+  }
+  if {$tail ne ""} {
+    set order [lsearch -all -inline -not -exact $order $tail]
+  }
+  if {[llength $plain] && [dict exists $::falling_behind [[lindex $order 0] getName]]} {
+    set head [lindex $plain 0]
+    if {$head ne $tail} {
+      set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
+    }
   }
   set result {}
   while {[llength $order]} {
@@ -112,6 +123,17 @@ proc with_falling {order} {
     lappend result $tail
   }
   return $result
+}
+
+# A flop whose clock comes from a clock gate.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Wires one chain from a head net through the flops in order to its scan
