@@ -1,0 +1,360 @@
+Driggs-TSC integration notes
+============================
+
+Driggs-TSC is handed to chip integration as one hard block, the top level
+``driggs_tsc`` (4785.12 x 1595.16 um), with the four copies of the partition
+``lane_pair`` already placed and merged inside it. These notes give what the
+chip must provide at the block's edges and what it must finish around it.
+Ports, registers and behaviour are specified in the Driggs-TSC interface
+and the Driggs-TSC specification, and the sizes are derived in the
+Driggs-TSC floorplan.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both builds, the frozen one and the one
+after the late kit update (ECO), to ``build/handoff/BUILD/LEVEL``.
+``HANDOFF_BUILDS=frozen`` limits it to one build. It builds nothing itself
+and stops a level, naming the input, when a layout, a view or the level's
+sign-off run is missing, or when the sign-off run was made on another layout
+than the one handed off.
+
+====================================  ======================================  ========================================
+File                                  Contents                                Source
+====================================  ======================================  ========================================
+``LEVEL.gds``                         layout, SRAMs and (top) partitions      final layout of the build
+                                      merged
+``LEVEL.lef``                         abstract                                partition's views, and for the top
+                                                                              written here from its final layout
+``lane_pair_CORNER.lib``              partition timing model, slow, typ and   partition's views of the build
+                                      fast
+``LEVEL.v``, ``LEVEL.pg.v``           final netlist, without and with         layout of the level's sign-off run
+                                      supply pins
+``LEVEL_CORNER.spef``                 extracted parasitics                    level's sign-off run
+``LEVEL_func.sdc``,                   constraints of both modes               the level's constraint files
+``LEVEL_shift.sdc``
+``pins_north.txt``,                   pin orders of the analog core and       the top's pin order files
+``pins_south.txt``                    channelizer edges (top only)
+``MANIFEST``                          SHA-256 of every file, commit,          written last
+                                      sign-off verdict
+====================================  ======================================  ========================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The netlists come from the same sign-off layout as the
+SPEF, so the names agree. The top's netlist and SPEF stop at the four
+``lane_pair`` instances. A flat chip timing run reads the partition's
+netlist and SPEF under each of ``u_pair0`` to ``u_pair3`` (SPEF read by
+path), and a hierarchical one reads the partition's Liberty.
+
+Points to note when reading the views:
+
+- The frozen build's slow and fast SPEF carry the sign-off's spread of the
+  wire capacitance in their unit line (``*C_UNIT 1.12 PF`` and
+  ``*C_UNIT 0.88 PF``). A reader that drops the multiplier times those
+  corners with the typical capacitance. The ECO build's SPEF are extracted
+  with the updated rules of each corner and have a unit of 1 PF.
+- A corner that a sign-off run lacks is extracted by the make target from
+  the run's layout, and the MANIFEST names it. This extraction finds about
+  4% more wire capacitance on the partition than the sign-off's, so such a
+  SPEF is an estimate.
+- The SDC files source the sign-off's port budget helper
+  (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` refers each budget to
+  the register whose clock arrival is nearest the mean arrival of the level's
+  tree. Without that helper, the two ``set core`` and ``set apb`` lines must
+  be replaced by ``-clock`` and a reference pin or a clock latency of the
+  integrator's choice.
+- ``TEST_PINS_FREE`` must stay unset outside our layout flow. It frees
+  ``scan_en`` in the functional file for our own repair only.
+
+When these notes were written, the target built the frozen partition's
+views from its whole sign-off run (SIGNOFF PASS). It stopped the frozen top,
+whose layout had changed since its last whole sign-off run, and both ECO
+levels, whose layouts, views and sign-off runs did not exist yet.
+
+Clocks
+------
+
+=========  ==============  =========================  ==================  ============================
+Clock      Period          Pin                        Source              Budgets count from
+=========  ==============  =========================  ==================  ============================
+core_clk   7.5 ns func,    north edge, middle, x      ADC clock divider   mean arrival at the top's
+           40 ns shift     2390.40 um, Metal4         in the analog core  registers, except the lane
+                                                                          inputs (pin)
+apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean arrival at the APB
+           40 ns shift     Metal3                     asynchronous        registers
+=========  ==============  =========================  ==================  ============================
+
+The mean clock arrival at the registers, from the same sign-off runs, is the
+edge that the chip's own registers on these interfaces must be balanced to:
+
+==============  ==================  ==================  ===================
+Corner          core_clk, top       apb_clk, top        core_clk, partition
+==============  ==================  ==================  ===================
+slow            3.77 ns             0.57 ns             1.68 ns
+typ             2.35 ns             0.36 ns             1.06 ns
+fast            1.56 ns             0.24 ns             0.71 ns
+==============  ==================  ==================  ===================
+
+The partition's figure counts from its own ``core_clk`` pin, which the top
+drives from its tree.
+
+Lane inputs and the falling-edge stage
+--------------------------------------
+
+The analog core launches the sub-ADC lanes on the divider clock that also
+enters at ``core_clk``, so ``adc_lane0`` to ``adc_lane7`` are timed against
+the ``core_clk`` pin itself, with an input delay of 0.0 ns (least) to 3.0 ns
+(most) at the pin. The input registers (``u_adc_input.sampled``) hang on
+early leaves of the top's tree for this reason. Half a cycle later a
+falling-edge stage (``u_adc_input.raw_lanes``, 96 flops) takes the samples
+and drives the partitions, whose input registers are clocked late. This
+stage adds no cycle, but it makes two half-cycle paths, so the ``core_clk``
+duty cycle at the pin matters.
+
+We derived the duty cycle that the design tolerates from the worst slacks
+of those paths at 50% duty, over all three corners, in the top's last whole
+sign-off run before these notes (SIGNOFF PASS). A high time that moves the
+falling edge by dt takes dt from one check of each path and gives it to the
+other, so each slack bounds the duty cycle on one side. The slacks move a
+little with each new layout of the top, so the table is taken again from
+the sign-off run whose views are handed off.
+
+============================================  =====  ================  ================
+Path                                          Check  Worst slack (ns)  Duty cycle bound
+============================================  =====  ================  ================
+``sampled`` to ``raw_lanes``, rising to       setup  3.406, slow       at least 4.6%
+falling
+``sampled`` to ``raw_lanes``                  hold   1.655, slow       at most 72.1%
+``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648, slow       at most 85.3%
+falling to rising
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387, slow       at least 4.8%
+============================================  =====  ================  ================
+
+The design therefore tolerates a ``core_clk`` duty cycle of 4.8% to 72.1%
+at the pin (high time 0.36 to 5.40 ns), with the setup and hold uncertainty
+and the 5% OCV derates kept. The bound must hold after the chip's own clock
+distribution, at our pin. The low end is far below what the clock tree and
+the cells' minimum pulse width allow. The sign-off checked pulse widths at
+50% only, so a low duty cycle needs that check at the chip's figure.
+
+The scan hops into and out of the falling-edge stage (``SCD`` pins) are
+timed in functional mode too. The hop from ``raw_lanes`` back to an input
+register on an early leaf has 0.183 ns of setup slack at the slow corner,
+the top's worst, so a chip timing run at a duty cycle above 52.4% shows it
+as a violation in functional mode. It carries data only while ``scan_en``
+is high, in shift mode at 40 ns, where every path through the stage allows
+2.7% to 91.1%.
+
+Port budgets
+------------
+
+A budget is the delay outside the block. An input budget is the latest time
+after the clock edge at which the sender's data may reach our pin, and an
+output budget is the time that the receiver needs after our pin, both
+counted from the edge at our mean clock arrival, except on the lane inputs.
+Our constraints drive every input with ``sg13g2_buf_4`` and load every
+output with 10 fF, with 0.22 ns setup and 0.05 ns hold uncertainty and 5%
+OCV derates on cells and wires.
+
+==========================================  =====  ========  ========  ==========  ============================
+Ports                                       Dir    Max (ns)  Min (ns)  Clock       Counted from
+==========================================  =====  ========  ========  ==========  ============================
+``adc_lane0`` .. ``adc_lane7`` [11:0]       in     3.0       0.0       core_clk    edge at the ``core_clk`` pin
+``cor_lane0`` .. ``cor_lane7`` [13:0],      out    3.4       0.0       core_clk    mean arrival
+``cor_valid``
+``fbus_in`` [127:0], ``fbus_in_valid``      in     3.8       0.0       core_clk    mean arrival
+``fbus_out`` [127:0], ``fbus_out_valid``    out    4.1       0.0       core_clk    mean arrival
+``apb_psel``, ``apb_penable``,              in     8.0       0.0       apb_clk     mean arrival
+``apb_pwrite``, ``apb_paddr`` [13:0],
+``apb_pwdata`` [31:0]
+``apb_prdata`` [31:0], ``apb_pready``,      out    8.0       0.0       apb_clk     mean arrival
+``apb_pslverr``
+``scan_in`` [6:0]                           in     3.0       0.0       core_clk    mean arrival
+``scan_out`` [6:0]                          out    3.4       0.0       core_clk    mean arrival
+``scan_in`` [7]                             in     3.0       0.0       apb_clk     mean arrival
+``scan_out`` [7]                            out    3.4       0.0       apb_clk     mean arrival
+``scan_en``, ``test_mode``                  in     3.0       0.0       core_clk    held constant in each mode
+``core_rst_n``, ``apb_rst_n``               in     7.5       none      none        bound to the first register
+==========================================  =====  ========  ========  ==========  ============================
+
+- In shift mode both clocks run at 40 ns with the same budgets, and the
+  lane inputs count from the mean arrival like the other ports.
+- Each reset pin is bounded at 7.5 ns to its reset synchronizer, and in test
+  mode, where the synchronizers are bypassed, to every register of its
+  domain. Hold is not checked on them.
+- The only crossings between the clocks are inside the block (the APB
+  handshake), so the chip needs no relation between ``core_clk`` and
+  ``apb_clk``.
+
+Resets
+------
+
+Both resets assert asynchronously and release through a two-stage reset
+synchronizer of their own domain. Each domain can be reset alone. The
+minimum lengths come from the Driggs-TSC specification (Resets, Minimum
+reset length):
+
+==============  ==========================  ===================  ============================================
+Reset           Minimum low                 Pin                  While low
+==============  ==========================  ===================  ============================================
+``core_rst_n``  4 core and 4 APB cycles,    north, x 2392.32 um  every core register cleared, SRAM contents
+                110 ns in functional mode   beside ``core_clk``  kept, ``cor_valid`` and ``fbus_out_valid``
+                                                                 low, APB accesses end with PSLVERR
+``apb_rst_n``   4 APB and 4 core cycles,    west, y 1399.44 um   APB bridge idle, the core runs on with its
+                110 ns in functional mode                        registers
+==============  ==========================  ===================  ============================================
+
+At the shift period of 40 ns the same cycle counts take 320 ns. Frame 0 is
+the sample at the third rising edge of ``core_clk`` after ``core_rst_n``
+rises. In ``test_mode`` the reset pins drive the registers directly, which
+is why ``core_rst_n`` enters on the north edge next to the clock and not on
+the west edge.
+
+Frame bus
+---------
+
+The channelizer's 128-bit frame bus crosses the block from west to east
+through two pipeline stages of ours in the south band. Stage 1 sits in its
+west 300 um and stage 2 in its east 300 um. ``fbus_out`` and
+``fbus_out_valid`` follow ``fbus_in`` and ``fbus_in_valid`` two ``core_clk``
+cycles later. Both stages reset to zero with the core reset. The pins sit at
+the same heights on the west and east edges, so the chip can route the bus
+straight on.
+
+Pin orders
+----------
+
+The pin order files fix the edges shared with the analog core (north) and
+the channelizer (south, and the frame bus on west and east). Positions are
+pin centres in the final layout, x from the west die edge and y from the
+south die edge. The top's abstract LEF gives every shape.
+
+North edge, Metal4, 1.92 um pitch, bits in file order from west to east:
+
+==================  ===========  ============  ============
+Ports               Bits         First x (um)  Last x (um)
+==================  ===========  ============  ============
+``adc_lane0``       [11] to [0]  1065.60       1086.72
+``adc_lane1``       [11] to [0]  1088.64       1109.76
+``adc_lane2``       [11] to [0]  2110.08       2131.20
+``adc_lane3``       [11] to [0]  2133.12       2154.24
+``core_clk``                     2390.40
+``core_rst_n``                   2392.32
+``adc_lane4``       [11] to [0]  3154.56       3175.68
+``adc_lane5``       [11] to [0]  3177.60       3198.72
+``adc_lane6``       [11] to [0]  4199.04       4220.16
+``adc_lane7``       [11] to [0]  4222.08       4243.20
+==================  ===========  ============  ============
+
+South edge, Metal4, 1.92 um pitch, bits in file order from west to east:
+
+==================  ===========  ============  ============
+Ports               Bits         First x (um)  Last x (um)
+==================  ===========  ============  ============
+``cor_lane0``       [13] to [0]  1061.76       1086.72
+``cor_lane1``       [13] to [0]  1088.64       1113.60
+``cor_lane2``       [13] to [0]  2106.24       2131.20
+``cor_lane3``       [13] to [0]  2133.12       2158.08
+``cor_valid``                    2392.32
+``cor_lane4``       [13] to [0]  3150.72       3175.68
+``cor_lane5``       [13] to [0]  3177.60       3202.56
+``cor_lane6``       [13] to [0]  4195.20       4220.16
+``cor_lane7``       [13] to [0]  4222.08       4247.04
+==================  ===========  ============  ============
+
+West and east edges, Metal3, 0.84 um pitch, from the bottom up:
+
+==================  =====  ============  ============  ============
+Ports               Edge   Bits          First y (um)  Last y (um)
+==================  =====  ============  ============  ============
+``fbus_in_valid``   west                 20.16
+``fbus_in``         west   [0] to [127]  21.00         127.68
+``fbus_out_valid``  east                 20.16
+``fbus_out``        east   [0] to [127]  21.00         127.68
+==================  =====  ============  ============  ============
+
+The APB, scan and test pins and ``apb_clk`` and ``apb_rst_n`` are on the
+west edge between y 933 and 1575 um on Metal3, above the telemetry SRAMs,
+in the order that the pin placer chose.
+
+Supplies and grid
+-----------------
+
+The block has one supply, ``VDD`` and ``VSS``, and the SRAMs' array and
+periphery supplies are joined to it. Its supply pins are the top's
+horizontal TopMetal2 straps, 5.0 um wide, which run over the whole die from
+x 3.66 to 4781.46 um. There are 30 ``VDD`` and 31 ``VSS`` straps, one every
+25.2 um in turn, plus the TopMetal2 sides of the ring. TopMetal2 is the
+kit's top layer and our abstract blocks every layer over the whole outline,
+so the chip's grid meets the straps at their west and east ends and routes
+nothing over the block.
+
+=========  ===================  =========  ========  =======================================
+Level      Layer                Width      Pitch     Use
+=========  ===================  =========  ========  =======================================
+top        Metal1               0.44 um    rows      rails
+top        TopMetal1            4.0 um     50.4 um   vertical straps outside the partitions
+top        TopMetal2            5.0 um     50.4 um   horizontal straps, supply pins
+top        TopMetal1 and 2      5.0 um     2.0 gap   ring round the core
+top        Metal5               2.2 um     18.9 um   across the telemetry SRAMs' supply pins
+partition  Metal1               0.44 um    rows      rails
+partition  Metal5               2.2 um     37.8 um   horizontal straps
+partition  TopMetal1            4.0 um     50.4 um   vertical straps, the partition's supply
+                                                     pins, joined to the top's TopMetal2 by
+                                                     vias
+partition  Metal5               2.2 um     18.9 um   across the capture SRAMs' supply pins
+=========  ===================  =========  ========  =======================================
+
+We share the 3% static IR drop per rail between the levels, because their
+drops add. The partition has 2.0%, counted from its TopMetal1 pins, and the
+top 1.0%, counted from its TopMetal2 straps. The sign-off runs measured
+0.039% in the partition and 0.047% in the top. We count the 3% from our
+straps, so the chip's own drop up to them comes on top. Our DC
+electromigration check on the sign-off current files found every grid layer
+within the kit's limits (run record DC electromigration of the supply
+grids).
+
+Left to the chip
+----------------
+
+- Metal fill and the kit's density rules. Neither level was filled, and DRC
+  ran without the density rules.
+- The seal ring, the pads and the chip's supply grid up to our TopMetal2
+  straps.
+- Clock delivery to ``core_clk`` within the duty cycle above, and the
+  balance of the registers that face our ports to our mean clock arrival.
+- Reset drivers that meet the minimum lengths above in both modes.
+- Antenna checks of the chip's wires into our pins. Each pin of our
+  abstract carries its antenna figures.
+
+Late kit update
+---------------
+
+After sign-off the frozen design takes a late update of the kit as an ECO on
+its routed databases (Driggs-TSC specification, Late kit update):
+
+- The delay cells and the drive-1 buffers and inverters are banned. The
+  list is found by query of every standard-cell Liberty file of the kit and
+  gives ``sg13g2_buf_1``, ``sg13g2_inv_1`` and the three
+  ``sg13g2_dlygate4sd*_1`` cells at every corner.
+- Wire capacitance rises by 12% on every routing layer. The ECO's SPEF are
+  extracted with rules that carry it, 1.254, 1.12 and 0.986 times the
+  kit's capacitance at the slow, typical and fast corner.
+
+The frozen netlists still hold the banned cells, which the kit allowed when
+they were built:
+
+==========  ================  ================  ===================  ======
+Level       ``sg13g2_buf_1``  ``sg13g2_inv_1``  ``sg13g2_dlygate*``  Total
+==========  ================  ================  ===================  ======
+lane_pair   3,071             4,741             62                   7,874
+driggs_tsc  2,098             1,077             796                  3,971
+==========  ================  ================  ===================  ======
+
+The ECO keeps the outline, the pins and the SRAM and partition places, so the
+chip's floorplan, pin connections and supply joins stay as they are between
+the two builds. The cells and the touched wires change, and with them the
+GDS, the netlists, the SPEF and the partition's Liberty. The chip takes the
+ECO build's views once they are built and signed off under the updated kit.
+At the time of writing they are not built, and no figure of the ECO is given
+here.
