@@ -260,11 +260,13 @@ set east_of [[[$block findInst [lindex $partitions 1]] getBBox] xMin]
 # the trunk registers there), on the way back to their output pins on the
 # west edge. Four stripes from east to west, so that each chain moves west
 # as it goes.
+# The input registers and their falling-edge partners go to chains 4 to 6,
+# which hold enough registers of the tree to put one behind every pair.
 set north {}
 set rest {}
 foreach inst $core_flops {
   lassign [center $inst] x y
-  if {$y > $partition_top && $x > $east_of} {
+  if {$y > $partition_top && $x > $east_of && ![dict exists $::falling_behind [$inst getName]]} {
     lappend north $inst
   } else {
     lappend rest $inst
