@@ -90,6 +90,8 @@ test $$missing = 0 || exit 1; \
 stale=0; \
 if [ -s $$run/report.json ]; then \
   verdict=$$(sed -n 's/^ *"verdict": "\(.*\)",$$/\1/p' $$run/report.json); \
+  grep -q "\"$$layout/final.def\":" $$run/report.json \
+    || { echo "handoff $(1)/$(2): $$run was run on another layout than $$layout/final.def"; stale=1; }; \
   for file in $$layout/final.gds $$layout/final.def $$views/lane_pair.lef $$views/lane_pair_*.lib $$partition_gds; do \
     if grep -q "\"$$file\":" $$run/report.json; then \
       sum=$$(sha256sum < $$file | cut -c1-64); \
