@@ -67,9 +67,10 @@ Points to note when reading the views:
   ``scan_en`` in the functional file for our own repair only.
 
 When these notes were written, the target built the frozen partition's
-views from its whole sign-off run (SIGNOFF PASS). It stopped the frozen top,
-whose layout had changed since its last whole sign-off run, and both ECO
-levels, whose layouts, views and sign-off runs did not exist yet.
+views from its whole sign-off run (SIGNOFF PASS), and the frozen top's from a
+sign-off run still in progress on its current layout, which the MANIFEST
+shows as not finished. It stopped both ECO levels, whose sign-off runs did
+not exist yet.
 
 Clocks
 ------
@@ -115,9 +116,9 @@ We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the top's last whole
 sign-off run before these notes (SIGNOFF PASS). A high time that moves the
 falling edge by dt takes dt from one check of each path and gives it to the
-other, so each slack bounds the duty cycle on one side. The slacks move a
-little with each new layout of the top, so the table is taken again from
-the sign-off run whose views are handed off.
+other, so each slack bounds the duty cycle on one side. The slacks change
+with each layout of the top, so the table must be taken again from the
+sign-off run whose views are handed off.
 
 ============================================  =====  ================  ================
 Path                                          Check  Worst slack (ns)  Duty cycle bound
@@ -133,9 +134,9 @@ falling to rising
 The design therefore tolerates a ``core_clk`` duty cycle of 4.8% to 72.1%
 at the pin (high time 0.36 to 5.40 ns), with the setup and hold uncertainty
 and the 5% OCV derates kept. The bound must hold after the chip's own clock
-distribution, at our pin. The low end is far below what the clock tree and
-the cells' minimum pulse width allow. The sign-off checked pulse widths at
-50% only, so a low duty cycle needs that check at the chip's figure.
+distribution, at our pin. A low end this far below 50% is limited in
+practice by the clock tree and the cells' minimum pulse width, which the
+sign-off checked at 50% only.
 
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
