@@ -60,7 +60,7 @@ Points to note when reading the views:
 - The SDC files source the sign-off's port budget helper
   (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` refers each budget to
   the register whose clock arrival is nearest the mean arrival of the level's
-  tree. Without that helper, the two ``set core`` and ``set apb`` lines must
+  tree. Without that helper, the ``set core`` and ``set apb`` lines must
   be replaced by ``-clock`` and a reference pin or a clock latency of the
   integrator's choice.
 - ``TEST_PINS_FREE`` must stay unset outside our layout flow. It frees
