@@ -99,14 +99,12 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core -max 3.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 if {[info exists ::env(TEST_PINS_FREE)]} {
-    # The least port delays count from the mean clock arrival, which moves
+    # The least input delays count from the mean clock arrival, which moves
     # by tens of picoseconds between the tree and the extracted layout, so
-    # the flow takes them 0.1 ns tighter. A scan input 47 ps short of hold at
+    # the flow takes them 0.1 ns early. A scan input 47 ps short of hold at
     # sign-off led to this.
     set_input_delay {*}$core -min -0.1 [concat $core_scan_in [get_ports fbus_in*]]
     set_input_delay {*}$apb -min -0.1 [concat $apb_inputs [get_ports {scan_in[7]}]]
-    set_output_delay {*}$core -min -0.1 [concat $core_scan_out [get_ports {cor_* fbus_out*}]]
-    set_output_delay {*}$apb -min -0.1 [concat $apb_outputs [get_ports {scan_out[7]}]]
     # scan_en's own paths are left out of the flow: it is free there only so
     # that the shift paths get their hold repair, and sign-off holds it at one
     # value in each mode. Timed at the functional period against the early

@@ -181,22 +181,43 @@ l7     stage at mid-tree (aim 2.26 ns), pairs in the      no chain ends on a fal
        chains; chain 5 ended on a falling flop,
        ``scan_out[5]`` -0.13 ns
 l8     hold -0.01 ns on ``scan_in[6]`` in the flow        hold margin 0.15 ns; first sign-off
-l9     sign-off of l8: 3 antenna nets into partition 3    diodes on every net into a
+l8     sign-off of l8: 3 antenna nets into partition 3    diodes on every net into a
        (ratio up to 425 of 200), hold -0.047 ns on        partition input; mean-arrival
        ``scan_in[6]``                                     inputs 0.1 ns early in the flow
-l10    +0.05 ns: repair held on scan_en paths to the      scan_en's own paths left out of
+l9     +0.05 ns: repair held on scan_en paths to the      scan_en's own paths left out of
        early registers (-0.78 ns, no mode has them)       the flow's timing
-l11    sign-off of l10 passed, worst setup +0.183 ns on   a register on the tree after each
-       the scan data path from a falling-edge flop to     pair; drive-8 inverter leaves for
-       the early input register after it                  the stage (ECO trial: slew)
-l12    sign-off of l11: ``scan_out[1]``'s register        scan output registers more than
-       0.93 ns after the mean arrival (port skew, at      0.2 ns off the mean get a leaf of
-       most 0.5 ns)                                       their own
-l13    flow hold +0.02 ns on ``fbus_out``, a port         mean-arrival outputs 0.1 ns
-       budget counted from the mean arrival               tighter in the flow
 =====  =================================================  ==================================
 
-The run signed off is the fourteenth, ``top-l`` below.
+The tenth layout passed the whole sign-off, with its worst setup (+0.183 ns)
+on the scan data path from a falling-edge flop to the early input register
+after it in the chain, which the late kit update may eat. Five more layouts
+tried to move that margin and made other faults appear, each found by a
+sign-off run:
+
+=====  =================================================  ==================================
+Run    Change                                             What sign-off found
+=====  =================================================  ==================================
+l11    a register of the tree after each pair; drive-8    ``scan_out[1]``'s register 0.93 ns
+       inverter leaves for the stage                      after the mean arrival (port skew)
+l12    scan output registers off the mean moved to        (flow) hold on ``fbus_out``
+       leaves of their own                                +0.02 ns
+l13    mean-arrival outputs 0.1 ns tighter in the flow    equivalence: a moved scan output
+                                                          register had left its clock gate;
+                                                          ``scan_in[5]`` without a buffer
+l14    chains start and end on ungated tree registers     pairs still met early registers
+                                                          (+0.16 ns)
+l15    pairs moved to chains 4 to 6                       setup -0.54 ns in the access
+                                                          engine, port skew 0.60 ns at a
+                                                          chain head, one antenna ratio
+                                                          200.7 of 200
+=====  =================================================  ==================================
+
+Each change moved the placement of the scan-connected registers and with it
+the clock tree and the access engine's read path, whose sign-off slack went
+from positive to -0.54 ns (the flow's own extraction, at nominal wire
+capacitance, read +0.12 ns there). We went back to the scripts of the tenth
+layout (commit a572024), which rebuild it exactly, and left the scan data
+margin to the ECO's record. The run signed off is that layout, ``top-l``.
 
 =====================  ===========  ===========
 Figure                 top-k        top-l

@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
 }
 set falling [lsort -integer -index 0 $falling]
 set old_drivers {}
-set inverter_master [[ord::get_db] findMaster sg13g2_inv_8]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
 set reach [expr {round(300 * $dbu)}]
 for {set first 0} {$first < [llength $falling]} {incr first 8} {
   set cluster [lrange $falling $first [expr {$first + 7}]]
@@ -242,7 +242,6 @@ proc output_net_of {inst} {
   return NULL
 }
 set removed 0
-set destroyed {}
 set queue [dict keys $old_drivers]
 while {[llength $queue]} {
   set queue [lassign $queue name]
@@ -262,7 +261,6 @@ while {[llength $queue]} {
   }
   odb::dbInst_destroy $inst
   if {$output ne "NULL"} {
-    dict set destroyed $output 1
     odb::dbNet_destroy $output
   }
   incr removed
@@ -283,85 +281,6 @@ while {[llength $queue]} {
   }
 }
 puts "Clock tree: $removed cells that drove only the falling-edge stage removed"
-set trunk [lmap entry $trunk {expr {[dict exists $destroyed [lindex $entry 0]] ? [continue] : $entry}}]
-
-# SCAN OUTPUT REGISTERS
-# The last flop of each core chain drives a scan_out port, so sign-off holds
-# its clock to within 0.5 ns of the mean arrival like any port register, and
-# the tree builder had left one 0.93 ns late. A flop more than 0.2 ns off
-# the mean of the tree's registers gets a leaf of its own on the trunk net
-# within reach whose arrival comes nearest that mean.
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
-set moved 0
-foreach index {0 1 2 3 4 5 6} {
-  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set flop NULL
-  set net $port_net
-  while {$net ne "NULL" && $flop eq "NULL"} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        if {[$driver findITerm CLK] ne "NULL"} {
-          set flop $driver
-        } else {
-          set next [[$driver findITerm A] getNet]
-        }
-      }
-    }
-    set net $next
-  }
-  if {$flop eq "NULL"} {
-    error "no flop drives scan_out\[$index\]"
-  }
-  set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-  if {abs($arrival - $register_arrival) <= 0.2} {
-    continue
-  }
-  set clock_net [[$flop findITerm CLK] getNet]
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
-      error "scan_out\[$index\] register [$flop getName] is behind a clock gate"
-    }
-  }
-  lassign [$flop getLocation] x y
-  set best {}
-  set best_error inf
-  foreach entry $trunk {
-    lassign $entry net depth driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set error [expr {abs([get_property $driver_pin arrival_max_rise] + 0.15 - $register_arrival)}]
-        if {$error < $best_error} {
-          set best $net
-          set best_error $error
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no clock net within reach of [$flop getName]"
-  }
-  set leaf [odb::dbInst_create $block $leaf_master "clock_scan_out_leaf$index"]
-  $leaf setLocation $x $y
-  $leaf setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clock_scan_out_net$index"]
-  $net setSigType CLOCK
-  [$leaf findITerm A] connect $best
-  [$leaf findITerm X] connect $net
-  set clock [$flop findITerm CLK]
-  set old [$clock getNet]
-  $clock disconnect
-  $clock connect $net
-  puts [format "Clock tree: %s at %.2f ns, mean %.2f ns, moved to a leaf on %s" [$flop getName] $arrival \
-    $register_arrival [$best getName]]
-  incr moved
-}
-puts "Clock tree: $moved scan output registers on leaves of their own"
 
 detailed_placement
 

@@ -75,65 +75,26 @@ proc first_stage {inst} {
 # Puts each falling-edge flop right behind the flop that drives its data
 # input. The pair then shifts as one stage, and what the first flop captured
 # reaches the second through its data input, so no captured bit is lost.
-# The flop after a pair is one clocked with the tree, never another early
-# input register: the falling-edge flop launches at mid-tree, half a cycle
-# before an early register would take its bit. A chain starts on a register
-# of the tree, behind its port buffer, and ends on one that no clock gate
-# drives, so that the clock script can move it to the mean arrival; scan_out
-# from a falling-edge flop would have only half a cycle in functional mode.
 proc with_falling {order} {
-  set plain {}
-  foreach inst $order {
-    if {![dict exists $::falling_behind [$inst getName]]} {
-      lappend plain $inst
-    }
-  }
-  set tail {}
-  for {set index [expr {[llength $plain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![gated [lindex $plain $index]]} {
-      set tail [lindex $plain $index]
+  # No chain ends on a falling-edge flop, which would leave scan_out only
+  # half a cycle in functional mode.
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
       break
     }
   }
-  if {$tail ne ""} {
-    set order [lsearch -all -inline -not -exact $order $tail]
-  }
-  if {[llength $plain] && [dict exists $::falling_behind [[lindex $order 0] getName]]} {
-    set head [lindex $plain 0]
-    if {$head ne $tail} {
-      set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
-    }
+  if {$index >= 0 && $index < $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
   set result {}
-  while {[llength $order]} {
-    set order [lassign $order inst]
+  foreach inst $order {
     lappend result $inst
-    if {![dict exists $::falling_behind [$inst getName]]} {
-      continue
+    if {[dict exists $::falling_behind [$inst getName]]} {
+      lappend result {*}[dict get $::falling_behind [$inst getName]]
     }
-    lappend result {*}[dict get $::falling_behind [$inst getName]]
-    for {set index 0} {$index < [llength $order]} {incr index} {
-      if {![dict exists $::falling_behind [[lindex $order $index] getName]]} {
-        set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
-        break
-      }
-    }
-  }
-  if {$tail ne ""} {
-    lappend result $tail
   }
   return $result
-}
-
-# A flop whose clock comes from a clock gate.
-proc gated {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Wires one chain from a head net through the flops in order to its scan
@@ -260,13 +221,11 @@ set east_of [[[$block findInst [lindex $partitions 1]] getBBox] xMin]
 # the trunk registers there), on the way back to their output pins on the
 # west edge. Four stripes from east to west, so that each chain moves west
 # as it goes.
-# The input registers and their falling-edge partners go to chains 4 to 6,
-# which hold enough registers of the tree to put one behind every pair.
 set north {}
 set rest {}
 foreach inst $core_flops {
   lassign [center $inst] x y
-  if {$y > $partition_top && $x > $east_of && ![dict exists $::falling_behind [$inst getName]]} {
+  if {$y > $partition_top && $x > $east_of} {
     lappend north $inst
   } else {
     lappend rest $inst
