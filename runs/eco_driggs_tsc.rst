@@ -120,6 +120,18 @@ the slow corner where sign-off's one-corner sessions see 0.12 ns to spare.
 819 of the hold buffers sit on the frame bus and APB output paths, so part
 of the added area serves no path that sign-off times.
 
+``make flat-timing`` on the two ECO sign-off runs' netlists and parasitics
+(``FLAT_PAIR_OUT`` and ``FLAT_TOP_OUT`` set to them) passed at both corners
+in both modes, between registers:
+
+=====  ===============  ==========  =========
+Mode   Corner           Setup (ns)  Hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  +0.041      +0.314
+func   fast_1p32V_m40C  +2.090      +0.103
+shift  slow_1p08V_125C  +5.498      +0.314
+shift  fast_1p32V_m40C  +6.759      +0.103
+=====  ===============  ==========  =========
+
 Not checked here: the bench, equivalence, DRC, LVS, power and the levels
-check of the ECO build, which its whole sign-off run covers, and flat
-timing across both ECO levels.
+check of the ECO build, which its whole sign-off run covers.
