@@ -52,12 +52,13 @@ lane_samples_per_cycle 1`` and ``FIGURE latency_cycles 15``.
 Coverage and mutants
 --------------------
 
-Figures from the sign-off's coverage and mutant checks on commit 28acfd1:
+Figures from the sign-off's coverage and mutant checks of the whole runs
+``lp-4`` (commit 9847238) and ``top-l`` (commit b55e512):
 
 ==========  ====================  ====================  =========  ==========
 Level       Mutants, all          Mutants, control      Lines      Branches
 ==========  ====================  ====================  =========  ==========
-driggs_tsc  29 of 30              19 of 20              100%       100%
+driggs_tsc  28 of 30              19 of 20              100%       100%
 lane_pair   28 of 30              18 of 20              100%       100%
 ==========  ====================  ====================  =========  ==========
 
@@ -79,6 +80,11 @@ Mutant                                            Why the ports cannot show it
 top: ``u_dump_reader.dump_sel`` never reset       The select is loaded at the start of every pass
                                                   before it is used; only a partition's
                                                   ``dump_word`` pin shows the old value.
+top: ``u_wrap_register.lane7_out`` never reset    Its input, lane 7's notched output, is held at 0
+                                                  by the core reset, so the register is 0 one
+                                                  cycle into any reset, and a reset lasts at
+                                                  least four cycles. Drawn since the lane
+                                                  capture change moved the draw.
 top: ``u_access_engine`` '!req_seen' stuck at 0   The extra acknowledge pulse ends within about
                                                   four core cycles of an APB reset, while the
                                                   bridge is held in reset for at least 110 ns.

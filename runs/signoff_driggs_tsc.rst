@@ -124,10 +124,14 @@ top's layout runs). Its whole run passed::
    SIGNOFF PASS driggs_tsc: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Its worst setup, +0.183 ns at the slow corner, was on the scan data path
-from a falling-edge flop to the early input register after it in the chain,
-which the late kit update would have eaten. The eleventh layout follows
-each pair with a register on the tree, and drives the stage from drive-8
-inverter leaves; it is the one signed off below.
+from a falling-edge flop to the early input register after it in the chain.
+Two further whole runs, on layouts that tried to raise that margin, failed
+(port skew 0.93 ns at a scan output register; then setup -0.54 ns in the
+access engine, port skew 0.60 ns and one antenna ratio of 200.7), and a third
+was stopped at its first failures (record of the top's layout runs). The
+scripts went back to those of the tenth layout, which rebuilt it bit for bit
+(same DEF and netlist), and the last whole run, on that rebuild, is the
+sign-off of ``top-l`` (below).
 
 =======================  ============  ============
 Figure                   top-k         top-l (10th)
