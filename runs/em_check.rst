@@ -133,3 +133,11 @@ What was not checked
   from one end. Against 80 mA for a 5 um strap, that is a ratio of 0.06.
 - The top treats each partition as a block that draws its power at its
   pins. The partition's inner grid is judged only in its own run.
+
+Closure runs
+------------
+
+The check ran again on the whole sign-off runs ``lp-4`` and ``top-l``
+(commit b55e512). Every grid layer stays within its limit; the worst
+ratios are on Metal1, 0.082 in the partition and 0.121 at the top. The
+top's TopMetal1, where the partitions draw their power, reaches 0.007.

@@ -43,3 +43,45 @@ update.
 The check first failed on port paths (-0.26 ns at ``fbus_out``), whose
 budgets count from the top's own mean arrival; it now holds only paths
 between registers, as described above.
+
+Closure (flat-2)
+----------------
+
+``make flat-timing`` ran again on the whole sign-off runs of ``lp-4`` and
+``top-l`` (commit b55e512). Two things changed since ``flat-1``. The check
+now reads the standard cells from the flow platform's Liberty, as the flow
+and the sign-off do; ``flat-1`` had read the kit's own library folder, which
+holds a later revision of the same views (0.1.4 against 0.1.3). And the lane
+samples now reach the partitions through the falling-edge stage (record of
+the lane capture).
+
+=====  ===============  ============  ==========
+Mode   Corner           Setup (ns)    Hold (ns)
+=====  ===============  ============  ==========
+func   slow_1p08V_125C  +0.183        +0.125
+func   fast_1p32V_m40C  +2.138        +0.024
+shift  slow_1p08V_125C  +5.691        +0.125
+shift  fast_1p32V_m40C  +6.816        +0.024
+=====  ===============  ============  ==========
+
+Every path between registers is met, so the flat check's row left the
+pending list. The worst setup is the scan data path from a falling-edge
+flop to the early input register after it in its chain, which functional
+mode times too; it equals the top's own sign-off figure, as it lies inside
+the top. The worst hold is inside the top as well (``u_telemetry_logger``
+to ``u_access_engine``).
+
+The +0.030 ns setup of ``flat-1`` was inside partition 0 (``u_farrow1``
+window to product registers), where the partition's own sign-off read
++0.437 ns on the same endpoint. Timing that path in the partition alone on
+``lp-3``'s netlist and extracted wires gives +0.482 ns with the platform's
+Liberty and +0.069 ns with the kit's later revision, so the two levels'
+budgets did add up and the difference was the library. We note it as an
+open point: the kit's later Liberty revision is up to 0.4 ns slower on the
+Farrow products, and nothing here is signed off against it.
+
+The cost of the late kit update's wire capacitance on the frozen databases,
+timed by sign-off with the updated extraction rules (ECO records), is
+-0.192 ns of setup on the partition (+0.307 to +0.115 ns) and -0.376 ns on
+the top (+0.183 to -0.193 ns), whose worst path is the same scan data path.
+Flat timing across both ECO levels is in the record of the top's ECO.

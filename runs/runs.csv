@@ -38,3 +38,5 @@ top-k,driggs_tsc,sign-off timing,0.000,0.000,0.075,-,-,-,-,bfc2260
 top-k,driggs_tsc,sign-off,0.000,0.000,0.075,-,0,244110,14733,bfc2260
 lp-4,lane_pair,detailed route,0.000,0.000,0.070,0%,0,654579,51112,9847238
 lp-4,lane_pair,sign-off,0.000,0.000,0.054,-,0,654579,51112,9847238
+top-l,driggs_tsc,detailed route,0.000,0.000,0.040,0%,0,210757,11771,a572024
+top-l,driggs_tsc,sign-off,0.000,0.000,0.024,-,0,210757,11771,b55e512
