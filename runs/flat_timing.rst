@@ -83,5 +83,7 @@ Farrow products, and nothing here is signed off against it.
 The cost of the late kit update's wire capacitance on the frozen databases,
 timed by sign-off with the updated extraction rules (ECO records), is
 -0.192 ns of setup on the partition (+0.307 to +0.115 ns) and -0.376 ns on
-the top (+0.183 to -0.193 ns), whose worst path is the same scan data path.
+the top (+0.183 to -0.193 ns), where the worst path became the read-back
+into the access engine's response register. Hold lost 12 ps at the top's
+fast corner and nothing in the partition.
 Flat timing across both ECO levels is in the record of the top's ECO.
