@@ -13,6 +13,8 @@ help:
 	@echo "make floorplan-check    placed levels against the floorplan targets"
 	@echo "make ci                 the checks that run on every landing"
 	@echo "make signoff            both levels, frozen and ECO, to GDS, sign-off and own checks"
+	@echo "make eco-driggs_tsc     the late kit update's ECO on the frozen databases (eco-lane_pair first)"
+	@echo "make handoff            hand-off views of both builds in build/handoff"
 
 synth: $(NETLIST_lane_pair) $(NETLIST_driggs_tsc)
 

@@ -66,11 +66,8 @@ Points to note when reading the views:
 - ``TEST_PINS_FREE`` must stay unset outside our layout flow. It frees
   ``scan_en`` in the functional file for our own repair only.
 
-When these notes were written, the target built the frozen partition's
-views from its whole sign-off run (SIGNOFF PASS), and the frozen top's from a
-sign-off run still in progress on its current layout, which the MANIFEST
-shows as not finished. It stopped both ECO levels, whose sign-off runs did
-not exist yet.
+The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs.
 
 Clocks
 ------
@@ -113,8 +110,8 @@ stage adds no cycle, but it makes two half-cycle paths, so the ``core_clk``
 duty cycle at the pin matters.
 
 We derived the duty cycle that the design tolerates from the worst slacks
-of those paths at 50% duty, over all three corners, in the top's last whole
-sign-off run before these notes (SIGNOFF PASS). A high time that moves the
+of those paths at 50% duty, over all three corners, in the frozen top's
+whole sign-off run ``top-l`` (SIGNOFF PASS). A high time that moves the
 falling edge by dt takes dt from one check of each path and gives it to the
 other, so each slack bounds the duty cycle on one side. The slacks change
 with each layout of the top, so the table must be taken again from the
@@ -356,6 +353,5 @@ The ECO keeps the outline, the pins and the SRAM and partition places, so the
 chip's floorplan, pin connections and supply joins stay as they are between
 the two builds. The cells and the touched wires change, and with them the
 GDS, the netlists, the SPEF and the partition's Liberty. The chip takes the
-ECO build's views once they are built and signed off under the updated kit.
-At the time of writing they are not built, and no figure of the ECO is given
-here.
+ECO build's views. The ECO's edits and figures are in its run records
+(late kit update on the partition and on the top).
