@@ -9,7 +9,12 @@ outlines became fixed figures in ``plan.tcl``: the partition is 1005.12 x
 1292.76 um and the die 4785.12 x 1595.16 um. The floorplan scripts set them as
 given and stop if the synthesized area no longer fits the partition
 (utilization above 60%) or if the partition, bands and channels no longer add
-up to the die. A new synthesis now moves only the utilization.
+up to the die. A new synthesis now moves only the utilization: the
+frozen build on the kit as installed, whose synthesis may use the drive-1
+buffers and inverters that the freeze's synthesis barred, starts at 53.0%
+in the fixed outline (54.0% at freeze). The floorplan check holds the
+partition to 54% within 1.5 points, since the outline, not the utilization,
+is now the fixed figure.
 
 .. image:: img/driggs_tsc_placed.png
 

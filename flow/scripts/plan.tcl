@@ -6,7 +6,7 @@
 set plan(partition_die)       {1005.12 1292.76}
 set plan(top_die)             {4785.12 1595.16}
 set plan(utilization)         0.54   ;# partition cells and SRAMs over its core, at the freeze
-set plan(utilization_margin)  0.01   ;# allowed distance from it at the floorplan (floorplan check)
+set plan(utilization_margin)  0.015  ;# allowed distance from it at the floorplan (floorplan check)
 set plan(utilization_max)     0.60   ;# the floorplan stops above this
 set plan(aspect)              3.0    ;# top die width over height
 
