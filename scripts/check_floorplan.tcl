@@ -103,7 +103,7 @@ if {"utilization" in $items} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$core_area > 0.0 ? $area / $core_area : 0.0}]
   if {abs($utilization - $plan(utilization)) > $plan(utilization_margin)} {
-    fail utilization [format "%.2f%% against %.0f%% +- %.0f" [expr {100 * $utilization}] \
+    fail utilization [format "%.2f%% against %.0f%% +- %.1f" [expr {100 * $utilization}] \
       [expr {100 * $plan(utilization)}] [expr {100 * $plan(utilization_margin)}]]
   }
 }
