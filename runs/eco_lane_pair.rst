@@ -94,6 +94,19 @@ What failed on the way
   chains are now all traced before the first edit, and the copy then met
   timing with the three second gates removed.
 
-Not checked here: the bench, equivalence, DRC, LVS and power of the ECO
-build, which its whole sign-off run covers. On an earlier draft of the same
-ECO, sign-off's placement, routing, antenna, macro and grid checks passed.
+Whole sign-off
+--------------
+
+The whole sign-off ran once on the ECO build (``signoff run
+signoff/lane_pair_eco.toml -j 8 --record --out build/signoff/lane_pair_eco``,
+about 30 minutes, commit 3825c30) and passed in one piece::
+
+   PASS  frozen       the frozen start's outline, pins and ports kept
+   PASS  slack        setup +0.233 ns (slow), hold +0.068 ns (fast)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs
+   SIGNOFF PASS lane_pair_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Power is 40.4 mW (39.2 mW frozen), the static drop 0.033%, the cell area
+669,615 um2 and the clock skew 0.198 ns. The figures were written to
+runs/signoff.csv under ``lane_pair_eco``.

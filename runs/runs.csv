@@ -40,3 +40,5 @@ lp-4,lane_pair,detailed route,0.000,0.000,0.070,0%,0,654579,51112,9847238
 lp-4,lane_pair,sign-off,0.000,0.000,0.054,-,0,654579,51112,9847238
 top-l,driggs_tsc,detailed route,0.000,0.000,0.040,0%,0,210757,11771,a572024
 top-l,driggs_tsc,sign-off,0.000,0.000,0.024,-,0,210757,11771,b55e512
+lp-eco-1,lane_pair,ECO,0.000,0.000,0.068,-,0,669615,51239,3825c30
+lp-eco-1,lane_pair,sign-off,0.000,0.000,0.068,-,0,669615,51239,3825c30
