@@ -27,7 +27,7 @@ Partition
 
 .. image:: img/lane_pair_routed.png
 
-The routed partition (run ``lp-3``), drawn without Metal1, Metal5 and the
+The routed partition (run ``lp-4``), drawn without Metal1, Metal5 and the
 top metals, with the capture SRAMs in the north corners.
 
 Core from area
@@ -282,7 +282,10 @@ The TopMetal2 straps join each partition's TopMetal1 straps by vias alone.
 Results at placement
 --------------------
 
-Slack is at the slow corner with ideal clocks and estimated wires. The top's
+These placement figures are those of the runs ``lp-3`` and ``top-f``, before
+the freeze; the routed figures of the closure are in the run records of
+``lp-4`` and ``top-l``. Slack is at the slow corner with ideal clocks and
+estimated wires. The top's
 figures are those of functional mode, where ``scan_en`` and ``test_mode`` are
 0. The partition's are those of the scan netlist.
 
@@ -298,7 +301,7 @@ worst hold slack       +0.03 ns     +0.03 ns     -0.10 ns     -0.11 ns
 route demand, worst    n/a          93%          n/a          117%
 =====================  ===========  ===========  ===========  ===========
 
-The routed partition is recorded in the run records ``lp-2`` and ``lp-3``,
+The routed partition is recorded in the run records ``lp-2`` to ``lp-4``,
 and its sign-off in the record of the partition's sign-off.
 
 The top's miss after detailed placement is the reset recovery at frame bus
