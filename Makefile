@@ -42,7 +42,7 @@ em-check-bad:
 	done
 
 signoff:
-	scripts/signoff_all.sh
+	bash scripts/signoff_all.sh
 
 # OWN CHECKS OF THE ECO BUILD
 # The frozen build's checks, pointed at the ECO's netlists and at the ECO's
