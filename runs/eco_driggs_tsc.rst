@@ -133,5 +133,38 @@ shift  slow_1p08V_125C  +5.498      +0.314
 shift  fast_1p32V_m40C  +6.759      +0.103
 =====  ===============  ==========  =========
 
-Not checked here: the bench, equivalence, DRC, LVS, power and the levels
-check of the ECO build, which its whole sign-off run covers.
+Whole sign-off and own checks
+-----------------------------
+
+The whole sign-off ran once on the ECO build (``signoff run
+signoff/driggs_tsc_eco.toml -j 8 --record --out build/signoff/driggs_tsc_eco``,
+about 30 minutes, commit 3825c30), on the partition's ECO views and GDS, and
+passed in one piece::
+
+   PASS  frozen       the frozen start's outline, pins and ports kept
+   PASS  slack        setup +0.041 ns (slow), hold +0.074 ns (fast)
+   PASS  clocks       port skew 0.4995 ns (at most 0.5)
+   PASS  drc, lvs, ir, levels
+   SIGNOFF PASS driggs_tsc_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Power is 183.7 mW (175.2 mW frozen) and the static drop 0.051%. The
+project's own checks on the ECO build, run afterwards on the same files:
+
+===================================  ==========================================
+Check                                Result
+===================================  ==========================================
+``make eco-check``                   no banned instance in 51,217 (partition)
+                                     and 14,497 (top) instances; outline, SRAM
+                                     and partition places and pins equal to
+                                     the frozen layouts; its bad cases fail
+flat timing (``flat-timing-eco``)    met at both corners in both modes, table
+                                     above
+scan flush (``scan-flush-eco``)      every chain of both levels, every bit
+                                     right
+electromigration (``em-check-eco``)  worst ratio 0.080 (partition) and 0.129
+                                     (top), on Metal1
+===================================  ==========================================
+
+Two figures have little room left: setup +0.041 ns on the scan data path
+behind the falling-edge lane stage, and the port skew, 0.4995 ns against a
+limit of 0.5 ns, at a register facing a port.

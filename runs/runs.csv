@@ -42,3 +42,5 @@ top-l,driggs_tsc,detailed route,0.000,0.000,0.040,0%,0,210757,11771,a572024
 top-l,driggs_tsc,sign-off,0.000,0.000,0.024,-,0,210757,11771,b55e512
 lp-eco-1,lane_pair,ECO,0.000,0.000,0.068,-,0,669615,51239,3825c30
 lp-eco-1,lane_pair,sign-off,0.000,0.000,0.068,-,0,669615,51239,3825c30
+top-eco-1,driggs_tsc,ECO,0.000,0.000,0.074,-,0,242814,15157,3825c30
+top-eco-1,driggs_tsc,sign-off,0.000,0.000,0.074,-,0,242814,15157,3825c30
