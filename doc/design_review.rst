@@ -206,7 +206,7 @@ about each.
        falling-edge flop.
      - Scan flush of the top's eight chains on the routed netlists, with the
        chain lengths of the trace.
-     - see verification notes
+     - passes on top-l and top-eco-1, every bit right
    * - L2
      - Clocked with the top's late registers, the stage's scan data path into
        an early input register fails setup in functional mode.
@@ -215,7 +215,8 @@ about each.
        partitions' registers (inverter leaves placed on the trunk by the
        clock script).
      - Top sign-off, setup in functional mode (scan data pins are timed).
-     - top-l sign-off
+     - passes, and stays the worst path: +0.183 ns in top-l, +0.041 ns in
+       top-eco-1
    * - L3
      - The plan claimed half a cycle of hold margin from the input registers
        to the stage. Clocked with the late registers, the stage fires only
@@ -226,7 +227,8 @@ about each.
        registers' arrivals, so each link keeps about half a cycle less the
        arrival spread.
      - Top sign-off and flat timing, both links, both corners.
-     - top-l sign-off, flat timing
+     - passes; flat, the lane links keep 3.49 ns of hold (fast) and 2.71 ns
+       of setup (slow)
    * - L4
      - A scan step from an early input register to a late register fails
        hold in both modes by up to 3.3 ns.
@@ -234,7 +236,7 @@ about each.
      - Every input register is followed in its chain by its falling-edge
        partner, which launches half a cycle later from mid-tree.
      - Top sign-off, hold in shift and functional mode.
-     - top-l sign-off
+     - passes in top-l (hold +0.024 ns, elsewhere)
    * - L5
      - A chain ending on a late top flop leaves ``scan_out`` 0.31 ns in
        functional mode.
@@ -243,7 +245,7 @@ about each.
        registers, not from the clock pin, so the 3.4 ns budget starts at the
        late flops' edge.
      - Top sign-off, port budgets.
-     - top-l sign-off
+     - passes in top-l
    * - L6
      - The RTL ties ``scan_out`` low and the stitched netlist drives it, so
        an equivalence check fails on every scan output.
@@ -251,7 +253,7 @@ about each.
      - No change. The sign-off's equivalence holds the inserted scan inputs
        and compares the stitched netlist with the scan ports set aside.
      - Sign-off equivalence at both levels.
-     - lp-4 and top-l sign-off
+     - passes in lp-4 and top-l
 
 The reader also left open questions. The clock's duty cycle is not given by
 the requirements; the half-cycle links keep more than a nanosecond each, so
