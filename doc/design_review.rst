@@ -39,7 +39,9 @@ First review
      - Die derived from the sum of regions in both directions; west region at
        least 500 um.
      - Floorplan document; top placement and global route with no overflow.
-     - floorplan derived; top placed with no routing overflow at placement (run top-f); global route not run
+     - floorplan derived (west region 525.12 um); top placed with no routing
+       overflow at placement (run top-f); global routing of top-k and top-l
+       with no edge over its capacity, router clean
    * - R3
      - The automatic apply waited for all eight shadows to be written, which
        never happens, since lane 0 is never written by the loop.
@@ -56,7 +58,8 @@ First review
        register.
      - Testbench: all active delays equal their shadows in the cycle after an
        apply; flat timing of these links.
-     - bench runs apply and skew pass; flat timing not run
+     - bench runs apply and skew pass; flat timing passes on lp-4 and top-l
+       (flat-2) and on lp-eco-1 and top-eco-1
    * - R5
      - An apply that flips a delay's sign while a sample is in the Farrow
        pipeline interpolates it one composite sample off.
@@ -105,7 +108,9 @@ First review
      - Exchange inputs 2.0 ns outside against 1.5 ns inside; W beside
        partition 0's west pins.
      - Flat timing across the exchange and both wrap links at both corners.
-     - open: flat timing not run
+     - flat timing passes at both corners (flat-2 on lp-4 and top-l, and
+       on the ECO build); through the partition pins of top-l, flat, the
+       worst setup is +1.249 ns (slow) and the worst hold +0.155 ns (fast)
    * - R11
      - About 405 east-west bits need more than the usable tracks of a 120 um
        north band.
@@ -114,7 +119,8 @@ First review
        Metal5 tracks.
      - Track count in the floorplan document; top global route with no
        overflow in the band.
-     - track count in the floorplan notes (143.5 um needed, 181.44 um built); global route not run
+     - track count in the floorplan notes (143.5 um needed, 181.44 um built);
+       global routing of top-k and top-l with no edge over its capacity
    * - R12
      - SRAM input hold of 0.85 ns at the slow corner leaves each address and
        enable input about 0.6 ns short.
@@ -123,7 +129,9 @@ First review
        counted for the ECO.
      - Sign-off hold at the slow corner on SRAM pins; ECO report of replaced
        buffers.
-     - open: hold not repaired yet
+     - sign-off hold met at the slow corner, SRAM pins included: +0.203 ns
+       in lp-4, +0.124 ns in top-l; the ECO records count every replaced
+       cell (7,874 in the partition, 3,971 in the top)
    * - R13
      - At 6 taps lane 2p+1 needs lane 2p+4, which no neighbour sends.
      - medium

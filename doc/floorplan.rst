@@ -72,6 +72,7 @@ die                         1005.12 x 1292.76 um
 utilization at floorplan    54.01%
 utilization after placing   55.82%                port and repair buffers
 utilization after routing   56.70%                clock tree, hold buffers
+                                                  (lp-3; 55.56% in lp-4)
 ==========================  ====================  ==========================
 
 The margins are small because the partition has no supply ring. Its grid

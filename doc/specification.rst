@@ -227,7 +227,7 @@ With T = 3 the reset values are the quadratic Lagrange set: h[0] = (0, 16384,
 The partition size is dominated by the Farrow products (4T per lane) and the
 notch and demodulator products (four per lane). T is set at the first
 synthesis to the supported value nearest 18,000 cells per partition. That
-synthesis gave 56,028 cells at T = 4 and 47,273 at T = 3, so T is 3, and the
+synthesis gave 56,204 cells at T = 4 and 47,303 at T = 3, so T is 3, and the
 planned partition size is corrected to about 47,000 cells (the first
 synthesis record in runs/ has the breakdown). A 14x16 product takes about
 820 cells in this kit, so the 12 Farrow products of a lane alone are about

@@ -62,6 +62,9 @@ driggs_tsc  28 of 30              19 of 20              100%       100%
 lane_pair   28 of 30              18 of 20              100%       100%
 ==========  ====================  ====================  =========  ==========
 
+The whole runs of the ECO build, ``lp-eco-1`` and ``top-eco-1``, gave the
+same figures.
+
 One coverage exclusion is made: the notch's two saturation arms. The held
 sums bound the rebuilt pilot below 4,094 and the raw sample is at most 2,048
 in magnitude, so the difference stays within 6,142 and no input reaches
@@ -172,5 +175,51 @@ drive them, so that flop's capture would be lost. Given each chain's flop
 count as its length, the shift of the first of these found wrong bits on
 chains 4 to 6. A third ended chain 5 on a falling-edge flop.
 
-Not yet run: gate-level simulation of the bench on routed netlists (the
-sign-off's gatesim check) and flat timing across both levels.
+The scan flush of the ECO build (``top-eco-1`` over ``lp-eco-1``) also
+passed, every chain of both levels with every bit right (Late kit update on
+the top, section Whole sign-off and own checks).
+
+Gate-level simulation
+---------------------
+
+The sign-off's gatesim check runs the eight bench runs on the synthesized
+and on the routed netlist of its level, each from three random register
+states and from all ones, 16 items a level. Every whole sign-off run of the
+release passed it:
+
+=========  ==========  ======  ========  ======  =============
+Run        Level       Build   Items     Time    Verdict
+=========  ==========  ======  ========  ======  =============
+lp-4       lane_pair   frozen  16 of 16  910 s   SIGNOFF PASS
+top-l      driggs_tsc  frozen  16 of 16  207 s   SIGNOFF PASS
+lp-eco-1   lane_pair   ECO     16 of 16  883 s   SIGNOFF PASS
+top-eco-1  driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
+=========  ==========  ======  ========  ======  =============
+
+It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
+``top-k``.
+The one run of ``make signoff`` from a clean checkout repeated all four
+whole runs, and each ended in SIGNOFF PASS (record of make signoff from a
+clean checkout).
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top and the four partitions flat from the
+netlists and parasitics of a pair of whole sign-off runs, and times every
+path between registers and SRAMs at both corners in both modes (record of
+flat timing across both levels). Worst slack over both modes:
+
+==========  ====================  ===============  ==============  ======
+Check       Sign-off runs         Setup, slow      Hold, fast      Result
+==========  ====================  ===============  ==============  ======
+flat-1      lp-3, top-k           +0.030 ns        -0.082 ns       fail
+flat-2      lp-4, top-l           +0.183 ns        +0.024 ns       pass
+ECO         lp-eco-1, top-eco-1   +0.041 ns        +0.103 ns       pass
+==========  ====================  ===============  ==============  ======
+
+The hold miss of ``flat-1`` came from a later revision of the standard
+cells' Liberty, which the check read at the time (record of the boundary
+timing and the lane capture). The ECO's flat timing is in the record of the
+late kit update on the top. Both passing checks ran again as steps of the
+clean ``make signoff`` run and passed.

@@ -8,8 +8,9 @@ views (``lp-eco-1``) and its ECO GDS merged into the top's. The ECO took
 28 s on four threads. Sign-off then ran ``--only
 timing,frozen,placement,goals`` on the ECO build
 (``signoff/driggs_tsc_eco.toml``), and ``--only timing`` on the frozen build
-under the old and the updated kit. No whole sign-off run has been made of
-the ECO build.
+under the old and the updated kit. A whole sign-off run of the ECO build
+followed and gave SIGNOFF PASS with 31 checks passed (whole sign-off and own
+checks, below).
 
 Edits
 -----

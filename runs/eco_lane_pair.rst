@@ -7,8 +7,9 @@ and ``make eco-views-lane_pair`` wrote its LEF and three Liberty views. The
 ECO took 30 s on four threads, the views 13 s. Sign-off then ran
 ``--only timing,frozen,placement,goals`` on the ECO build
 (``signoff/lane_pair_eco.toml``), and ``--only timing`` on the frozen build
-under the old and the updated kit for the figures before. No whole sign-off
-run has been made of the ECO build.
+under the old and the updated kit for the figures before. A whole
+sign-off run of the ECO build followed and gave SIGNOFF PASS with 30 checks
+passed (whole sign-off, below).
 
 Edits
 -----

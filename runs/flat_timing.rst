@@ -33,12 +33,13 @@ its clock edge (``-min`` delays of 0). Flat, the partition's registers are
 clocked through the top's tree plus the partition's own 1.5 ns of insertion,
 while the launching top registers sit on early leaves (the lane input
 registers) or near the top's mean arrival (W), so the data reaches the
-partition's first register before its clock. The budgets need a least
-delay on these links, taken from the partitions' insertion delay, so that
-the top's hold repair sees them; that is the next change to the
-constraints. The slow-corner setup of +0.030 ns is the shortest
-register-to-register path of the die and has no margin for the late kit
-update.
+partition's first register before its clock. We expected the budgets to
+need a least delay on these links, taken from the partitions' insertion
+delay, so that the top's hold repair would see them. That change was not
+made, since the miss came from the later Liberty revision that this check
+read (Closure, below), and every ``-min`` delay is still 0. The slow-corner
+setup of +0.030 ns is the shortest register-to-register path of the die and
+has no margin for the late kit update.
 
 The check first failed on port paths (-0.26 ns at ``fbus_out``), whose
 budgets count from the top's own mean arrival; it now holds only paths

@@ -80,6 +80,9 @@ Open
   tree may mend it. If it does not, the reset needs one more register stage
   near the east end (and near each partition), which adds a cycle to the
   reset release that the specification counts in its definition of frame 0.
+  Before the RTL freeze, frame bus stage 2 was given a release flop of its
+  own beside it (``u_frame_bus.bus_out_release``, record of the RTL freeze),
+  and the runs from top-g on were built on that netlist.
 - With the test pins free, as the flow reads the SDC, the worst path runs
   from ``test_mode`` through the reset bypass mux to ``u_pair3/core_rst_n``
   (-1.63 ns at global placement, -3.87 ns after resizing). ``test_mode`` is
@@ -88,4 +91,6 @@ Open
 - Before resizing, the read-back mux of ``u_access_engine.response_data`` and
   the dump reader's ``word_pins`` read worst (unbuffered loads of 0.2 to
   0.3 pF on one-drive gates); resizing clears them in top-f.
-- Hold is not repaired yet (-0.11 ns, ideal clocks).
+- Hold is not repaired at placement (-0.11 ns, ideal clocks). It is
+  repaired after the clock tree (record of the top's scan, clock tree and
+  routing).

@@ -156,7 +156,8 @@ Left open
 
 - The core's clock latency is 3.3 ns at the slow corner, set by the
   partitions' 1.5 ns and the far corners of the south band.
-- The floorplan document still places the core reset pin on the west edge.
+- The floorplan document placed the core reset pin on the west edge. It
+  now gives the north edge beside ``core_clk``, as built from top-k on.
 
 Runs top-l: the lane samples through a falling-edge stage
 ---------------------------------------------------------

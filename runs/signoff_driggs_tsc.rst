@@ -52,7 +52,8 @@ lane latency (bench)     15 cycles
 samples per lane, cycle  1
 =======================  ============
 
-The two open items stand in ``signoff/pending``.
+The two open items were listed in ``signoff/pending`` until the second
+run (below).
 
 Second whole run (top-k, with --record)
 ---------------------------------------
@@ -74,9 +75,8 @@ longer covered a failing item::
 
 The rows were removed, and ``--only lock,levels`` then passed. The run wrote
 the top's figures into ``runs/signoff.csv``. A whole run that gives SIGNOFF
-PASS in one piece with the rows removed is the next step; flat timing
-(own check, ``runs/flat_timing.rst``) still stands open, so the design is
-not signed off.
+PASS in one piece with the rows removed was the next step (third run,
+below).
 
 =======================  ============
 Figure                   top-k
@@ -96,9 +96,10 @@ against ``runs/signoff.csv``::
 
    SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both levels of the frozen design now give SIGNOFF PASS. The project's flat
-timing check still fails (``runs/flat_timing.rst``), so the design is not yet
-signed off as a whole.
+Both levels of the frozen design then gave SIGNOFF PASS. The project's flat
+timing check failed on these runs (``flat-1``), so the design was not yet
+signed off as a whole. Flat timing passed on the closure's runs ``lp-4`` and
+``top-l`` (``flat-2``, record of flat timing across both levels).
 
 Closure runs (top-l)
 --------------------
@@ -130,8 +131,11 @@ Two further whole runs, on layouts that tried to raise that margin, failed
 access engine, port skew 0.60 ns and one antenna ratio of 200.7), and a third
 was stopped at its first failures (record of the top's layout runs). The
 scripts went back to those of the tenth layout, which rebuilt it bit for bit
-(same DEF and netlist), and the last whole run, on that rebuild, is the
-sign-off of ``top-l`` (below).
+(same DEF and netlist), and the last whole run, on that rebuild (commit
+b55e512), is the sign-off of ``top-l``. It gave SIGNOFF PASS with 30 checks
+passed (not applicable: frozen, rebuilt, faults, record), gatesim 16 of 16
+and levels on the run of ``lp-4`` among them, at setup +0.183 ns and hold
++0.024 ns, the figures of the tenth layout's run (below).
 
 =======================  ============  ============
 Figure                   top-k         top-l (10th)

@@ -61,8 +61,8 @@ then passed when run again alone::
 
 Every check has therefore passed on the layout of ``lp-3``, but in two runs.
 No row for ``lane_pair`` stands in the pending list. A whole run that gives
-the verdict in one piece is still to be made; it was not started here while
-the top's sign-off run held the machine.
+the verdict in one piece was not started here while the top's sign-off run
+held the machine. The third run (below) gave it.
 
 ========================  ==========  ==========
 Figure                    lp-2        lp-3
@@ -117,7 +117,9 @@ Not checked here
 - The IR drop is the partition's own, fed at its TopMetal1 pins with ideal
   supplies. The top's share and the flat drop are checked at the top.
 - DRC ran without the kit's density rules, since no metal fill is drawn yet.
-- Timing across the hierarchy (flat) is not part of this run.
+- Timing across the hierarchy (flat) is not part of this run. It is the
+  project's own check, run on ``lp-3`` (``flat-1``) and on ``lp-4``
+  (``flat-2``, passed) in the record of flat timing across both levels.
 
 Run lp-4
 --------
