@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # make handoff copies what chip integration takes of each build and level into
-# build/handoff/BUILD/LEVEL. It builds nothing upstream: a missing input stops
-# that level with the input's name, and the other levels go on.
+# build/handoff/BUILD/LEVEL, and writes there the plain SDC of each mode and
+# corner and the top's timing models. It builds nothing upstream: a missing
+# input stops that level with the input's name, and the other levels go on.
 
 HANDOFF_BUILDS  ?= frozen eco
 HANDOFF_LEVELS   = lane_pair driggs_tsc
@@ -31,6 +32,18 @@ HANDOFF_LEFS_lane_pair  = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLAT
 HANDOFF_LEFS_driggs_tsc = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(HANDOFF_SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
+# LIBERTY OF ONE CORNER
+# $(1) level, $(2) corner. The SRAM's fast view is characterized at -55 C.
+# The top's also needs the partition's view of the corner, which the
+# callers add from their own partition folder.
+HANDOFF_SRAM_lane_pair  = RM_IHPSG13_1P_256x16_c2_bm_bist
+HANDOFF_SRAM_driggs_tsc = RM_IHPSG13_1P_256x32_c2_bm_bist
+handoff_liberty = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(2).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(HANDOFF_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib
+handoff_short = $(word 1,$(subst _, ,$(1)))
+HANDOFF_MODES = func shift
+handoff_committed_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+
 # RULES FOR A MISSING CORNER
 # A corner that the sign-off run lacks is extracted here from the run's layout
 # with the rules of that run's configuration. The frozen runs read the kit's
@@ -53,6 +66,7 @@ handoff_unit_eco_typ_1p20V_25C       = 1
 handoff_unit_eco_fast_1p32V_m40C     = 1
 
 handoff_pnr = laypnr -exit -no_init -no_splash -threads $(HANDOFF_THREADS) /dev/stdin
+handoff_sta = env -u TEST_PINS_FREE openroad -no_splash -no_init -exit -threads 1
 
 # ONE LEVEL OF ONE BUILD
 # $(1) build, $(2) level. The netlists come from the sign-off run's layout,
@@ -77,6 +91,7 @@ test $(2) = driggs_tsc || for view in slow typ fast; do need $$views/lane_pair_$
 test $(2) = lane_pair || need $$partition_gds "partition GDS in the top's"; \
 need constraints/$(2).sdc "functional mode"; \
 need constraints/$(2)_shift.sdc "shift mode"; \
+for lib in $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(2),$(corner))); do need $$lib "Liberty of a corner"; done; \
 test $(2) = lane_pair || for edge in north south; do need flow/driggs_tsc/pins_$$edge.txt "pin order"; done; \
 if [ -d $$run ]; then \
   for kind in v pg.v def; do need $$run/layout/final.$$kind "layout of the sign-off run"; done; \
@@ -112,8 +127,6 @@ rm -rf $$work; mkdir -p $$work $$logs; \
 cp $$layout/final.gds $$work/$(2).gds; \
 cp $$run/layout/final.v $$work/$(2).v; \
 cp $$run/layout/final.pg.v $$work/$(2).pg.v; \
-cp constraints/$(2).sdc $$work/$(2)_func.sdc; \
-cp constraints/$(2)_shift.sdc $$work/$(2)_shift.sdc; \
 if [ $(2) = lane_pair ]; then \
   cp $$views/lane_pair.lef $$work/lane_pair.lef; \
   $(foreach corner,$(HANDOFF_CORNERS),cp $$views/lane_pair_$(word 1,$(subst _, ,$(corner))).lib $$work/lane_pair_$(corner).lib;) \
@@ -129,6 +142,9 @@ fi; \
 extracted=""; \
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(2),$(corner))) \
 \
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(mode),$(corner)))) \
+$(if $(filter driggs_tsc,$(2)),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(corner)))) \
+\
 commit=$$(git rev-parse HEAD); \
 changed=$$(git status --porcelain --untracked-files=no | wc -l); \
 test $$changed = 0 || commit="$$commit, with $$changed tracked files changed in the checkout"; \
@@ -136,7 +152,8 @@ test $$changed = 0 || commit="$$commit, with $$changed tracked files changed in 
   echo "commit: $$commit"; \
   echo "sign-off run: $$run, $$verdict"; \
   echo "SPEF: from the sign-off run$${extracted:+, except$$extracted, extracted here from its layout}"; \
-  echo "SDC: constraints/$(2).sdc and constraints/$(2)_shift.sdc, which source /opt/signoff/sdc.tcl"; \
+  echo "SDC: $(2)_MODE_CORNER.sdc, plain SDC of constraints/$(2).sdc (func) and constraints/$(2)_shift.sdc (shift) for each corner, with every port budget referred to the clock and reference pin that the port budget helper chooses on this netlist and the corner's SPEF"; \
+  test $(2) = lane_pair || echo "timing model: $(2)_CORNER.lib, from the sign-off run's layout with the corner's SPEF and plain functional SDC, read back and checked"; \
   echo; \
   (cd $$work && sha256sum $$(ls | sort)); } > $$logs/$(1)_$(2)_MANIFEST; \
 mv $$logs/$(1)_$(2)_MANIFEST $$work/MANIFEST; \
@@ -164,6 +181,42 @@ test "$$(tail -n 1 $$work/$(2)_$(3).spef)" = "*END" \
   || { echo "handoff $(1)/$(2): $(3).spef ends early, it may still be being written"; exit 1; };
 endef
 
+# One mode's plain SDC at one corner: $(1) build, $(2) level, $(3) mode,
+# $(4) corner. The committed SDC is read on the handed-off netlist and SPEF,
+# as sign-off reads it, and its helper's choice of reference pin is written
+# out with it.
+define handoff_sdc
+LEVEL=$(2) CORNER=$(4) NETLIST=$$work/$(2).v SPEF=$$work/$(2)_$(4).spef \
+  LIBERTY="$(call handoff_liberty,$(2),$(4)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair_$(call handoff_short,$(4)).lib)" \
+  LEF="$(HANDOFF_LEFS_$(2)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair.lef)" \
+  SDC=$(call handoff_committed_sdc,$(2),$(3)) PLAIN_OUT=$$work/$(2)_$(3)_$(4).sdc \
+  $(handoff_sta) scripts/handoff_sdc.tcl > $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log 2>&1 && test -s $$work/$(2)_$(3)_$(4).sdc \
+  || { echo "handoff $(1)/$(2): plain SDC of $(3) at $(4) failed, see $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log"; \
+       grep "^FAIL" $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log; exit 1; };
+endef
+
+# The top's timing model at one corner: $(1) build, $(2) corner. One corner a
+# session, since with several loaded the fast model takes the slow delays.
+# The SDC loses its set_driving_cell lines, whose driver would be counted
+# into every arc of the model.
+define handoff_model
+grep -v '^set_driving_cell' $$work/driggs_tsc_func_$(2).sdc > $$logs/$(1)_driggs_tsc_$(2)_model.sdc; \
+{ for lef in $(HANDOFF_LEFS_driggs_tsc) $$views/lane_pair.lef; do echo "read_lef $$lef"; done; \
+  for lib in $(call handoff_liberty,driggs_tsc,$(2)) $$views/lane_pair_$(call handoff_short,$(2)).lib; do echo "read_liberty $$lib"; done; \
+  echo "read_def $$run/layout/final.def"; \
+  echo "read_spef $$work/driggs_tsc_$(2).spef"; \
+  echo "read_sdc $$logs/$(1)_driggs_tsc_$(2)_model.sdc"; \
+  echo "set_propagated_clock [all_clocks]"; \
+  echo "write_timing_model -library_name driggs_tsc_$(2) $$work/driggs_tsc_$(2).lib"; } \
+  | $(handoff_pnr) > $$logs/$(1)_driggs_tsc_$(2)_model.log 2>&1 && test -s $$work/driggs_tsc_$(2).lib \
+  || { echo "handoff $(1)/driggs_tsc: timing model at $(2) failed, see $$logs/$(1)_driggs_tsc_$(2)_model.log"; exit 1; }; \
+LEVEL=driggs_tsc MODEL=$$work/driggs_tsc_$(2).lib NETLIST=$$work/driggs_tsc.v CLOCKS="core_clk apb_clk" \
+  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2)) $$views/lane_pair_$(call handoff_short,$(2)).lib" \
+  sta -no_splash -exit scripts/model_check.tcl > $$logs/$(1)_driggs_tsc_$(2)_model_check.log 2>&1 \
+  || { echo "handoff $(1)/driggs_tsc: timing model at $(2) failed its check:"; grep "^FAIL" $$logs/$(1)_driggs_tsc_$(2)_model_check.log; exit 1; }; \
+grep "^PASS" $$logs/$(1)_driggs_tsc_$(2)_model_check.log | sed 's|^|handoff $(1)/driggs_tsc: |';
+endef
+
 HANDOFF_TARGETS = $(foreach build,frozen eco,$(foreach level,$(HANDOFF_LEVELS),handoff-$(build)-$(level)))
 
 .PHONY: handoff $(HANDOFF_TARGETS)
@@ -179,4 +232,97 @@ handoff:
 	    $(MAKE) --no-print-directory handoff-$$build-$$level || status=1; \
 	  done; \
 	done; \
+	exit $$status
+
+# HAND-OFF CHECKS
+# make handoff-sdc-check reads, at each corner, the committed SDC with the
+# port budget helper and the handed-off plain SDC without it, each in a
+# session of its own on the handed-off netlist and SPEF, and compares every
+# port delay of the two (scripts/sdc_check.tcl). A copy of one plain SDC with
+# a budget moved by 0.1 ns (tests/cases/handoff_sdc_budget.sed) must fail.
+# make handoff-model-check reads each top timing model back, and the bad
+# model of tests/cases must fail. make handoff-check runs both.
+HANDOFF_CHECK_DIR = $(HANDOFF_ROOT)/check
+HANDOFF_SDC_CHECKS = $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-check-$(build)-$(level)-$(mode)-$(corner)))))
+HANDOFF_CASE_BUILD = $(word 1,$(HANDOFF_BUILDS))
+HANDOFF_CASE = $(HANDOFF_CHECK_DIR)/$(HANDOFF_CASE_BUILD)_driggs_tsc_func_slow_1p08V_125C
+
+# $(1) build, $(2) level, $(3) corner: the settings of a session on the
+# handed-off netlist and SPEF, with the handed-off partition's views at the top
+handoff_check_design = LEVEL=$(2) CORNER=$(3) NETLIST=$(HANDOFF_ROOT)/$(1)/$(2)/$(2).v \
+  SPEF=$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3).spef \
+  LIBERTY="$(call handoff_liberty,$(2),$(3)) $(if $(filter driggs_tsc,$(2)),$(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(3).lib)" \
+  LEF="$(HANDOFF_LEFS_$(2)) $(if $(filter driggs_tsc,$(2)),$(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair.lef)"
+
+# $(1) build, $(2) level, $(3) mode, $(4) corner
+define handoff_sdc_check
+name=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)_$(4); \
+$(call handoff_check_design,$(1),$(2),$(4)) SDC=$(call handoff_committed_sdc,$(2),$(3)) EFFECTIVE_OUT=$$name.committed \
+  $(handoff_sta) scripts/handoff_sdc.tcl > $$name.committed.log 2>&1 \
+  || { echo "FAIL sdc $(1)/$(2)/$(3)/$(4): the committed SDC could not be read, see $$name.committed.log"; exit 1; }; \
+$(call handoff_check_design,$(1),$(2),$(4)) SDC=$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3)_$(4).sdc EFFECTIVE_OUT=$$name.handed_off \
+  $(handoff_sta) scripts/handoff_sdc.tcl > $$name.handed_off.log 2>&1 \
+  || { echo "FAIL sdc $(1)/$(2)/$(3)/$(4): the handed-off SDC could not be read, see $$name.handed_off.log"; grep "^FAIL" $$name.handed_off.log; exit 1; }; \
+grep -q "port budget helper not loaded" $$name.handed_off.log \
+  || { echo "FAIL sdc $(1)/$(2)/$(3)/$(4): the handed-off SDC loads the port budget helper"; exit 1; }; \
+tclsh scripts/sdc_check.tcl $(1)/$(2)/$(3)/$(4) $$name.committed $$name.handed_off
+endef
+
+.PHONY: handoff-check handoff-sdc-check handoff-model-check $(HANDOFF_SDC_CHECKS)
+$(HANDOFF_SDC_CHECKS): handoff-sdc-check-%:
+	@$(call handoff_sdc_check,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(word 4,$(subst -, ,$*)))
+
+# Every check of the list must pass, and the bad case must fail on the budget
+# it moves, with the reference pin kept.
+handoff-sdc-check:
+	@rm -rf $(HANDOFF_CHECK_DIR)/*_func_* $(HANDOFF_CHECK_DIR)/*_shift_* $(HANDOFF_CHECK_DIR)/case_*
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(MAKE) --no-print-directory -k -O -j $(HANDOFF_THREADS) $(HANDOFF_SDC_CHECKS) > $(HANDOFF_CHECK_DIR)/sdc.log 2>&1; \
+	grep "^PASS\|^FAIL" $(HANDOFF_CHECK_DIR)/sdc.log; \
+	status=0; \
+	passed=$$(grep -c "^PASS sdc " $(HANDOFF_CHECK_DIR)/sdc.log); \
+	if [ "$$passed" != $(words $(HANDOFF_SDC_CHECKS)) ]; then \
+	  echo "FAIL: $$passed of $(words $(HANDOFF_SDC_CHECKS)) SDC checks passed, see $(HANDOFF_CHECK_DIR)/sdc.log"; status=1; \
+	fi; \
+	echo "expecting tests/cases/handoff_sdc_budget.sed to fail"; \
+	case=$(HANDOFF_CHECK_DIR)/case_budget; \
+	plain=$(HANDOFF_ROOT)/$(HANDOFF_CASE_BUILD)/driggs_tsc/driggs_tsc_func_slow_1p08V_125C.sdc; \
+	sed -f tests/cases/handoff_sdc_budget.sed $$plain > $$case.sdc; \
+	if cmp -s $$plain $$case.sdc || ! test -s $(HANDOFF_CASE).committed; then \
+	  echo "FAIL: the bad case could not be made from $$plain"; status=1; \
+	else \
+	  $(call handoff_check_design,$(HANDOFF_CASE_BUILD),driggs_tsc,slow_1p08V_125C) SDC=$$case.sdc EFFECTIVE_OUT=$$case.handed_off \
+	    $(handoff_sta) scripts/handoff_sdc.tcl > $$case.log 2>&1; \
+	  out=$$(tclsh scripts/sdc_check.tcl case_budget $(HANDOFF_CASE).committed $$case.handed_off); result=$$?; \
+	  echo "$$out"; \
+	  test $$result = 1 && echo "$$out" | grep -q "^FAIL sdc case_budget: output cor_lane0\[0\] max rise against core_clk rise: 3.400000 from \(.*\) in committed, 3.500000 from \1 in handed-off$$" \
+	    || { echo "FAIL: the moved budget of the case was not found"; status=1; }; \
+	fi; \
+	[ $$status = 0 ] && echo "PASS handoff-sdc-check" || echo "FAIL handoff-sdc-check"; \
+	exit $$status
+
+# $(1) build, $(2) corner, $(3) model
+handoff_model_check = LEVEL=driggs_tsc MODEL=$(3) NETLIST=$(HANDOFF_ROOT)/$(1)/driggs_tsc/driggs_tsc.v CLOCKS="core_clk apb_clk" \
+  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2)) $(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(2).lib" \
+  sta -no_splash -exit scripts/model_check.tcl 2>&1 | grep "^PASS\|^FAIL"; test $${PIPESTATUS[0]} = 0
+
+handoff-model-check: SHELL = /bin/bash
+handoff-model-check:
+	@status=0; \
+	$(foreach build,$(HANDOFF_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  { $(call handoff_model_check,$(build),$(corner),$(HANDOFF_ROOT)/$(build)/driggs_tsc/driggs_tsc_$(corner).lib); } || status=1;)) \
+	echo "expecting tests/cases/handoff_model_bad.lib to fail"; \
+	out=$$($(call handoff_model_check,$(HANDOFF_CASE_BUILD),slow_1p08V_125C,tests/cases/handoff_model_bad.lib)); result=$$?; \
+	echo "$$out"; \
+	test $$result != 0 && echo "$$out" | grep -q "^FAIL model handoff_model_bad.lib: port apb_clk missing" \
+	  && echo "$$out" | grep -q "^FAIL model handoff_model_bad.lib: no hold arc of core_clk" \
+	  || { echo "FAIL: the missing port and arcs of the case were not found"; status=1; }; \
+	[ $$status = 0 ] && echo "PASS handoff-model-check" || echo "FAIL handoff-model-check"; \
+	exit $$status
+
+handoff-check:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
+	$(MAKE) --no-print-directory handoff-model-check || status=1; \
 	exit $$status
