@@ -64,6 +64,8 @@ step eco_check make eco-check
 step eco_flat_timing make flat-timing-eco
 step eco_scan_flush make scan-flush-eco
 step eco_em make em-check-eco
+step handoff make handoff
+step handoff_check make handoff-check
 
 echo "${#passed[@]} passed, ${#pending[@]} pending, ${#failed[@]} failed"
 if [ "${#pending[@]}" -gt 0 ]; then
