@@ -31,8 +31,11 @@ File                                  Contents                                So
 ``LEVEL.v``, ``LEVEL.pg.v``           final netlist, without and with         layout of the level's sign-off run
                                       supply pins
 ``LEVEL_CORNER.spef``                 extracted parasitics                    level's sign-off run
-``LEVEL_func.sdc``,                   constraints of both modes               the level's constraint files
-``LEVEL_shift.sdc``
+``LEVEL_MODE_CORNER.sdc``             plain SDC of each mode (``func``,       the level's constraint files, with
+                                      ``shift``) at each corner               the reference pins found on the
+                                                                              handed-off netlist and SPEF
+``driggs_tsc_CORNER.lib``             top timing model, slow, typ and fast    layout and SPEF of the top's
+                                                                              sign-off run (written here)
 ``pins_north.txt``,                   pin orders of the analog core and       the top's pin order files
 ``pins_south.txt``                    channelizer edges (top only)
 ``MANIFEST``                          SHA-256 of every file, commit,          written last
@@ -57,14 +60,22 @@ Points to note when reading the views:
   the run's layout, and the MANIFEST names it. This extraction finds about
   4% more wire capacitance on the partition than the sign-off's, so such a
   SPEF is an estimate.
-- The SDC files source the sign-off's port budget helper
-  (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` refers each budget to
-  the register whose clock arrival is nearest the mean arrival of the level's
-  tree. Without that helper, the ``set core`` and ``set apb`` lines must
-  be replaced by ``-clock`` and a reference pin or a clock latency of the
-  integrator's choice.
-- ``TEST_PINS_FREE`` must stay unset outside our layout flow. It frees
-  ``scan_en`` in the functional file for our own repair only.
+- The SDC files are plain SDC and read no other file. Each port budget
+  names its clock and, as reference pin, the clock pin of the register
+  whose arrival is nearest the mean arrival of the level's tree at that
+  corner. The sign-off's port budget helper chooses that register when the
+  committed constraints are read on the handed-off netlist and the corner's
+  SPEF, and the choice moves between corners (the ECO top's ``apb_clk``
+  budgets count from ``u_apb_bridge.prdata[28]`` at the slow corner and
+  from ``u_apb_bridge.hold_wdata[15]`` at the typical and fast corners). A
+  chip timing run therefore reads the SDC of the corner it times. The
+  layout flow's own branches are left out.
+- ``make handoff-check`` reads, at every corner and in both modes, the
+  committed constraints with the helper and the handed-off SDC without it
+  on the handed-off netlist and SPEF, and fails unless every port's least
+  and largest delays, rise and fall, its clock, clock edge and reference pin
+  and every other constraint agree. It also reads each top timing model
+  back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
 (SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs.
@@ -143,6 +154,46 @@ as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
 2.7% to 91.1%.
 
+Top timing model
+----------------
+
+The top's timing model (``driggs_tsc_CORNER.lib``) is written at each corner
+in a session of its own, from the sign-off run's routed layout and the
+corner's SPEF, with the four partitions by their Liberty views of the same
+build and the SRAMs by the kit's Liberty of the corner. It is timed with the
+corner's plain functional SDC without its ``set_driving_cell`` lines, which
+would otherwise count the assumed driver into every arc. The model holds:
+
+- every port of the netlist, with its pin capacitance
+- setup and hold arcs of each input to the rising edge of ``core_clk`` or
+  ``apb_clk``, counted from the clock pin, so that the clock latency of the
+  tree at the pins is inside the arcs
+- clock-to-output arcs of each output, counted from the clock pin
+- the least and largest insertion delay of each clock pin, and the clocks'
+  least period and pulse width
+
+The setup and hold arcs carry the 5% OCV derates. The port budgets are not
+in the model, since they describe the chip's side of each path. The chip
+times its own paths against the arcs, with its own clock uncertainty, which
+the arcs do not hold, and the plain SDC gives the budgets that our sign-off
+held. Each model is read back after it is written, and the hand-off stops
+unless it holds every port of the top and setup, hold and clock-to-output
+arcs of both clocks.
+
+The model leaves out:
+
+- the paths from register to register inside the top and the partitions,
+  the clock-gate checks and the APB handshake crossings, all signed off at
+  the block
+- path exceptions with ``-through`` or ``-to``, so the model is tight
+  rather than optimistic where such an exception would relax a port path
+- shift mode, since the model is timed with ``scan_en`` and ``test_mode``
+  held low
+- crosstalk and any other signal integrity effect, which our sign-off does
+  not time either
+- the duty-cycle bounds of the lane inputs and the falling-edge stage
+  (above), which follow from the half-cycle paths inside the block
+
 Port budgets
 ------------
 
@@ -150,6 +201,8 @@ A budget is the delay outside the block. An input budget is the latest time
 after the clock edge at which the sender's data may reach our pin, and an
 output budget is the time that the receiver needs after our pin, both
 counted from the edge at our mean clock arrival, except on the lane inputs.
+In the handed-off SDC that edge is the one at the reference pin of each
+budget.
 Our constraints drive every input with ``sg13g2_buf_4`` and load every
 output with 10 fF, with 0.22 ns setup and 0.05 ns hold uncertainty and 5%
 OCV derates on cells and wires.
@@ -218,6 +271,38 @@ west 300 um and stage 2 in its east 300 um. ``fbus_out`` and
 cycles later. Both stages reset to zero with the core reset. The pins sit at
 the same heights on the west and east edges, so the chip can route the bus
 straight on.
+
+Scan chains
+-----------
+
+The top has eight scan chains, and all eight shift at once. Chains 0 to 3
+each pass the same chain of the four partitions in turn and end in the top's
+north band, chains 4 to 6 hold the rest of the top's core flops and chain 7
+the 88 APB flops.
+The lengths of the frozen top (``top-l``) come from the scan flush of the
+routed netlists (Verification, Own checks, Routed netlists):
+
+=====  ========  ============
+Chain  Flops     Shift cycles
+=====  ========  ============
+0      3,361     3,325
+1      3,361     3,328
+2      3,328     3,325
+3      3,328     3,328
+4      424       424
+5      448       424
+6      424       424
+7      88        88
+=====  ========  ============
+
+A falling-edge flop shifts as one stage with the input register before it,
+so a chain needs its flop count less its falling-edge flops in shift cycles.
+The shift time is set by the four long chains, 3,328 cycles (133 us at
+40 ns). A balanced split of the 14,762 flops over eight chains would give
+1,846 flops a chain (1,834 shift cycles), so the shift takes about 1.8 times
+as long as it would balanced. Balancing would restitch the top's chains
+across the partitions and move the frozen top, so it is not done in this
+release.
 
 Pin orders
 ----------
