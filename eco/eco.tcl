@@ -1,5 +1,4 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set kit $::env(ECO_KIT)
@@ -17,7 +16,6 @@ proc figure {name value} {
 set file [open $kit/banned.txt]
 set banned [split [string trim [read $file]] "\n"]
 close $file
-set_dont_use [concat $banned $::env(DONT_USE_CELLS)]
 
 # ROUTING SETTINGS
 # The frozen flow's layers and their global routing room, and the level's
@@ -29,91 +27,158 @@ if {[info exists ::env(PNR_LEVEL_TCL)] && $::env(PNR_LEVEL_TCL) ne ""} {
   source $::env(PNR_LEVEL_TCL)
 }
 
+# SCENES
+# Sign-off times each mode at each corner in a session of its own, and
+# counts the port budgets of each from the register nearest that corner's
+# mean clock arrival. Here each mode and corner is a scene of its own, with
+# its own copy of the constraints in which the budgets name that register.
+# Functional mode holds scan_en low as sign-off does, and shift mode gives
+# the scan paths their hold repair.
+set corners {slow typ fast}
+set modes [list func $::env(ECO_SDC) shift $::env(ECO_SHIFT_SDC)]
+unset -nocomplain ::env(TEST_PINS_FREE)
+set libraries {}
+foreach corner $corners {
+  set files $::env([string toupper $corner]_LIB_FILES)
+  foreach lib $files {
+    read_liberty $lib
+  }
+  dict set libraries $corner $files
+}
+set_dont_use [concat $banned $::env(DONT_USE_CELLS)]
+set scenes {}
+foreach {mode sdc} $modes {
+  foreach corner $corners {
+    lappend scenes ${mode}_$corner
+  }
+}
+
 # WIRE VALUES
-# The updated kit's values, read as sign-off reads the kit's own rules: 12%
-# more capacitance at the slow corner and 12% less at the fast one. The
-# typical corner is loaded too, for the clock edges that sign-off judges
-# there.
+# The updated kit's values, for the nets that repair changes until they are
+# extracted: 12% more capacitance at the slow corner and 12% less at the
+# fast one, as sign-off spreads the kit's own rules.
 set spread {slow 1.12 typ 1.0 fast 0.88}
 set file [open $kit/setRC.tcl]
 set wire_values [split [read $file] "\n"]
 close $file
-foreach corner $::env(CORNERS) {
-  set factor [dict get $spread $corner]
-  foreach line $wire_values {
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
-      continue
+proc set_wire_values {} {
+  foreach scene $::scenes {
+    set factor [dict get $::spread [lindex [split $scene _] end]]
+    foreach line $::wire_values {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words $index+1 [expr {$factor * [lindex $words $index+1]}]
+      }
+      {*}$words -corner $scene
     }
-    set index [lsearch -exact $words -capacitance]
-    if {$index >= 0} {
-      lset words $index+1 [expr {$factor * [lindex $words $index+1]}]
-    }
-    {*}$words -corner $corner
   }
 }
 
 # EXTRACTED TIMING
-# One extraction with the given rules, read at each corner with its spread,
-# as sign-off does. The constraints are read once the wires are, since the
-# port budgets count from the mean clock arrival that they find.
-proc extract {rules name} {
-  extract_parasitics -ext_model_file $rules
-  set spef $::out/$name.spef
-  write_spef $spef
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  foreach corner $::env(CORNERS) {
-    set factor [dict get $::spread $corner]
-    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF"]
-    set file [open $::out/$name.$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
-    read_spef -corner $corner $::out/$name.$corner.spef
+# OpenROAD's extraction, which sign-off runs, with the rules of each corner.
+# The router's own extraction read the partition's setup paths up to 0.15 ns
+# slower than sign-off, and this one within a few picoseconds
+# (run record of the late-kit recovery). Each corner is extracted from the DEF of the
+# moment in a process of its own, the three side by side.
+set eco_scripts [file dirname [info script]]
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+proc extract {rules name {references 0}} {
+  set def $::out/$name.def
+  write_def $def
+  set jobs {}
+  foreach corner $::corners {
+    set spef $::out/$name.$corner.spef
+    set log $::out/extract_$name.$corner.log
+    set settings [list EXTRACT_LEFS=$::lefs EXTRACT_DEF=$def EXTRACT_RULES=[dict get $rules $corner] \
+      EXTRACT_SPEF=$spef]
+    if {$references} {
+      lappend settings REFERENCE_LIBS=[dict get $::libraries $corner] REFERENCE_SDC=[dict get $::modes func] \
+        REFERENCE_OUT=$::out/references.$corner
+    }
+    lappend jobs [open |[list env {*}$settings openroad -no_init -no_splash -threads 2 -exit \
+      $::eco_scripts/extract.tcl >& $log] w]
   }
-  file delete $spef
+  foreach job $jobs corner $::corners {
+    if {[catch {close $job}] || [string trim [exec tail -n 1 $::out/$name.$corner.spef]] ne "*END"} {
+      error "extraction of $name at $corner failed, see $::out/extract_$name.$corner.log"
+    }
+  }
+  file delete $def
 }
 
-# Figures in two views of the flow's constraints: func, with scan_en held
-# low as sign-off's functional mode holds it, and shift_free, with scan_en
-# free as the flow leaves it, for hold on the scan paths. Setup with scan_en
-# free counts shift paths at the functional period and is not judged.
+proc read_extraction {name} {
+  foreach scene $::scenes {
+    read_spef -corner $scene $::out/$name.[lindex [split $scene _] end].spef
+  }
+}
+
+# Figures for every scene, and the worst setup and hold slack of them all.
 proc report_timing_figures {stage} {
-  set worst inf
-  foreach view {func shift_free} {
-    if {$view eq "func"} {
-      set_case_analysis 0 [get_ports scan_en]
-    }
-    foreach corner $::env(CORNERS) {
-      foreach {kind delay} {setup max hold min} {
-        with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format end -digits 3 }
-        set slacks [lmap {match value state} [regexp -all -inline {([-0-9.]+)\s+\((VIOLATED|MET)\)} $text] {set value}]
-        set slack [tcl::mathfunc::min {*}$slacks]
-        figure ${stage}_${view}_${corner}_${kind}_ns [format %.3f $slack]
-        if {$view eq "func" || $kind eq "hold"} {
-          set worst [expr {min($worst, $slack)}]
-        }
+  set worst {setup inf hold inf}
+  foreach scene $::scenes {
+    foreach {kind delay} {setup max hold min} {
+      with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format end -digits 3 }
+      set slacks [lmap {match value state} [regexp -all -inline {([-0-9.]+)\s+\((VIOLATED|MET)\)} $text] {set value}]
+      if {![llength $slacks]} {
+        error "no $kind path reported in $scene"
       }
-    }
-    if {$view eq "func"} {
-      figure ${stage}_slew_violations [sta::max_slew_violation_count]
-      figure ${stage}_capacitance_violations [sta::max_capacitance_violation_count]
-      figure ${stage}_fanout_violations [sta::max_fanout_violation_count]
-      unset_case_analysis [get_ports scan_en]
+      set slack [tcl::mathfunc::min {*}$slacks]
+      figure ${stage}_${scene}_${kind}_ns [format %.3f $slack]
+      dict set worst $kind [expr {min([dict get $worst $kind], $slack)}]
     }
   }
+  figure ${stage}_slew_violations [sta::max_slew_violation_count]
+  figure ${stage}_capacitance_violations [sta::max_capacitance_violation_count]
+  figure ${stage}_fanout_violations [sta::max_fanout_violation_count]
   return $worst
 }
 
-set frozen_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set rules $kit/rcx_patterns.rules
-extract $frozen_rules frozen_kit
+set updated_rules [dict create slow $kit/rcx_patterns_max.rules typ $kit/rcx_patterns.rules fast $kit/rcx_patterns_min.rules]
+extract $updated_rules frozen 1
+
+# CONSTRAINTS
+# Each mode's constraints at each corner, with the budgets counted from the
+# register that the corner's own session chose, and the sign-off helper
+# left out.
+set references {}
+foreach corner $corners {
+  set file [open $out/references.$corner]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line clock pin
+    dict set references $corner $clock $pin
+    figure reference_${corner}_$clock $pin
+  }
+  close $file
+}
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-report_timing_figures frozen_kit
-extract $rules frozen
+foreach {mode sdc} $modes {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set plain [regsub -line {^source \S*sdc\.tcl$} $text ""]
+    dict for {clock pin} [dict get $references $corner] {
+      set plain [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $plain]
+    }
+    if {[string match *at_mean_arrival* $plain]} {
+      error "a budget in $sdc has no reference at $corner"
+    }
+    set file [open $out/${mode}_$corner.sdc w]
+    puts $file $plain
+    puts $file {set_propagated_clock [all_clocks]}
+    close $file
+    read_sdc -mode ${mode}_$corner $out/${mode}_$corner.sdc
+  }
+}
+foreach scene $scenes {
+  define_scene $scene -mode $scene -liberty [dict get $libraries [lindex [split $scene _] end]]
+}
+set_wire_values
+read_extraction frozen
 report_timing_figures frozen
 
 # SNAPSHOT
@@ -145,6 +210,20 @@ dict for {name entry} $start_cells {
 }
 figure banned_before $banned_start
 global_route -start_incremental
+
+# REPAIR
+# Slew, capacitance and fanout first, then setup and hold in every scene, on
+# the extracted wires and with the updated kit's values for the nets that
+# the repair changes. No logic is rebuilt, so the netlist stays a sized and
+# buffered copy of the frozen one. Each level must end with at least the
+# slack of its first ECO's sign-off (ECO_SETUP_TARGET, ECO_HOLD_TARGET). The
+# margins add the largest gap measured between this timing and sign-off's
+# on the same layout, 2 ps, rounded up to 10 ps.
+set setup_target $::env(ECO_SETUP_TARGET)
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_margin [expr {$setup_target + 0.01}]
+set recover [expr {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)}]
+set hold_margin [expr {$hold_target + 0.01}]
 
 # BANNED INSTANCES
 # Each banned cell takes the allowed cell of the same function with the
@@ -210,6 +289,94 @@ foreach master $banned {
     lappend delay_gates $master
   }
   puts "ECO: $master becomes $best[expr {$master in $delay_gates ? ", as a delay gate" : ""}]"
+}
+
+# BUFFERS THAT NO PATH NEEDS
+# Most banned buffers were put in by the frozen flow's repairs, which kept
+# 0.3 ns of setup in hand against a lighter extraction. A banned buffer is
+# removed rather than replaced by a larger one where its paths keep, beyond
+# the margins, what its removal can cost them: for setup the slower edge of
+# its driver under the joined load, on every branch of that driver
+# (ECO_REMOVAL_SETUP), and for hold its own delay at the fast corner
+# (ECO_REMOVAL_HOLD). The repairs below put a buffer back wherever a limit
+# or a path then needs one.
+set removal_setup [expr {$setup_margin + $::env(ECO_REMOVAL_SETUP)}]
+set removal_hold [expr {$hold_margin + $::env(ECO_REMOVAL_HOLD)}]
+set fanout_limit 8
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A buffer goes only where the net that drives it then keeps to the fanout
+# limit, and never at a port, where sign-off asks for a buffer. Of two
+# buffers that share a net, only the first is taken.
+set removable {}
+set fanout {}
+set joined {}
+set kept {port 0 clock 0 setup 0 hold 0 fanout 0 shared 0}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned || [$inst isDoNotTouch] || $master in $delay_gates} {
+    continue
+  }
+  set cell [lindex [get_lib_cells */$master] 0]
+  if {![get_property $cell is_buffer]} {
+    continue
+  }
+  set input_net [[input_iterm $inst] getNet]
+  set output_net [output_net $inst]
+  if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+    dict incr kept port
+    continue
+  }
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[sta::is_clock $output]} {
+    dict incr kept clock
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets [$input_net getName]] -filter "direction == output"]
+  set setup_slack [get_property $output slack_max]
+  set driver_slack [get_property $driver slack_max]
+  set hold_slack [get_property $output slack_min]
+  if {![string is double -strict $setup_slack] || $setup_slack < $removal_setup
+      || ![string is double -strict $driver_slack] || $driver_slack < $removal_setup} {
+    dict incr kept setup
+    continue
+  }
+  if {![string is double -strict $hold_slack] || $hold_slack < $removal_hold} {
+    dict incr kept hold
+    continue
+  }
+  set key [$input_net getName]
+  if {[dict exists $joined [$output_net getName]] || ([dict exists $joined $key] && ![dict exists $fanout $key])} {
+    dict incr kept shared
+    continue
+  }
+  if {![dict exists $fanout $key]} {
+    dict set fanout $key [loads $input_net]
+  }
+  set after [expr {[dict get $fanout $key] - 1 + [loads $output_net]}]
+  if {$after > $fanout_limit} {
+    dict incr kept fanout
+    continue
+  }
+  dict set fanout $key $after
+  dict set joined $key 1
+  dict set joined [$output_net getName] 1
+  lappend removable [$inst getName]
+}
+dict for {reason count} $kept {
+  figure buffers_kept_$reason $count
+}
+figure buffers_removed [llength $removable]
+if {[llength $removable]} {
+  remove_buffers {*}$removable
 }
 
 # The chains are all traced before the first edit.
@@ -280,16 +447,6 @@ foreach inst [$block getInsts] {
 }
 figure banned_replaced $resized
 
-# REPAIR
-# Slew, capacitance and fanout first, then setup in the functional view and
-# hold with scan_en free, at every corner, on the extracted wires and with
-# the updated kit's values for the nets that the repair changes. No logic is
-# rebuilt, so the netlist stays a sized and buffered copy of the frozen one.
-# The margins cover the difference between this extraction and sign-off's,
-# which read the same paths up to 0.1 ns apart in either direction.
-set setup_margin 0.15
-set hold_margin 0.05
-
 # CLOCK EDGES
 # Sign-off holds the slew at register clock pins to 150 ps at the typical
 # corner, and the updated wires slow the last stages of the tree. The driver
@@ -320,7 +477,7 @@ proc slow_clock_drivers {} {
   set over 0
   set drivers {}
   foreach pin [all_registers -clock_pins] {
-    with_output_to_variable text { report_slews -scenes typ -digits 3 $pin }
+    with_output_to_variable text { report_slews -scenes func_typ -digits 3 $pin }
     set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
     if {![llength $slews] || [tcl::mathfunc::max {*}$slews] <= $::clock_slew_limit} {
       continue
@@ -366,19 +523,21 @@ proc changed_since {cells} {
 # ROUNDS
 # The first round follows the replacement of the banned cells. Each round
 # repairs, legalizes, routes and extracts again, and another follows while
-# setup or hold misses at either corner.
+# setup or hold misses its target in any scene. The first round also gives
+# the setup slack beyond the margin back for area and power.
 set round_cells $start_cells
 set round_nets $start_nets
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   if {$round > 1} {
     lassign [snapshot] round_cells round_nets
     global_route -start_incremental
   }
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves -skip_last_gasp
+  if {$round == 1 && $recover} {
+    repair_timing -recover_power 100 -setup_margin $setup_margin -skip_remap -skip_cell_moves
+  }
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -hold_missed_only
   lassign [slow_clock_drivers] over drivers
   figure round${round}_clock_pins_over $over
   strengthen $drivers
@@ -433,14 +592,16 @@ for {set round 1} {$round <= 3} {incr round} {
   figure round${round}_route_violations [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 
-  extract $rules eco
+  extract $updated_rules eco
+  read_extraction eco
   set worst [report_timing_figures round$round]
   lassign [slow_clock_drivers] clock_pins_over drivers
-  if {$worst >= 0.0 && $clock_pins_over == 0} {
+  set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target}]
+  if {$met && $clock_pins_over == 0} {
     break
   }
 }
-figure timing [expr {$worst >= 0.0 ? "met" : "missed"}]
+figure timing [expr {$met ? "met" : "missed"}]
 figure clock_pins_over $clock_pins_over
 figure antenna_violations [check_antennas]
 
@@ -482,15 +643,10 @@ dict for {name value} $counts {
 }
 report_timing_figures eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_limits.rpt
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded > $out/eco_shift_free_${corner}_hold.rpt
+foreach scene $scenes {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -format full_clock_expanded > $out/eco_${scene}_setup.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -format full_clock_expanded > $out/eco_${scene}_hold.rpt
 }
-set_case_analysis 0 [get_ports scan_en]
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded > $out/eco_func_${corner}_setup.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded > $out/eco_func_${corner}_hold.rpt
-}
-unset_case_analysis [get_ports scan_en]
 close $figures
 
 # OUTPUTS

@@ -17,6 +17,17 @@ keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the ECO resizes and buffers cells, moves those that no longer fit and routes their nets again, and resizes banned cells of the clock tree; the SRAM and partition places and the partition pins are held by make eco-check"
 
 # ECO TARGETS
+# Area and power of the ECO build. The late kit first grew the cell area
+# from 210,757 to 242,814 um2 and the power from 175.204 to 183.663 mW (first
+# ECO build); the growth over the frozen build is to be cut by a third.
+[[goal]]
+figure = "cell_area_um2"
+max = 232000
+
+[[goal]]
+figure = "power_mw"
+max = 180.8
+
 # Every cell that kept its size is locked while the resized and new ones are
 # legalized, so no more cells may move than were resized.
 [[goal]]

@@ -28,7 +28,7 @@ reason = "at three Farrow taps the east window ends at lane 2p+2, so xe_in1 (lan
 
 [[retimed]]
 registers = ["u_farrow0.*", "u_farrow1.*", "u_alignment.*"]
-reason = "the register check pairs the Farrow and tap arrays (unpacked arrays of words) by name only in part, and found no partner for 1,474 of their bits on the routed netlist; eqcheck proves that netlist equal to the RTL with scan_en and test_mode at 0, and equiv proves it equal to the synthesized one"
+reason = "the register check pairs the Farrow and tap arrays (unpacked arrays of words) by name only in part, and found no partner for 1,474 of their bits on the routed netlist; the equivalence checker proves that netlist equal to the RTL with scan_en and test_mode at 0, and equiv proves it equal to the synthesized one"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -16,6 +16,17 @@ keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the ECO resizes and buffers cells, moves those that no longer fit and routes their nets again, and resizes banned cells of the clock tree; the SRAM places are held by make eco-check"
 
 # ECO TARGETS
+# Area and power of the ECO build. The late kit first grew the cell area
+# from 654,579 to 669,615 um2 and the power from 39.152 to 40.395 mW (first
+# ECO build); the growth over the frozen build is to be cut by a third.
+[[goal]]
+figure = "cell_area_um2"
+max = 664600
+
+[[goal]]
+figure = "power_mw"
+max = 40.00
+
 # Every cell that kept its size is locked while the resized and new ones are
 # legalized, so no more cells may move than were resized.
 [[goal]]
@@ -61,7 +72,7 @@ reason = "at three Farrow taps the east window ends at lane 2p+2, so xe_in1 (lan
 
 [[retimed]]
 registers = ["u_farrow0.*", "u_farrow1.*", "u_alignment.*"]
-reason = "the register check pairs the Farrow and tap arrays (unpacked arrays of words) by name only in part, and found no partner for 1,474 of their bits on the routed netlist; eqcheck proves that netlist equal to the RTL with scan_en and test_mode at 0, and equiv proves it equal to the synthesized one"
+reason = "the register check pairs the Farrow and tap arrays (unpacked arrays of words) by name only in part, and found no partner for 1,474 of their bits on the routed netlist; the equivalence checker proves that netlist equal to the RTL with scan_en and test_mode at 0, and equiv proves it equal to the synthesized one"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
