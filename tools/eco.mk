@@ -52,15 +52,26 @@ eco-kit: $(ECO_KIT)/banned.txt
 # The frozen database is copied into the ECO's own results, and the ECO
 # starts from that copy. The stock flow's GDS step then merges the ECO's DEF
 # with the SRAMs' GDS and, at the top, with the partition's ECO GDS.
-ECO_SCRIPTS = eco/eco.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
-ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc
+ECO_SCRIPTS = eco/eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
+ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc \
+  constraints/lane_pair_shift.sdc
 ECO_INPUTS_driggs_tsc = $(ECO_FROZEN_driggs_tsc) flow/driggs_tsc/config.mk constraints/driggs_tsc.sdc \
+  constraints/driggs_tsc_shift.sdc \
   $(addprefix $(call eco_dir,lane_pair)/views/,lane_pair.lef lane_pair_slow.lib lane_pair_typ.lib lane_pair_fast.lib) \
   $(call eco_dir,lane_pair)/final.gds
 
 ECO_SRAM_GDS_driggs_tsc  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
   ADDITIONAL_GDS="$(ECO_SRAM_GDS_driggs_tsc) $(CURDIR)/$(call eco_dir,lane_pair)/final.gds"
+
+# SLACK TARGETS AND RECOVERY
+# No level may end with less slack than in the first ECO's sign-off (lp-eco-1
+# and top-eco-1), in ns. A banned buffer is removed where its paths keep
+# 0.15 ns of setup and 0.08 ns of hold beyond the margins, about what a
+# weakest buffer's delay is at the slow and the fast corner.
+ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08
+ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 $(ECO_RECOVERY)
+ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 $(ECO_RECOVERY)
 
 # Variables of flow.mk, which make reads after this file, are expanded in
 # the recipes only ($$ below).
@@ -74,6 +85,7 @@ $(call eco_dir,$(1))/final.def: $(call eco_dir,$(1))/inputs.sha256 $(ECO_KIT)/ba
 	cp $$(ECO_FROZEN_$(1)) $$(call eco_results,$(1))/frozen.odb
 	$$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS="slow typ fast" \
 	  ECO_START=$$(call eco_results,$(1))/frozen.odb ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc $$(ECO_TARGETS_$(1)) \
 	  ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_OUT=$(CURDIR)/$(call eco_dir,$(1))/reports > /dev/null \
 	  || { tail -30 $(call eco_dir,$(1))/pnr/logs/$$(PNR_PLATFORM)/$(1)/eco/eco.log; exit 1; }
 	$$(call eco_make,$(1)) do-gds > $(call eco_dir,$(1))/gds.log 2>&1 || { tail -20 $(call eco_dir,$(1))/gds.log; exit 1; }
