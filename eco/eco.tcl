@@ -81,9 +81,9 @@ proc set_wire_values {} {
 # EXTRACTED TIMING
 # OpenROAD's extraction, which sign-off runs, with the rules of each corner.
 # The router's own extraction read the partition's setup paths up to 0.15 ns
-# slower than sign-off, and this one within a few picoseconds
-# (run record of the late-kit recovery). Each corner is extracted from the DEF of the
-# moment in a process of its own, the three side by side.
+# slower than sign-off, and this one within a few picoseconds (run record of
+# the late-kit recovery). Each corner is extracted from the DEF of the moment
+# in a process of its own, the three side by side.
 set eco_scripts [file dirname [info script]]
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 proc extract {rules name {references 0}} {
