@@ -217,8 +217,8 @@ global_route -start_incremental
 # the repair changes. No logic is rebuilt, so the netlist stays a sized and
 # buffered copy of the frozen one. Each level must end with at least the
 # slack of its first ECO's sign-off (ECO_SETUP_TARGET, ECO_HOLD_TARGET). The
-# margins add the largest gap measured between this timing and sign-off's
-# on the same layout, 2 ps, rounded up to 10 ps.
+# margins add the most that this timing was seen to read better than
+# sign-off's on the same layout, 5 ps, rounded up to 10 ps.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_margin [expr {$setup_target + 0.01}]
