@@ -21,9 +21,15 @@ step() {
   shift
   local log=$out/$key.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  "$@" >"$log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
     passed+=("$key")
     echo "PASS $key ($((SECONDS - start)) s)"
+  elif [ "$status" -eq 75 ]; then
+    pending+=("$key")
+    echo "PENDING $key ($((SECONDS - start)) s): open items all on signoff/pending:"
+    grep -i "pending" "$log" | head -5 | sed 's/^/    /'
   elif listed "$key"; then
     pending+=("$key")
     echo "PENDING $key ($((SECONDS - start)) s): $(grep "^$key[[:space:]]" signoff/pending | cut -c1-120)"
@@ -35,10 +41,13 @@ step() {
 }
 
 # Only SIGNOFF PASS passes here. SIGNOFF OPEN, where every miss is on the
-# pending list, shows as pending under the step's own key.
+# pending list, ends with 75 and shows as pending; any other end fails.
 signoff_whole() {
-  signoff run "$1" -j "$jobs" --out "$2" || return 1
-  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PASS")' "$2/report.json"
+  signoff run "$1" -j "$jobs" --out "$2"
+  local status=$?
+  test -s "$2/report.json" || { echo "no report.json in $2 (signoff ended with $status)"; return 1; }
+  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit({"PASS": 0, "OPEN": 75}.get(verdict, 1))' "$2/report.json" || return $?
+  [ "$status" -eq 0 ] || { echo "signoff ended with $status"; return 1; }
 }
 
 # FROZEN BUILD
