@@ -144,36 +144,60 @@ extract $updated_rules frozen 1
 # Each mode's constraints at each corner, with the budgets counted from the
 # register that the corner's own session chose, and the sign-off helper
 # left out.
-set references {}
-foreach corner $corners {
-  set file [open $out/references.$corner]
-  foreach line [split [string trim [read $file]] "\n"] {
-    lassign $line clock pin
-    dict set references $corner $clock $pin
+# The registers are found again after each routing round, since the ECO
+# resizes clock cells and so moves the clock arrivals: with the frozen
+# layout's choice kept, the top's frame bus outputs read up to 0.44 ns less
+# hold at the slow corner than sign-off gives them. When a choice changes,
+# every port delay of the mode is taken off and its constraints are read
+# again.
+proc read_references {} {
+  set references {}
+  foreach corner $::corners {
+    set file [open $::out/references.$corner]
+    foreach line [split [string trim [read $file]] "\n"] {
+      lassign $line clock pin
+      dict set references $corner $clock $pin
+    }
+    close $file
+  }
+  return $references
+}
+proc load_constraints {references again} {
+  foreach {mode sdc} $::modes {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    foreach corner $::corners {
+      set plain [regsub -line {^source \S*sdc\.tcl$} $text ""]
+      dict for {clock pin} [dict get $references $corner] {
+        set plain [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $plain]
+      }
+      if {[string match *at_mean_arrival* $plain]} {
+        error "a budget in $sdc has no reference at $corner"
+      }
+      set file [open $::out/${mode}_$corner.sdc w]
+      puts $file $plain
+      puts $file {set_propagated_clock [all_clocks]}
+      close $file
+      if {$again} {
+        set_mode ${mode}_$corner
+        foreach clock [all_clocks] {
+          unset_input_delay -clock $clock [all_inputs]
+          unset_output_delay -clock $clock [all_outputs]
+        }
+      }
+      read_sdc -mode ${mode}_$corner $::out/${mode}_$corner.sdc
+    }
+  }
+}
+set references [read_references]
+dict for {corner clocks} $references {
+  dict for {clock pin} $clocks {
     figure reference_${corner}_$clock $pin
   }
-  close $file
 }
 set ::clock_tree_built 1
-foreach {mode sdc} $modes {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  foreach corner $corners {
-    set plain [regsub -line {^source \S*sdc\.tcl$} $text ""]
-    dict for {clock pin} [dict get $references $corner] {
-      set plain [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $plain]
-    }
-    if {[string match *at_mean_arrival* $plain]} {
-      error "a budget in $sdc has no reference at $corner"
-    }
-    set file [open $out/${mode}_$corner.sdc w]
-    puts $file $plain
-    puts $file {set_propagated_clock [all_clocks]}
-    close $file
-    read_sdc -mode ${mode}_$corner $out/${mode}_$corner.sdc
-  }
-}
+load_constraints $references 0
 foreach scene $scenes {
   define_scene $scene -mode $scene -liberty [dict get $libraries [lindex [split $scene _] end]]
 }
@@ -520,6 +544,112 @@ proc changed_since {cells} {
   return $changed
 }
 
+# HOLD BETWEEN REGISTERS
+# Flat timing across the hierarchy times only the paths between registers
+# (SRAMs included), and it must keep the first ECO's flat hold slack
+# (ECO_FLAT_HOLD_TARGET), which lies above the level's own hold target, set
+# by its port paths. Each endpoint between registers that misses it, with
+# the same 10 ps margin, gets one sg13g2_buf_2 in front of its pin in a
+# pass, while its setup slack keeps what the buffer can cost it.
+set flat_hold_target [expr {[info exists ::env(ECO_FLAT_HOLD_TARGET)] ? $::env(ECO_FLAT_HOLD_TARGET) : 0}]
+set flat_hold_margin [expr {$flat_hold_target + 0.01}]
+proc register_hold_misses {margin} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay min -from [all_registers] -to [all_registers] \
+                  -scenes $::scenes -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
+    }
+  }
+  return $worst
+}
+proc worst_register_hold {} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -from [all_registers] -to [all_registers] \
+                  -scenes $::scenes -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc repair_register_hold {margin setup_need} {
+  set inserted 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set misses [register_hold_misses $margin]
+    set done 0
+    dict for {name slack} $misses {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_need} {
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name flathold -net_name flathold_net
+      incr done
+    }
+    incr inserted $done
+    if {!$done} {
+      break
+    }
+  }
+  return $inserted
+}
+
+# HOLD BUFFERS THAT NO PATH NEEDS
+# Hold repair in a round times the wires that it changes by estimate, and
+# after routing and extraction some of its buffers leave a path far more
+# hold than the margin. From the second round on, on the extracted wires, a
+# hold buffer that the repair added (hold*) is removed where the path
+# through it keeps ECO_REMOVAL_HOLD beyond the margin in every scene, under
+# the same rules as the banned buffers above: no port or clock net, no two
+# on one net, the fanout limit kept. Hold repair then puts one back wherever
+# the extracted estimate falls short.
+proc trim_hold_buffers {keep_hold keep_setup} {
+  set removable {}
+  set joined {}
+  set fanout {}
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {![get_property $cell is_buffer]} {
+      continue
+    }
+    set input_net [[input_iterm $inst] getNet]
+    set output_net [output_net $inst]
+    if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[sta::is_clock $output]} {
+      continue
+    }
+    set hold_slack [get_property $output slack_min]
+    set setup_slack [get_property $output slack_max]
+    if {![string is double -strict $hold_slack] || $hold_slack < $keep_hold
+        || ![string is double -strict $setup_slack] || $setup_slack < $keep_setup} {
+      continue
+    }
+    set key [$input_net getName]
+    if {[dict exists $joined [$output_net getName]] || [dict exists $joined $key]} {
+      continue
+    }
+    set after [expr {[loads $input_net] - 1 + [loads $output_net]}]
+    if {$after > $::fanout_limit} {
+      continue
+    }
+    dict set joined $key 1
+    dict set joined [$output_net getName] 1
+    lappend removable [$inst getName]
+  }
+  if {[llength $removable]} {
+    remove_buffers {*}$removable
+  }
+  return [llength $removable]
+}
+set trim [expr {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)}]
+
 # ROUNDS
 # The first round follows the replacement of the banned cells. Each round
 # repairs, legalizes, routes and extracts again, and another follows while
@@ -531,6 +661,9 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round > 1} {
     lassign [snapshot] round_cells round_nets
     global_route -start_incremental
+    if {$trim} {
+      figure round${round}_hold_buffers_trimmed [trim_hold_buffers $removal_hold $removal_setup]
+    }
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_cell_moves -skip_last_gasp
@@ -538,6 +671,9 @@ for {set round 1} {$round <= 4} {incr round} {
     repair_timing -recover_power 100 -setup_margin $setup_margin -skip_remap -skip_cell_moves
   }
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -hold_missed_only
+  if {$flat_hold_target > $hold_target} {
+    figure round${round}_register_hold_buffers [repair_register_hold $flat_hold_margin [expr {$setup_margin + 0.1}]]
+  }
   lassign [slow_clock_drivers] over drivers
   figure round${round}_clock_pins_over $over
   strengthen $drivers
@@ -592,12 +728,27 @@ for {set round 1} {$round <= 4} {incr round} {
   figure round${round}_route_violations [regexp -all -line {^\s*violation type} [read $file]]
   close $file
 
-  extract $updated_rules eco
+  extract $updated_rules eco 1
   read_extraction eco
+  set now [read_references]
+  if {$now ne $references} {
+    set references $now
+    dict for {corner clocks} $references {
+      dict for {clock pin} $clocks {
+        figure round${round}_reference_${corner}_$clock $pin
+      }
+    }
+    load_constraints $references 1
+  }
   set worst [report_timing_figures round$round]
   lassign [slow_clock_drivers] clock_pins_over drivers
-  set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target}]
-  if {$met && $clock_pins_over == 0} {
+  set register_hold [worst_register_hold]
+  figure round${round}_register_hold_ns [format %.3f $register_hold]
+  set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target
+                 && $register_hold >= $flat_hold_target}]
+  # With trimming, the first round is always followed by a second, which
+  # trims on the extracted wires.
+  if {$met && $clock_pins_over == 0 && !($trim && $round == 1)} {
     break
   }
 }
