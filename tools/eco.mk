@@ -68,8 +68,11 @@ ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
 # No level may end with less slack than in the first ECO's sign-off (lp-eco-1
 # and top-eco-1), in ns. A banned buffer is removed where its paths keep
 # 0.15 ns of setup and 0.08 ns of hold beyond the margins, about what a
-# weakest buffer's delay is at the slow and the fast corner.
-ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08
+# weakest buffer's delay is at the slow and the fast corner. The same holds
+# for a hold buffer of the ECO's own that the extracted wires show to be
+# more than a path needs (ECO_TRIM_HOLD). Paths between registers keep the
+# first ECO's flat hold slack, 0.103 ns (ECO_FLAT_HOLD_TARGET).
+ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08 ECO_TRIM_HOLD=1 ECO_FLAT_HOLD_TARGET=0.103
 ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 $(ECO_RECOVERY)
 ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 $(ECO_RECOVERY)
 
