@@ -515,6 +515,87 @@ proc slow_clock_drivers {} {
   list $over [dict keys $drivers]
 }
 
+# PORT SKEW
+# Sign-off holds the registers on port paths within a bound of the mean
+# clock arrival (ECO_PORT_SKEW, below that bound). The reference
+# register of each clock lies at that mean, so a register on a port path
+# that arrives later than the reference by more than the bound, in the slow
+# functional scene (rising edge), has the driver of its clock net made
+# stronger by one step, once. The lane
+# input registers, which sign-off lists as clocked apart, are left out.
+proc port_registers {} {
+  set cells {}
+  set names [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  set inputs [lsearch -all -inline -not -regexp $names {^(scan_en|test_mode|.*rst_n)$}]
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -path_delay max -from [get_ports $inputs] -scenes func_slow \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      port_register cells [get_property $path endpoint]
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -scenes func_slow \
+                  -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    port_register cells [get_property $path startpoint]
+  }
+  return [dict keys $cells]
+}
+# A standard-cell register behind a pin; ports, SRAMs and partitions are
+# passed over.
+proc port_register {var pin} {
+  upvar $var cells
+  if {[catch {get_cells -quiet -of_objects $pin} cell] || [llength $cell] != 1
+      || [string match {RM_*} [get_property $cell ref_name]] || [get_property $cell ref_name] eq "lane_pair"} {
+    return
+  }
+  dict set cells [get_full_name $cell] 1
+}
+proc late_port_registers {bound} {
+  set over 0
+  set worst -inf
+  set drivers {}
+  set clock_of {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $::references slow $name]} {
+      continue
+    }
+    set mean [get_property [get_pins [dict get $::references slow $name]] arrival_max_rise]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set clock_of [get_full_name $pin] $mean
+    }
+  }
+  foreach cell $::port_cells {
+    if {[string match u_adc_input.sampled* $cell]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_register_clock == 1"] {
+      set name [get_full_name $pin]
+      if {![dict exists $clock_of $name]} {
+        continue
+      }
+      set late [expr {[get_property $pin arrival_max_rise] - [dict get $clock_of $name]}]
+      set worst [expr {max($worst, $late)}]
+      if {$late <= $bound} {
+        continue
+      }
+      incr over
+      set net [[[$::block findITerm $name] getNet] getName]
+      foreach driver [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $::port_skew_strengthened $cell]} {
+          dict set drivers $cell 1
+        }
+      }
+    }
+  }
+  list $over [dict keys $drivers] $worst
+}
+# A larger driver loads the branch above it, and a second step made the
+# latest register later, not earlier: each driver takes one step only.
+set port_skew_strengthened {}
+set port_skew_bound [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0}]
+set port_cells [expr {$port_skew_bound > 0 ? [port_registers] : {}}]
+
 proc strengthen {drivers} {
   foreach name $drivers {
     set master [[[$::block findInst $name] getMaster] getName]
@@ -676,6 +757,15 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   lassign [slow_clock_drivers] over drivers
   figure round${round}_clock_pins_over $over
+  if {$port_skew_bound > 0} {
+    lassign [late_port_registers $port_skew_bound] late late_drivers worst_late
+    figure round${round}_port_registers_late $late
+    figure round${round}_port_register_latest_ns [format %.4f $worst_late]
+    set drivers [lsort -unique [concat $drivers $late_drivers]]
+    foreach cell $late_drivers {
+      dict set port_skew_strengthened $cell 1
+    }
+  }
   strengthen $drivers
 
   set changed [changed_since $round_cells]
@@ -742,6 +832,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set worst [report_timing_figures round$round]
   lassign [slow_clock_drivers] clock_pins_over drivers
+  set late_after 0
+  if {$port_skew_bound > 0} {
+    lassign [late_port_registers $port_skew_bound] late_after - worst_late
+    figure round${round}_port_register_latest_after_ns [format %.4f $worst_late]
+  }
   set register_hold [worst_register_hold]
   figure round${round}_register_hold_ns [format %.3f $register_hold]
   set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target
