@@ -71,10 +71,13 @@ ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
 # weakest buffer's delay is at the slow and the fast corner. The same holds
 # for a hold buffer of the ECO's own that the extracted wires show to be
 # more than a path needs (ECO_TRIM_HOLD). Paths between registers keep the
-# first ECO's flat hold slack, 0.103 ns (ECO_FLAT_HOLD_TARGET).
+# first ECO's flat hold slack, 0.103 ns (ECO_FLAT_HOLD_TARGET). The top's
+# registers on port paths stay within 0.47 ns of the reference's clock
+# arrival in the ECO's timing (ECO_PORT_SKEW): sign-off's bound is 0.5 ns,
+# and sign-off read the latest of them 19 ps later than the ECO did.
 ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08 ECO_TRIM_HOLD=1 ECO_FLAT_HOLD_TARGET=0.103
 ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 $(ECO_RECOVERY)
-ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 $(ECO_RECOVERY)
+ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 ECO_PORT_SKEW=0.47 $(ECO_RECOVERY)
 
 # Variables of flow.mk, which make reads after this file, are expanded in
 # the recipes only ($$ below).
