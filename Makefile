@@ -15,6 +15,7 @@ help:
 	@echo "make signoff            both levels, frozen and ECO, to GDS, sign-off and own checks"
 	@echo "make eco-driggs_tsc     the late kit update's ECO on the frozen databases (eco-lane_pair first)"
 	@echo "make handoff            hand-off views of both builds in build/handoff"
+	@echo "make handoff-check      plain SDC and top timing models of the hand-off, checked"
 
 synth: $(NETLIST_lane_pair) $(NETLIST_driggs_tsc)
 

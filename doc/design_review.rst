@@ -269,3 +269,67 @@ the integration notes state the duty cycle that the design tolerates. The
 lane inputs keep their hold buffers in front of the input registers, since
 their least delay is 0 against the pin; the late kit update's ECO rebuilds
 them from allowed cells.
+
+Review of release 1.0
+---------------------
+
+The released design and its hand-off were read against the requirements
+after release 1.0. The findings and what release 1.1 did about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - The handed-off SDC sourced the sign-off's port budget helper by its
+       absolute path and kept the layout flow's ``TEST_PINS_FREE`` branch,
+       so chip integration could not read it without that tool.
+     - high
+     - ``make handoff`` writes plain SDC of each build, level, mode and
+       corner, each budget referred to the pin and edge that the helper
+       chose on the handed-off netlist and SPEF, with no flow branch.
+     - ``make handoff-check`` reads the committed SDC with the helper and the
+       plain one without it and compares every port at every corner; a
+       budget moved by 0.1 ns must fail it (``tests/cases``).
+     - passes in ``make signoff`` (``runs/make_signoff.rst``)
+   * - H2
+     - The verification notes and the top's ECO run record said that runs
+       had not been made which later were.
+     - low
+     - Each document says what was run and by which run each figure came.
+     - Reading of doc/verification.rst and the run records.
+     - done
+   * - H3
+     - Scan chains 0 to 3 are about 3,360 flops long and chain 7 is 88, so
+       shift takes about 1.8 times as long as a balanced split.
+     - medium
+     - No layout change, since it would move the frozen top. The figures
+       and what a balanced split needs are in the README's open items and
+       the integration notes (Scan chains).
+     - Scan flush of both builds gives the chain lengths.
+     - open, stated
+   * - H4
+     - The ECO top kept +0.041 ns of setup on the half-cycle lane link and
+       a port skew of 0.4995 ns against 0.5 ns.
+     - medium
+     - The recovered ECO keeps more setup on that link, and the integration
+       notes give the clock skew that the chip may add at each clock pin
+       (Clock skew at the clock pins).
+     - ECO top's whole sign-off run; ``scripts/clock_skew_room.py`` on its
+       timing tables.
+     - see the README's ECO column
+   * - H5
+     - The top's hand-off had no Liberty timing model.
+     - medium
+     - ``make handoff`` writes the top's timing model at each corner for each
+       build, one corner a session, from the sign-off run's layout and SPEF,
+       and the integration notes say what it holds and leaves out.
+     - ``make handoff-check`` reads each model back; a model without a
+       clock port must fail it (``tests/cases``).
+     - passes in ``make signoff`` (``runs/make_signoff.rst``)

@@ -121,38 +121,106 @@ stage adds no cycle, but it makes two half-cycle paths, so the ``core_clk``
 duty cycle at the pin matters.
 
 We derived the duty cycle that the design tolerates from the worst slacks
-of those paths at 50% duty, over all three corners, in the frozen top's
-whole sign-off run ``top-l`` (SIGNOFF PASS). A high time that moves the
-falling edge by dt takes dt from one check of each path and gives it to the
-other, so each slack bounds the duty cycle on one side. The slacks change
-with each layout of the top, so the table must be taken again from the
-sign-off run whose views are handed off.
+of those paths at 50% duty, over all three corners, in the whole sign-off
+runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
+``top-eco-3``. A high time that moves the falling edge by dt takes dt from
+one check of each path and gives it to the other, so each slack bounds the
+duty cycle on one side. The slacks change with each layout of the top, so
+the table must be taken again from the sign-off run whose views are handed
+off. All worst slacks are at the slow corner.
 
-============================================  =====  ================  ================
-Path                                          Check  Worst slack (ns)  Duty cycle bound
-============================================  =====  ================  ================
-``sampled`` to ``raw_lanes``, rising to       setup  3.406, slow       at least 4.6%
-falling
-``sampled`` to ``raw_lanes``                  hold   1.655, slow       at most 72.1%
-``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648, slow       at most 85.3%
-falling to rising
-``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387, slow       at least 4.8%
-============================================  =====  ================  ================
+============================================  =====  ===============  ===============
+Path                                          Check  Frozen (top-l)   ECO (top-eco-3)
+============================================  =====  ===============  ===============
+``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.410 ns,
+falling                                              at least 4.6%    at least 4.6%
+``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.578 ns,
+                                                     at most 72.1%    at most 71.0%
+``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.758 ns,
+falling to rising                                    at most 85.3%    at most 86.7%
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.292 ns,
+                                                     at least 4.8%    at least 6.2%
+============================================  =====  ===============  ===============
 
-The design therefore tolerates a ``core_clk`` duty cycle of 4.8% to 72.1%
-at the pin (high time 0.36 to 5.40 ns), with the setup and hold uncertainty
-and the 5% OCV derates kept. The bound must hold after the chip's own clock
-distribution, at our pin. A low end this far below 50% is limited in
-practice by the clock tree and the cells' minimum pulse width, which the
-sign-off checked at 50% only.
+The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.8% to
+72.1% at the pin (high time 0.36 to 5.40 ns) and the ECO design 6.2% to
+71.0% (0.47 to 5.32 ns), with the setup and hold uncertainty and the 5% OCV
+derates kept. The bound must hold after the chip's own clock distribution,
+at our pin. A low end this far below 50% is limited in practice by the
+clock tree and the cells' minimum pulse width, which the sign-off checked
+at 50% only.
 
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
-register on an early leaf has 0.183 ns of setup slack at the slow corner,
-the top's worst, so a chip timing run at a duty cycle above 52.4% shows it
-as a violation in functional mode. It carries data only while ``scan_en``
+register on an early leaf has 0.183 ns of setup slack at the slow corner in
+the frozen top and 0.062 ns in the ECO top (``top-eco-3``), the worst of
+each, so a chip timing run at a duty cycle above 52.4% (frozen) or 50.8%
+(ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
 2.7% to 91.1%.
+
+Clock skew at the clock pins
+----------------------------
+
+The port budgets count from our clock arrival, so they hold only while the
+chip's registers on these interfaces see the clock edge that reaches our
+``core_clk`` and ``apb_clk`` pins. If the chip's clock reaches our pin later
+than its own registers by s, each input path loses s of hold and gains s of
+setup, and each output path loses s of setup and gains s of hold; an early
+pin does the reverse. For the lane inputs, the analog core's launch clock
+takes the place of the chip's registers. The room below is the least port
+slack of each kind over all three corners of the ECO top's whole sign-off
+run ``top-eco-3`` (written by ``scripts/clock_skew_room.py`` from its timing
+tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
+derates kept:
+
+==========  ========  ================  ==========================================
+Clock       Mode      Pin may be late   Pin may be early
+==========  ========  ================  ==========================================
+core_clk    func and  0.086 ns          0.216 ns
+            shift     (``fbus_in``      (``fbus_out`` output hold, fast)
+                      input hold, fast)
+apb_clk     func and  0.099 ns          0.153 ns
+            shift     (``scan_in[7]``   (``apb_prdata`` output hold, fast)
+                      input hold, fast)
+==========  ========  ================  ==========================================
+
+The worst slack by port group, functional mode, ``core_clk`` (ns):
+
+==================  ===  ===========  ==========
+Ports               Dir  Setup, slow  Hold, fast
+==================  ===  ===========  ==========
+``adc_lane*``       in   3.076        0.092
+``fbus_in``         in   1.922        0.086
+``fbus_in_valid``   in   2.103        0.089
+``scan_in[6:0]``    in   0.871        0.115
+``cor_lane*``       out  2.712        0.272
+``cor_valid``       out  1.501        0.296
+``fbus_out``        out  2.226        0.216
+``fbus_out_valid``  out  2.419        0.256
+``scan_out[6:0]``   out  0.938        0.466
+==================  ===  ===========  ==========
+
+So the chip may skew its clock at our ``core_clk`` pin by up to 0.086 ns
+late or 0.216 ns early against the registers that face our ports (and the
+analog core's lane launch) before a port path fails, beyond the uncertainty
+that our constraints already hold. The hold side is the tighter one: a late
+pin is met by balancing the chip's registers no earlier than our mean clock
+arrival (Clocks, above), or by delay in front of our inputs. The frozen
+build's room differs and is taken the same way from ``top-l``.
+
+Two margins stay thin and do not depend on this skew, since both ends of
+each lie inside the block:
+
+- The worst setup slack of the ECO top, +0.062 ns at the slow corner, is the
+  scan hop from the falling-edge stage back to an input register
+  (``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD`` pin), timed in
+  functional mode as a half-cycle path. It was +0.041 ns in the first ECO
+  build; the recovery gave its room back here first. It bounds the duty
+  cycle, not the skew (above).
+- Port skew, the spread of the clock arrival at the registers on port
+  paths around their mean, is the block's own tree. A common delay at our
+  pin moves all of them together and leaves it as it is.
 
 Top timing model
 ----------------
@@ -440,3 +508,14 @@ the two builds. The cells and the touched wires change, and with them the
 GDS, the netlists, the SPEF and the partition's Liberty. The chip takes the
 ECO build's views. The ECO's edits and figures are in its run records
 (late kit update on the partition and on the top).
+
+Release 1.1 rebuilt the ECO from the same frozen databases with fewer and
+smaller cells (run record of the late-kit recovery). It times each mode and
+corner on its own, with the port budgets referred as the sign-off refers
+them, and removes the banned buffers that no path needs instead of upsizing
+them. Against the first ECO build the partition has 5,608 um2 less cell area
+and the top 27,216 um2 less, and the top holds 1,975 added buffers in place
+of 3,673; most of those left stand in front of the lane input registers,
+whose least input delay is 0 ns against the pin. The outline, pins, SRAM and
+partition places and the port budgets are the same as in the first ECO
+build, so the change reaches the chip only through the views.

@@ -1,6 +1,10 @@
 Late kit update on the top (top-eco-1)
 ======================================
 
+This records the first ECO build (release 1.0). Release 1.1 rebuilt the
+ECO with the scripts of commit f8ab415 (lp-eco-2, top-eco-2); that build
+and its sign-off are in the run record of the late-kit recovery.
+
 ``make eco-driggs_tsc`` ran the ECO on a copy of the frozen routed top (the
 flow's ``6_final.odb`` of 05:04 UTC, built on the frozen partition views of
 03:05 UTC with the kit as installed), with the partition read from its ECO

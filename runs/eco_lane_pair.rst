@@ -1,6 +1,10 @@
 Late kit update on the partition (lp-eco-1)
 ===========================================
 
+This records the first ECO build (release 1.0). Release 1.1 rebuilt the
+ECO with the scripts of commit f8ab415 (lp-eco-2, top-eco-2); that build
+and its sign-off are in the run record of the late-kit recovery.
+
 ``make eco-lane_pair`` ran the ECO on a copy of the frozen routed partition
 (the flow's ``6_final.odb`` of 03:05 UTC, built with the kit as installed),
 and ``make eco-views-lane_pair`` wrote its LEF and three Liberty views. The

@@ -1,0 +1,228 @@
+Area and power recovery of the late-kit build (lp-eco-3, top-eco-3)
+===================================================================
+
+The first ECO build (lp-eco-1, top-eco-1) signed off at both levels but grew
+the cell area and power well beyond what the banned cells explain. Release
+1.1 asks for the growth over the frozen build to be cut by a third at each
+level, with no slack, skew, slew, IR or EM figure ending worse than in the
+first ECO's sign-off. We found the causes first, then changed the ECO script
+(``eco/eco.tcl``, ``eco/extract.tcl``), and kept the frozen build as it was.
+
+Where the first ECO's cells went
+--------------------------------
+
+Cells by type, on the frozen databases, the first ECO and the second::
+
+   partition               frozen   lp-eco-1   lp-eco-2
+   sg13g2_inv_1             4,741          0          0
+   sg13g2_inv_2               318      5,057      5,056
+   sg13g2_buf_1             3,071          0          0
+   sg13g2_buf_2               464      3,720      3,061
+   sg13g2_buf_4               403        407        425
+   sg13g2_dlygate4sd*_1        62          0          0
+   cell area (um2)        654,579    669,615    664,010
+
+   top                     frozen  top-eco-1  top-eco-2
+   sg13g2_inv_1             1,077          0          0
+   sg13g2_inv_2               364      1,441      1,856
+   sg13g2_buf_1             2,098          0          0
+   sg13g2_buf_2               570      6,649      4,360
+   sg13g2_buf_4               200        411        316
+   sg13g2_buf_8               152        142         98
+   sg13g2_dlygate4sd*_1       796          0          0
+   cell area (um2)        210,757    242,814    215,598
+
+In the partition nearly all of the growth was the drive-1 cells taking their
+drive-2 twins (+14,174 um2); the first ECO added only 127 cells. In the top it
+was hold buffers. We traced every buffer that the first ECO added at the top
+forward through buffers to the pin that it serves:
+
+=====================================  =========  =========
+Endpoint of the added buffers          top-eco-1  top-eco-2
+=====================================  =========  =========
+lane input registers (``u_adc_input``)     1,266      1,197
+frame bus outputs (``fbus_out``)             801        331
+frame bus registers                          379        211
+corrected lane outputs (``cor_*``)           358          0
+dump reader, config master                   380         14
+register bank, APB bridge                    186         17
+SRAM inputs                                  197         62
+other registers and logic                    106        143
+all                                        3,673      1,975
+=====================================  =========  =========
+
+We then timed the frozen top under the updated kit twice: as the first ECO
+timed it (all three corners in one session, the router's extraction scaled
+per corner, the flow's constraints with ``TEST_PINS_FREE``), and as sign-off
+times it (one mode and corner a scene, OpenROAD's extraction with each
+corner's rules, the port budgets counted from the register that each
+corner's own session picks). Hold slack, first session minus sign-off's, at
+the endpoints that the first session saw under its 0.05 ns margin:
+
+=================  ======  =========  ============  ================
+Endpoints          Corner  Under 0.05  Median gap   Under 0.084 now
+=================  ======  =========  ============  ================
+``fbus_out``       fast    94          -0.158 ns    0
+``fbus_out``       slow    42          -0.038 ns    39
+register bank      slow    5           -0.006 ns    1
+=================  ======  =========  ============  ================
+
+The reference register that the three-corner session chose lay within 6 ps
+of each corner's mean arrival, so the choice of pin was not the cause. The
+0.158 ns gap equals the spread between the early and late clock arrival at
+that register at the fast corner (1.479 and 1.634 ns), so that session did
+not credit the clock path that the output registers share with the
+reference. Each frame bus output asked for up to 0.18 ns of delay that
+sign-off does not need, about two buffers a bit. The lane input registers
+need their buffers at both sessions, since the lanes are timed against the
+clock pin with no least delay.
+
+We also compared each session's timing with sign-off's, endpoint by endpoint
+(own slack minus sign-off's, functional mode, slow corner setup and fast
+corner hold). The first two lines are on lp-eco-1, the last on lp-eco-2
+with the ECO's final extraction:
+
+===================================================  ==================  ==================
+Timing                                               Setup gap (ns)      Hold gap (ns)
+===================================================  ==================  ==================
+router's extraction, C scaled per corner             -0.154 to +0.093    -0.060 to +0.026
+sign-off's SPEF read by the layout tool's timer      -0.016 to +0.001    not compared
+OpenROAD's extraction with the corner's rules        -0.017 to +0.001    -0.058 to +0.005
+===================================================  ==================  ==================
+
+With OpenROAD's extraction the 161 endpoints under 0.6 ns of setup read
+within 2 ps of sign-off, and the 4,357 under 0.3 ns of hold between 16 ps
+low and 1 ps high. At the slow corner one hold endpoint read 11 ps high, at
+over 0.3 ns of slack; the 15 under 0.3 ns read within 4 ps. The first ECO's flat 0.15 ns and 0.05 ns margins covered
+the router's extraction. The margins are now the first ECO's sign-off slack
+plus 10 ps, the most that this timing read high at the fast corner (5 ps)
+rounded up: setup
+0.243 and 0.051 ns, hold 0.078 and 0.084 ns at the partition and the top.
+
+What changed
+------------
+
+- Each mode (functional, shift) at each corner is a timing scene of its own,
+  with constraints whose budgets name the corner's reference register, found
+  in a one-corner OpenROAD session as sign-off finds it. The shift mode's own
+  constraints replace the flow's ``scan_en`` free view.
+- The ECO extracts with OpenROAD and the updated rules of each corner after
+  every routing round, the three corners side by side (about 30 s each).
+- A banned buffer is removed instead of upsized where its paths keep 0.15 ns
+  of setup beyond the margin on every branch of its driver, and 0.08 ns of
+  hold, and where its driver then stays within the fanout limit of 8 and no
+  port loses its buffer. The partition removed 677 and the top 753.
+- The first round gives setup slack beyond the margin back for area
+  (``repair_timing -recover_power``), and hold repair pads only the ends
+  that miss its margin.
+- The reference registers of the port budgets are found again after each
+  routing round (try 8). The ECO resizes clock cells, and with the frozen
+  layout's choice kept, the top's own timing read the frame bus outputs at
+  0.07 ns of hold at the slow corner, where sign-off of the same kind of
+  layout gave 0.51 ns: the 331 frame bus buffers of try 5 came from there.
+- From the second round on, a hold buffer that the ECO's own repair added
+  is removed where the extracted wires show the path through it 0.08 ns of
+  hold beyond the margin in every scene, under the rules for the banned
+  buffers (tries 7 and 8). The top removed 449 and 65 such buffers
+  in the second and third rounds of try 8, the partition 5.
+- Paths between registers, SRAMs included, keep the first ECO's flat hold
+  slack of 0.103 ns plus the 10 ps margin (tries 7 and 8). Try 5 had left
+  them at 0.084 ns (the top's ``u_telemetry_logger.delay_wdata`` into its
+  SRAM), which flat timing showed. Each such endpoint takes one
+  ``sg13g2_buf_2`` in front of its pin a pass where its setup allows.
+
+Attempts
+--------
+
+Each line is one ECO build of both levels from the frozen databases. Figures
+are sign-off's where a sign-off run was made, else our own estimate on the
+ECO's extraction with the activity of lp-eco-1's sign-off run (it gave
+40.395 mW on lp-eco-1, exactly sign-off's figure).
+
+====  ==============================================  =========  ========  ========  =======  =======
+Try   Change                                          Level      Area um2  Power mW  Setup    Hold
+====  ==============================================  =========  ========  ========  =======  =======
+1     scenes, OpenROAD extraction, margins from gap   partition  669,470   40.388 e  0.245    0.080
+1                                                     top        225,445   180.50 e  0.055    0.083
+2     1 and slack-based power recovery                partition  668,576   40.331 e  0.245    0.079
+3     2 and banned buffer removal (0.3 / 0.15 ns)     partition  664,450   40.244 e  0.243    0.079
+3                                                     top        216,326   179.37 e  0.039    0.085
+4     3 at 0.15 / 0.08 ns                             partition  664,043   40.240 e  0.246    0.078
+5     4 with the driver's slack                       partition  664,010   40.261    0.245 s  0.089 s
+5                                                     top        215,598   179.49 e  0.072    0.084
+6     5 and recovery priced by the workload activity  partition  663,998   40.262 e  0.244    0.079
+7     5, spare hold buffers trimmed, register hold    top        missed its own hold, not signed off
+8     7, reference registers found each round         partition  664,254   40.267 s  0.249 s  0.081 s
+8                                                     top        214,123   180.70 s  0.062 s  0.086 s
+9     8, one clock leaf strengthened for port skew    top        see below
+====  ==============================================  =========  ========  ========  =======  =======
+
+(e: our estimate; the top's power adds four times the partition's. Setup and
+hold in ns are the ECO's own worst over every scene, s: sign-off's.)
+
+- Try 3 at the top ended 2 ps under the first ECO's setup slack, on the
+  half-cycle lane link ``u_adc_input.raw_lanes[37]`` (falling) to
+  ``sampled[28]``: removing a branch buffer of a driver put its load back on
+  the driver's critical branch. Try 5 also asks the driver's own slack.
+- A first removal without the fanout check broke the limit on 892 nets, and
+  design repair put 1,964 buffers back (674,411 um2).
+- Try 6 read the activities of the frozen sign-off run into the ECO's timer
+  and priced power at twice area in the recovery. It changed 40 cells and
+  no figure, and was not kept.
+
+Try 5 was measured by whole sign-off runs (lp-eco-2, top-eco-2): the
+partition gave SIGNOFF OPEN on its power goal only (40.261 mW), and the top
+215,600 um2 and 180.89 mW, over its power goal of 180.8 mW, with the
+partition's 40.261 mW counted four times. Flat timing of that build then
+read 0.084 ns of hold between registers of the top (the telemetry SRAM's
+data inputs), under the first ECO's flat 0.103 ns, since the ECO's hold
+target had been set by the top's port paths.
+
+Try 7 trimmed the ECO's own spare hold buffers and held paths between
+registers to 0.113 ns, but with the frozen layout's reference registers its
+own timing read the frame bus outputs at 0.070 ns of hold at the slow corner
+and ended under its target; it was not signed off. Try 8 found the
+reference registers again after each round and met every target of its
+own. Its whole sign-off runs (lp-eco-3, top-eco-3) gave the figures above:
+the partition SIGNOFF OPEN on its power goal only, the top within both its
+goals, with flat hold at 0.112 ns, but the top failed the port skew check by
+0.5 ps: ``u_loop_estimator.lane_amplitude[14]``, the register behind
+``scan_out[4]``, was clocked 0.50048 ns after the mean at the slow corner.
+Try 9 strengthens, once, the clock driver of a port register that the
+ECO's own timing reads more than 0.47 ns after the reference (sign-off read
+that register 19 ps later than the ECO). A second step on the same driver,
+tried once, made the latest register later, since the larger cell loads the
+branch above it. The partition is the same in tries 8 and 9.
+
+Try 9 is the release. Its scripts are those of commit @@COMMIT@@, and its
+whole sign-off runs are those of the ``make signoff`` run recorded in
+``runs/make_signoff.rst``.
+
+The partition's power goal
+--------------------------
+
+The partition misses 40.00 mW by 0.24 to 0.33 mW in the three different
+attempts that aimed at power: recovery of setup slack (try 2), removal of
+the buffers that no path needs (tries 3 to 5), and recovery priced by the
+workload's activity (try 6). On the frozen layout the updated wires alone give
+39.734 mW, which leaves 0.27 mW for every cell change. The 4,741 drive-1
+inverters keep their logic (sign-off's ``logic`` item allows sizes, buffers
+and inverter pairs only, and the partition has 33 pairs), and their drive-2
+twins cost about 0.28 mW and their drivers' larger load 0.15 mW more. The
+clock tree's resized cells cost 0.10 mW, and the removed buffers gave back
+0.08 mW. The power by group, estimated on the
+same activity:
+
+============  =======  ===================  ========  ========
+Group (mW)    frozen   frozen, updated kit  try 1     try 5
+============  =======  ===================  ========  ========
+registers     19.534   19.620               19.655    19.685
+clock tree    6.894    7.062                7.168     7.167
+inverters     2.028    2.128                2.317     2.412
+buffers       1.076    1.118                1.324     1.039
+other logic   9.490    9.676                9.794     9.828
+SRAMs         0.131    0.131                0.131     0.131
+all           39.152   39.734               40.388    40.261
+============  =======  ===================  ========  ========
+
+The goal stays open in signoff/pending with its best figure, 40.261 mW.
