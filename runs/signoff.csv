@@ -18,20 +18,20 @@ driggs_tsc,wire_length_um,2.34521e+06
 driggs_tsc_eco,bench_cycles,33820
 driggs_tsc_eco,bench_lane_samples_per_cycle,1
 driggs_tsc_eco,bench_latency_cycles,15
-driggs_tsc_eco,cell_area_um2,215598
+driggs_tsc_eco,cell_area_um2,214123
 driggs_tsc_eco,core_area_um2,7.38936e+06
 driggs_tsc_eco,die_area_um2,7.63303e+06
 driggs_tsc_eco,excepted_endpoints,3562
 driggs_tsc_eco,exceptions,16
-driggs_tsc_eco,hold_slack_ns,0.084182
+driggs_tsc_eco,hold_slack_ns,0.086486
 driggs_tsc_eco,max_delays_ns,7.5
-driggs_tsc_eco,moved_beyond_resized,-2415
+driggs_tsc_eco,moved_beyond_resized,-2322
 driggs_tsc_eco,period_ns,7.5
-driggs_tsc_eco,power_mw,180.888
-driggs_tsc_eco,setup_slack_ns,0.071852
+driggs_tsc_eco,power_mw,180.699
+driggs_tsc_eco,setup_slack_ns,0.061866
 driggs_tsc_eco,synth_cells,5814
 driggs_tsc_eco,timed_endpoints,12267
-driggs_tsc_eco,wire_length_um,2.36122e+06
+driggs_tsc_eco,wire_length_um,2.35648e+06
 lane_pair,bench_cycles,33820
 lane_pair,bench_lane_samples_per_cycle,1
 lane_pair,bench_latency_cycles,15
