@@ -66,7 +66,7 @@ Points to note when reading the views:
   corner. The sign-off's port budget helper chooses that register when the
   committed constraints are read on the handed-off netlist and the corner's
   SPEF, and the choice moves between corners (the ECO top's ``apb_clk``
-  budgets count from ``u_apb_bridge.prdata[28]`` at the slow corner and
+  budgets count from ``u_apb_bridge.prdata[5]`` at the slow corner and
   from ``u_apb_bridge.hold_wdata[15]`` at the typical and fast corners). A
   chip timing run therefore reads the SDC of the corner it times. The
   layout flow's own branches are left out.
@@ -78,7 +78,9 @@ Points to note when reading the views:
   back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
-(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs.
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-3``
+and ``top-eco-4`` of release 1.1, which pass every check but the
+partition's power goal (SIGNOFF OPEN at both levels; README, open items).
 
 Clocks
 ------
@@ -513,9 +515,7 @@ Release 1.1 rebuilt the ECO from the same frozen databases with fewer and
 smaller cells (run record of the late-kit recovery). It times each mode and
 corner on its own, with the port budgets referred as the sign-off refers
 them, and removes the banned buffers that no path needs instead of upsizing
-them. Against the first ECO build the partition has 5,608 um2 less cell area
-and the top 27,216 um2 less, and the top holds 1,975 added buffers in place
-of 3,673; most of those left stand in front of the lane input registers,
-whose least input delay is 0 ns against the pin. The outline, pins, SRAM and
+them. Against the first ECO build the partition has 5,361 um2 less cell area
+and the top 28,675 um2 less. The outline, pins, SRAM and
 partition places and the port budgets are the same as in the first ECO
 build, so the change reaches the chip only through the views.

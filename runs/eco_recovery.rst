@@ -11,26 +11,27 @@ first ECO's sign-off. We found the causes first, then changed the ECO script
 Where the first ECO's cells went
 --------------------------------
 
-Cells by type, on the frozen databases, the first ECO and the second::
+Cells by type, on the frozen databases, the first ECO (try 0), try 5 and
+the release (try 9), counted in the final netlists::
 
-   partition               frozen   lp-eco-1   lp-eco-2
-   sg13g2_inv_1             4,741          0          0
-   sg13g2_inv_2               318      5,057      5,056
-   sg13g2_buf_1             3,071          0          0
-   sg13g2_buf_2               464      3,720      3,061
-   sg13g2_buf_4               403        407        425
-   sg13g2_dlygate4sd*_1        62          0          0
-   cell area (um2)        654,579    669,615    664,010
+   partition               frozen   lp-eco-1   lp-eco-2   lp-eco-3
+   sg13g2_inv_1             4,741          0          0          0
+   sg13g2_inv_2               318      5,057      5,056      5,056
+   sg13g2_buf_1             3,071          0          0          0
+   sg13g2_buf_2               464      3,720      3,061      3,084
+   sg13g2_buf_4               403        407        425        428
+   sg13g2_dlygate4sd*_1        62          0          0          0
+   cell area (um2)        654,579    669,615    664,007    664,254
 
-   top                     frozen  top-eco-1  top-eco-2
-   sg13g2_inv_1             1,077          0          0
-   sg13g2_inv_2               364      1,441      1,856
-   sg13g2_buf_1             2,098          0          0
-   sg13g2_buf_2               570      6,649      4,360
-   sg13g2_buf_4               200        411        316
-   sg13g2_buf_8               152        142         98
-   sg13g2_dlygate4sd*_1       796          0          0
-   cell area (um2)        210,757    242,814    215,598
+   top                     frozen  top-eco-1  top-eco-2  top-eco-4
+   sg13g2_inv_1             1,077          0          0          0
+   sg13g2_inv_2               364      1,441      1,856      1,856
+   sg13g2_buf_1             2,098          0          0          0
+   sg13g2_buf_2               570      6,649      4,360      4,103
+   sg13g2_buf_4               200        411        316        376
+   sg13g2_buf_8               152        142         98        102
+   sg13g2_dlygate4sd*_1       796          0          0          0
+   cell area (um2)        210,757    242,814    215,600    214,139
 
 In the partition nearly all of the growth was the drive-1 cells taking their
 drive-2 twins (+14,174 um2); the first ECO added only 127 cells. In the top it
@@ -154,7 +155,7 @@ Try   Change                                          Level      Area um2  Power
 7     5, spare hold buffers trimmed, register hold    top        missed its own hold, not signed off
 8     7, reference registers found each round         partition  664,254   40.267 s  0.249 s  0.081 s
 8                                                     top        214,123   180.70 s  0.062 s  0.086 s
-9     8, one clock leaf strengthened for port skew    top        see below
+9     8, one clock leaf strengthened for port skew    top        214,139   180.70 s  0.062 s  0.086 s
 ====  ==============================================  =========  ========  ========  =======  =======
 
 (e: our estimate; the top's power adds four times the partition's. Setup and
@@ -194,9 +195,9 @@ that register 19 ps later than the ECO). A second step on the same driver,
 tried once, made the latest register later, since the larger cell loads the
 branch above it. The partition is the same in tries 8 and 9.
 
-Try 9 is the release. Its scripts are those of commit @@COMMIT@@, and its
-whole sign-off runs are those of the ``make signoff`` run recorded in
-``runs/make_signoff.rst``.
+Try 9 is the release. Its scripts are those of commits c38d695 and
+0b49382, and its whole sign-off runs are those of the ``make signoff`` run
+recorded in ``runs/make_signoff.rst``.
 
 The partition's power goal
 --------------------------
@@ -226,3 +227,22 @@ all           39.152   39.734               40.388    40.261
 ============  =======  ===================  ========  ========
 
 The goal stays open in signoff/pending with its best figure, 40.261 mW.
+
+What ended worse than the first ECO
+-----------------------------------
+
+The release asked that no figure end worse than in the first ECO's sign-off.
+Two do, and both are open in the README:
+
+- The partition's worst clock-pin slew at the typical corner is 64.90 ps on
+  ``u_notch1.in_phase_product[30]``, against 64.18 ps on the same pin in the
+  first ECO build. The first ECO's figure was measured here by rebuilding
+  commit 3825c30 and running ``signoff run --only clocks`` on it (its clock
+  skew, 0.198 ns, and port skew, 0.100 ns, equalled lp-eco-1's). The cause
+  of the 0.72 ps was not traced. The limit is 150 ps.
+- The top's worst DC electromigration ratio (``make em-check-eco``) is 0.141
+  on Metal1 at the supply pin of ``u_frame_bus.west_data[76]``, against
+  0.129 in the first ECO build. The limit is 1. Its cause was not found.
+
+The top's port skew, 0.491 ns, its clock-pin slew, 100.54 ps, and every
+slack at both levels and flat are better than in the first ECO build.

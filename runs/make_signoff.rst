@@ -1,6 +1,60 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.1
+-----------
+
+``make signoff`` ran once in a fresh clone at commit c4d4ec2, with an empty
+``build/`` and ``SIGNOFF_JOBS=10``, from 20:47 to 23:05 UTC on 2026-12-24.
+Every step, in order::
+
+   PASS build_lane_pair (102 s)
+   PASS build_driggs_tsc (84 s)
+   PASS signoff_lane_pair (1592 s)
+   PASS signoff_driggs_tsc (1569 s)
+   PASS flat_timing (24 s)
+   PASS scan_flush (11 s)
+   PASS xcheck_routed (6 s)
+   PASS floorplan (3 s)
+   PASS em (19 s)
+   PASS eco_build (270 s)
+   PENDING eco_signoff_lane_pair (1545 s)
+   PENDING eco_signoff_driggs_tsc (1642 s)
+   PASS eco_check (3 s)
+   PASS eco_flat_timing (26 s)
+   PASS eco_scan_flush (12 s)
+   PASS eco_em (22 s)
+   PASS handoff (239 s)
+   PASS handoff_check (192 s)
+   16 passed, 2 pending, 0 failed
+
+The verdicts of the four whole sign-off runs, each with the record check
+against runs/signoff.csv::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lane_pair_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN driggs_tsc_eco (not signed off): 31 passed; open: levels; not applicable: rebuilt, faults
+
+The partition's ECO is open on its power goal alone (40.267 mW against
+40.00 mW, on signoff/pending), and the top's ECO only through its levels
+check, which needs the partition's run to say PASS; the top's own area and
+power goals pass (214,139 um2, 180.70 mW). Neither ECO level is signed off.
+These two runs are ``lp-eco-3`` and ``top-eco-4``.
+
+The rebuilt final DEFs of the frozen levels have the SHA-256 of ``lp-4`` and
+``top-l`` (704c4ef1... and 88cde9cf...), and the ECO's final DEFs equal
+those built in the working checkout for the runs lp-eco-3 (cce0b4e6...) and
+top-eco-4 (c63e0f68...). Flat timing of the ECO build gave setup +0.062 ns
+and hold +0.112 ns; the electromigration check 0.0799 (partition) and 0.1406
+(top) on Metal1. The hand-off check compared 24 plain SDC files with the
+committed constraints (both builds, both levels, both modes, three
+corners), read back the top's six timing models, and saw both bad cases
+fail.
+
+Release 1.0
+-----------
+
 ``make signoff`` ran once in a fresh clone at commit 0b98c3f, with an empty
 ``build/`` and ``SIGNOFF_JOBS=10``. Every step, in order::
 

@@ -44,3 +44,8 @@ lp-eco-1,lane_pair,ECO,0.000,0.000,0.068,-,0,669615,51239,3825c30
 lp-eco-1,lane_pair,sign-off,0.000,0.000,0.068,-,0,669615,51239,3825c30
 top-eco-1,driggs_tsc,ECO,0.000,0.000,0.074,-,0,242814,15157,3825c30
 top-eco-1,driggs_tsc,sign-off,0.000,0.000,0.074,-,0,242814,15157,3825c30
+lp-eco-2,lane_pair,sign-off,0.000,0.000,0.089,-,0,664007,50601,2e9839e
+top-eco-2,driggs_tsc,sign-off,0.000,0.000,0.084,-,0,215600,12788,2e9839e
+lp-eco-3,lane_pair,sign-off,0.000,0.000,0.081,-,0,664254,50626,7324371
+top-eco-3,driggs_tsc,sign-off,0.000,0.000,0.086,-,0,214123,12591,7324371
+top-eco-4,driggs_tsc,sign-off,0.000,0.000,0.086,-,0,214139,12592,c4d4ec2
