@@ -209,7 +209,8 @@ image-%:
 # CI EQUIVALENCE
 # The netlist of the partition's global placement, written from its database,
 # proved equal to the RTL.
-.PHONY: ci-eqcheck
+.PHONY: ci-eqcheck ci-equivalence
+ci-equivalence: ci-eqcheck
 ci-eqcheck: ci-flow
 	$(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_netlist \
 	  NETLIST_STAGE=3_3_place_gp NETLIST_OUT=$(CURDIR)/build/lane_pair/place/place_gp.v
