@@ -74,7 +74,7 @@ Routing and sign-off timing
 
 - top-j. Routed clean, but the flow's repair stopped at the shift paths from
   ``scan_en`` into the early input registers, which it times at the
-  functional period. With laypnr's repair closing every reachable end, the
+  functional period. With the router's repair closing every reachable end, the
   flow read +0.38 ns. The sign-off timing checks then failed::
 
      fail setup/func/slow_1p08V_125C: -0.15529 ns, u_access_engine.address[0]$_DFF_PP0_/Q to u_access_engine.response_data[3]$_SDFF_PP0_/D
@@ -134,7 +134,7 @@ none. No antenna violation was left.
 The sign-off timing checks (``--only timing``) passed on top-k: setup
 +0.746 ns and hold +0.075 ns over both modes and all corners, every long
 link included, and the port registers within 0.5 ns of the mean arrival.
-The long links, read in a laypnr session on sign-off's slow-corner
+The long links, read in a layout-tool session on sign-off's slow-corner
 parasitics of top-k, functional mode:
 
 ===================================================  =========

@@ -50,9 +50,9 @@ The first run had passed ``rtl`` on the same RTL. The registers without a
 partner are all bits of unpacked arrays of words (Farrow products, Horner
 stages, tap and alignment registers), which the check names by word on the
 RTL side and by word and bit in the netlist. The check for the
-equivalence of the synthesized and routed netlists passed, and eqcheck
-proved the routed netlist equal to the RTL (``make eqcheck-lane_pair
-NETLIST=build/lane_pair/final/final.v``, exit 0, registers free, scan_en and
+equivalence of the synthesized and routed netlists passed, and the
+equivalence checker proved the routed netlist equal to the RTL (its make
+target in ``tools/`` on the routed netlist, exit 0, registers free, scan_en and
 test_mode at 0). The modules are listed under ``[[retimed]]``, and the check
 then passed when run again alone::
 

@@ -39,7 +39,7 @@ step electromigration make em-check-bad
 
 # LAYOUT FLOW OF THE PARTITION
 step flow make ci-flow
-step equivalence make ci-eqcheck
+step equivalence make ci-equivalence
 step floorplan make ci-def
 
 # EARLY SIGN-OFF OF EVERY LEVEL
