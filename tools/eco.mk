@@ -52,7 +52,7 @@ eco-kit: $(ECO_KIT)/banned.txt
 # The frozen database is copied into the ECO's own results, and the ECO
 # starts from that copy. The stock flow's GDS step then merges the ECO's DEF
 # with the SRAMs' GDS and, at the top, with the partition's ECO GDS.
-ECO_SCRIPTS = eco/eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
+ECO_SCRIPTS = eco/eco.tcl tools/laypnr_eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
 ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc \
   constraints/lane_pair_shift.sdc
 ECO_INPUTS_driggs_tsc = $(ECO_FROZEN_driggs_tsc) flow/driggs_tsc/config.mk constraints/driggs_tsc.sdc \
@@ -74,9 +74,13 @@ ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
 # first ECO's flat hold slack, 0.103 ns (ECO_FLAT_HOLD_TARGET). The top's
 # registers on port paths stay within 0.47 ns of the reference's clock
 # arrival in the ECO's timing (ECO_PORT_SKEW): sign-off's bound is 0.5 ns,
-# and sign-off read the latest of them 19 ps later than the ECO did.
+# and sign-off read the latest of them 19 ps later than the ECO did. The
+# partition's register clock pins keep the first ECO's worst slew at the
+# typical corner, 64.18 ps (ECO_CLOCK_SLEW): the ECO's own extraction read
+# the worst pin 0.1 ps above sign-off (65.0 against 64.90 ps on the same pin
+# at lp-eco-3), so its bound is 64.0 ps.
 ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08 ECO_TRIM_HOLD=1 ECO_FLAT_HOLD_TARGET=0.103
-ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 $(ECO_RECOVERY)
+ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 ECO_CLOCK_SLEW=0.064 $(ECO_RECOVERY)
 ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 ECO_PORT_SKEW=0.47 $(ECO_RECOVERY)
 
 # Variables of flow.mk, which make reads after this file, are expanded in
@@ -92,7 +96,7 @@ $(call eco_dir,$(1))/final.def: $(call eco_dir,$(1))/inputs.sha256 $(ECO_KIT)/ba
 	$$(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS="slow typ fast" \
 	  ECO_START=$$(call eco_results,$(1))/frozen.odb ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
 	  ECO_SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc $$(ECO_TARGETS_$(1)) \
-	  ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_OUT=$(CURDIR)/$(call eco_dir,$(1))/reports > /dev/null \
+	  ECO_KIT=$(CURDIR)/$(ECO_KIT) ECO_REPAIR_TCL=$(CURDIR)/tools/laypnr_eco.tcl ECO_OUT=$(CURDIR)/$(call eco_dir,$(1))/reports > /dev/null \
 	  || { tail -30 $(call eco_dir,$(1))/pnr/logs/$$(PNR_PLATFORM)/$(1)/eco/eco.log; exit 1; }
 	$$(call eco_make,$(1)) do-gds > $(call eco_dir,$(1))/gds.log 2>&1 || { tail -20 $(call eco_dir,$(1))/gds.log; exit 1; }
 	for kind in odb gds v sdc; do cp $$(call eco_results,$(1))/6_final.$$$$kind $(call eco_dir,$(1))/final.$$$$kind; done
