@@ -78,8 +78,8 @@ Points to note when reading the views:
   back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
-(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-3``
-and ``top-eco-4`` of release 1.1, which pass every check but the
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-4``
+and ``top-eco-5`` of release 1.1, which pass every check but the
 partition's power goal (SIGNOFF OPEN at both levels; README, open items).
 
 Clocks
@@ -95,15 +95,17 @@ apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean a
            40 ns shift     Metal3                     asynchronous        registers
 =========  ==============  =========================  ==================  ============================
 
-The mean clock arrival at the registers, from the same sign-off runs, is the
-edge that the chip's own registers on these interfaces must be balanced to:
+The mean clock arrival at the registers is the edge that the chip's own
+registers on these interfaces must be balanced to. From the frozen runs
+(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-4``,
+``top-eco-5``):
 
 ==============  ==================  ==================  ===================
 Corner          core_clk, top       apb_clk, top        core_clk, partition
 ==============  ==================  ==================  ===================
-slow            3.77 ns             0.57 ns             1.68 ns
-typ             2.35 ns             0.36 ns             1.06 ns
-fast            1.56 ns             0.24 ns             0.71 ns
+slow            3.77 / 3.87 ns      0.57 / 0.58 ns      1.68 / 1.69 ns
+typ             2.35 / 2.40 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
+fast            1.56 / 1.59 ns      0.24 / 0.25 ns      0.71 / 0.71 ns
 ==============  ==================  ==================  ===================
 
 The partition's figure counts from its own ``core_clk`` pin, which the top
@@ -125,29 +127,32 @@ duty cycle at the pin matters.
 We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the whole sign-off
 runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
-``top-eco-3``. A high time that moves the falling edge by dt takes dt from
-one check of each path and gives it to the other, so each slack bounds the
-duty cycle on one side. The slacks change with each layout of the top, so
-the table must be taken again from the sign-off run whose views are handed
-off. All worst slacks are at the slow corner.
+``top-eco-5``, with ``scripts/duty_cycle_room.py``. A high time that moves
+the falling edge by dt takes dt from one check of each path and gives it to
+the other, so each slack bounds the duty cycle on one side; a lower bound is
+rounded up and an upper bound down to 0.1%. The slacks change with each
+layout of the top, so the table must be taken again from the sign-off run
+whose views are handed off. All worst slacks are at the slow corner.
 
 ============================================  =====  ===============  ===============
-Path                                          Check  Frozen (top-l)   ECO (top-eco-3)
+Path                                          Check  Frozen (top-l)   ECO (top-eco-5)
 ============================================  =====  ===============  ===============
-``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.410 ns,
-falling                                              at least 4.6%    at least 4.6%
+``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.391 ns,
+falling                                              at least 4.6%    at least 4.8%
 ``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.578 ns,
-                                                     at most 72.1%    at most 71.0%
-``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.758 ns,
+                                                     at most 72.0%    at most 71.0%
+``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.753 ns,
 falling to rising                                    at most 85.3%    at most 86.7%
-``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.292 ns,
-                                                     at least 4.8%    at least 6.2%
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.296 ns,
+                                                     at least 4.9%    at least 6.1%
 ============================================  =====  ===============  ===============
 
-The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.8% to
-72.1% at the pin (high time 0.36 to 5.40 ns) and the ECO design 6.2% to
-71.0% (0.47 to 5.32 ns), with the setup and hold uncertainty and the 5% OCV
-derates kept. The bound must hold after the chip's own clock distribution,
+The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.9% to
+72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 6.1% to
+71.0% (0.46 to 5.32 ns), with the setup and hold uncertainty and the 5% OCV
+derates kept. (Release 1.0 and the first 1.1 notes gave 4.8% to 72.1% for
+the frozen design, rounded to the nearest 0.1%, which overstated both
+bounds by up to 0.07%.) The bound must hold after the chip's own clock distribution,
 at our pin. A low end this far below 50% is limited in practice by the
 clock tree and the cells' minimum pulse width, which the sign-off checked
 at 50% only.
@@ -155,8 +160,8 @@ at 50% only.
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
 register on an early leaf has 0.183 ns of setup slack at the slow corner in
-the frozen top and 0.062 ns in the ECO top (``top-eco-3``), the worst of
-each, so a chip timing run at a duty cycle above 52.4% (frozen) or 50.8%
+the frozen top and 0.058 ns in the ECO top (``top-eco-5``), the worst of
+each, so a chip timing run at a duty cycle above 52.4% (frozen) or 50.7%
 (ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
 2.7% to 91.1%.
@@ -172,15 +177,15 @@ setup, and each output path loses s of setup and gains s of hold; an early
 pin does the reverse. For the lane inputs, the analog core's launch clock
 takes the place of the chip's registers. The room below is the least port
 slack of each kind over all three corners of the ECO top's whole sign-off
-run ``top-eco-3`` (written by ``scripts/clock_skew_room.py`` from its timing
+run ``top-eco-5`` (written by ``scripts/clock_skew_room.py`` from its timing
 tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
 derates kept:
 
 ==========  ========  ================  ==========================================
 Clock       Mode      Pin may be late   Pin may be early
 ==========  ========  ================  ==========================================
-core_clk    func and  0.086 ns          0.216 ns
-            shift     (``fbus_in``      (``fbus_out`` output hold, fast)
+core_clk    func and  0.091 ns          0.197 ns
+            shift     (``adc_lane*``    (``fbus_out`` output hold, fast)
                       input hold, fast)
 apb_clk     func and  0.099 ns          0.153 ns
             shift     (``scan_in[7]``   (``apb_prdata`` output hold, fast)
@@ -192,19 +197,19 @@ The worst slack by port group, functional mode, ``core_clk`` (ns):
 ==================  ===  ===========  ==========
 Ports               Dir  Setup, slow  Hold, fast
 ==================  ===  ===========  ==========
-``adc_lane*``       in   3.076        0.092
-``fbus_in``         in   1.922        0.086
-``fbus_in_valid``   in   2.103        0.089
-``scan_in[6:0]``    in   0.871        0.115
-``cor_lane*``       out  2.712        0.272
-``cor_valid``       out  1.501        0.296
-``fbus_out``        out  2.226        0.216
-``fbus_out_valid``  out  2.419        0.256
-``scan_out[6:0]``   out  0.938        0.466
+``adc_lane*``       in   3.080        0.091
+``fbus_in``         in   1.924        0.092
+``fbus_in_valid``   in   2.099        0.092
+``scan_in[6:0]``    in   0.870        0.109
+``cor_lane*``       out  2.679        0.265
+``cor_valid``       out  1.439        0.297
+``fbus_out``        out  2.288        0.197
+``fbus_out_valid``  out  2.565        0.202
+``scan_out[6:0]``   out  1.010        0.467
 ==================  ===  ===========  ==========
 
-So the chip may skew its clock at our ``core_clk`` pin by up to 0.086 ns
-late or 0.216 ns early against the registers that face our ports (and the
+So the chip may skew its clock at our ``core_clk`` pin by up to 0.091 ns
+late or 0.197 ns early against the registers that face our ports (and the
 analog core's lane launch) before a port path fails, beyond the uncertainty
 that our constraints already hold. The hold side is the tighter one: a late
 pin is met by balancing the chip's registers no earlier than our mean clock
@@ -214,7 +219,7 @@ build's room differs and is taken the same way from ``top-l``.
 Two margins stay thin and do not depend on this skew, since both ends of
 each lie inside the block:
 
-- The worst setup slack of the ECO top, +0.062 ns at the slow corner, is the
+- The worst setup slack of the ECO top, +0.058 ns at the slow corner, is the
   scan hop from the falling-edge stage back to an input register
   (``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD`` pin), timed in
   functional mode as a half-cycle path. It was +0.041 ns in the first ECO
