@@ -767,7 +767,7 @@ set trim [expr {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)}]
 # the setup slack beyond the margin back for area and power. A later round
 # mends the few ends that the new wires moved, so its setup repair changes a
 # few cells at a time: a whole repair there once resized 460 cells and
-# added 120 buffers for four ends 10 ps short.
+# added 120 buffers for four ends up to 16 ps under the margin.
 set round_cells $start_cells
 set round_nets $start_nets
 for {set round 1} {$round <= 4} {incr round} {
