@@ -1,5 +1,5 @@
-Area and power recovery of the late-kit build (lp-eco-3, top-eco-3)
-===================================================================
+Area and power recovery of the late-kit build (lp-eco-4, top-eco-5)
+====================================================================
 
 The first ECO build (lp-eco-1, top-eco-1) signed off at both levels but grew
 the cell area and power well beyond what the banned cells explain. Release
@@ -11,27 +11,30 @@ first ECO's sign-off. We found the causes first, then changed the ECO script
 Where the first ECO's cells went
 --------------------------------
 
-Cells by type, on the frozen databases, the first ECO (try 0), try 5 and
-the release (try 9), counted in the final netlists::
+Cells by type, on the frozen databases, the first ECO (try 0), try 5,
+try 9 and the release (try 11), counted in the final netlists::
 
-   partition               frozen   lp-eco-1   lp-eco-2   lp-eco-3
-   sg13g2_inv_1             4,741          0          0          0
-   sg13g2_inv_2               318      5,057      5,056      5,056
-   sg13g2_buf_1             3,071          0          0          0
-   sg13g2_buf_2               464      3,720      3,061      3,084
-   sg13g2_buf_4               403        407        425        428
-   sg13g2_dlygate4sd*_1        62          0          0          0
-   cell area (um2)        654,579    669,615    664,007    664,254
+   partition               frozen   lp-eco-1   lp-eco-2   lp-eco-3   lp-eco-4
+   sg13g2_inv_1             4,741          0          0          0          0
+   sg13g2_inv_2               318      5,057      5,056      5,056      5,056
+   sg13g2_buf_1             3,071          0          0          0          0
+   sg13g2_buf_2               464      3,720      3,061      3,084      3,070
+   sg13g2_buf_4               403        407        425        428        428
+   sg13g2_buf_8                 -          -          -        115        116
+   sg13g2_dlygate4sd*_1        62          0          0          0          0
+   cell area (um2)        654,579    669,615    664,007    664,254    664,148
 
-   top                     frozen  top-eco-1  top-eco-2  top-eco-4
-   sg13g2_inv_1             1,077          0          0          0
-   sg13g2_inv_2               364      1,441      1,856      1,856
-   sg13g2_buf_1             2,098          0          0          0
-   sg13g2_buf_2               570      6,649      4,360      4,103
-   sg13g2_buf_4               200        411        316        376
-   sg13g2_buf_8               152        142         98        102
-   sg13g2_dlygate4sd*_1       796          0          0          0
-   cell area (um2)        210,757    242,814    215,600    214,139
+   top                     frozen  top-eco-1  top-eco-2  top-eco-4  top-eco-5
+   sg13g2_inv_1             1,077          0          0          0          0
+   sg13g2_inv_2               364      1,441      1,856      1,856      1,855
+   sg13g2_buf_1             2,098          0          0          0          0
+   sg13g2_buf_2               570      6,649      4,360      4,103      4,044
+   sg13g2_buf_4               200        411        316        376        377
+   sg13g2_buf_8               152        142         98        102        106
+   sg13g2_dlygate4sd*_1       796          0          0          0          0
+   cell area (um2)        210,757    242,814    215,600    214,139    213,638
+
+(A dash: not counted then.)
 
 In the partition nearly all of the growth was the drive-1 cells taking their
 drive-2 twins (+14,174 um2); the first ECO added only 127 cells. In the top it
@@ -156,10 +159,15 @@ Try   Change                                          Level      Area um2  Power
 8     7, reference registers found each round         partition  664,254   40.267 s  0.249 s  0.081 s
 8                                                     top        214,123   180.70 s  0.062 s  0.086 s
 9     8, one clock leaf strengthened for port skew    top        214,139   180.70 s  0.062 s  0.086 s
+10    9, partition clock-pin slew bound of 64.0 ps    partition  666,544 c  -        0.265    0.079
+11    10, later rounds repair setup with few cells    partition  664,148   40.272 s  0.243 s  0.079 s
+11                                                    top        213,638   180.69 s  0.058 s  0.091 s
 ====  ==============================================  =========  ========  ========  =======  =======
 
-(e: our estimate; the top's power adds four times the partition's. Setup and
-hold in ns are the ECO's own worst over every scene, s: sign-off's.)
+(e: our estimate; the top's power adds four times the partition's. c: our
+count, the cells' area from the LEF with the SRAMs, taps and antenna cells
+of try 9 added. Setup and hold in ns are the ECO's own worst over every
+scene, s: sign-off's.)
 
 - Try 3 at the top ended 2 ps under the first ECO's setup slack, on the
   half-cycle lane link ``u_adc_input.raw_lanes[37]`` (falling) to
@@ -195,9 +203,59 @@ that register 19 ps later than the ECO). A second step on the same driver,
 tried once, made the latest register later, since the larger cell loads the
 branch above it. The partition is the same in tries 8 and 9.
 
-Try 9 is the release. Its scripts are those of commits c38d695 and
-0b49382, and its whole sign-off runs are those of the ``make signoff`` run
-recorded in ``runs/make_signoff.rst``.
+Try 9 was the first release build of 1.1. Its scripts are those of commits
+c38d695 and 0b49382, and its whole sign-off runs are those of the ``make
+signoff`` run at commit c4d4ec2 (``lp-eco-3``, ``top-eco-4``).
+
+Tries 10 and 11 mend the partition's clock-pin slew, which try 9 had left
+0.72 ps above the first ECO's (What ended worse, below). Sign-off's worst
+pin, at the typical corner, was ``u_notch1.in_phase_product[30]``, one of
+seven registers and SRAM ``u_capture.u_memory0`` on clock leaf
+``clknet_leaf_95_core_clk`` (an ``sg13g2_buf_4``). The leaf's wires are the
+frozen layout's, unchanged, but in try 9's extraction the net had 24.7 fF
+against 21.4 fF frozen: the updated kit's capacitance, and 0.49 fF of
+coupling to ``net8802``, a 400 um net from ``max_cap9172`` to
+``u_capture.read_data0[4]`` that the ECO routed again beside it. The ECO's
+clock-slew rule, which strengthens the driver of a leaf over its bound,
+had a bound of 140 ps. It now takes ``ECO_CLOCK_SLEW``, 64.0 ps for the
+partition: the first ECO's 64.18 ps, less the 0.1 ps by which the ECO's own
+extraction read that pin above sign-off's (65.0 against 64.90 ps). SRAM
+clock pins are left out, as sign-off leaves them out.
+
+- Try 10 strengthened the leaf to ``sg13g2_buf_8`` in the first round. The
+  second round then found four ends under the setup margin of 0.243 ns,
+  the worst at 0.227 ns (``scan_out[2]``), and its whole setup repair resized
+  460 cells, 403 of them up, and added 120 buffers, ending at 0.250 ns on
+  ``u_farrow1.u_horner.scaled2[20]``: against try 9, 83 more
+  ``sg13g2_sdfrbpq_2`` (+5,421 um2 against -5,271 um2 of drive-1 flops),
+  68 more ``sg13g2_inv_4``, 67 more ``sg13g2_buf_2``, 54 more
+  ``sg13g2_nand2_2``, and the area over its goal. Not signed off.
+- Try 11 makes the setup repair of every round after the first change a
+  few cells at a time, each timed. The partition's second round then
+  resized one cell and routed 34 nets again. Against try 9 it has the leaf
+  driver ``sg13g2_buf_8`` for ``sg13g2_buf_4``, one ``sg13g2_nor2_2`` for a
+  ``sg13g2_nor2_1``, 14 fewer ``sg13g2_buf_2`` (16 hold buffers trimmed or
+  left out, 2 added) and one antenna cell fewer: 106 um2 less. Its worst
+  register clock-pin slew is 61.47 ps
+  (``u_demodulator0.sine_delayed[0]``, another leaf), at sign-off.
+  Setup now ends at +0.243 ns (``lp-eco-4``), 6 ps under try 9's, still
+  above the first ECO's +0.233 ns, on a Farrow branch product
+  (``u_farrow1.window[2][1]`` to ``g_branch[1].u_branch.products[2][28]``);
+  hold, +0.079 ns at the fast corner, is the lane-link input ``xe_in0[2]``
+  to ``u_alignment.tap_stage[4][2]``.
+
+The partition's new views moved the top's ECO as well. Against try 9 the top
+has 59 fewer ``sg13g2_buf_2`` and 2 fewer ``sg13g2_buf_16``, 4 more
+``sg13g2_buf_8``, 3 more ``sg13g2_sdfrbpq_2`` for ``sdfrbpq_1``: 501 um2
+less. Its worst setup, +0.058 ns, is the same scan hop
+(``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD``), 4 ps under
+try 9's and 17 ps over the first ECO's; its port skew is 0.487 ns
+(``u_loop_estimator.lane_amplitude[14]``, slow corner).
+
+Try 11 is the release. Its scripts are those of commits d5a108f and
+b4ed6c9; its whole sign-off runs with ``--record`` are ``lp-eco-4`` and
+``top-eco-5``, and a ``make signoff`` from a clean checkout repeated them
+(``runs/make_signoff.rst``).
 
 The partition's power goal
 --------------------------
@@ -232,17 +290,42 @@ What ended worse than the first ECO
 -----------------------------------
 
 The release asked that no figure end worse than in the first ECO's sign-off.
-Two do, and both are open in the README:
+Against lp-eco-1 and top-eco-1 (figures of release 1.0), try 11 gives:
 
-- The partition's worst clock-pin slew at the typical corner is 64.90 ps on
-  ``u_notch1.in_phase_product[30]``, against 64.18 ps on the same pin in the
-  first ECO build. The first ECO's figure was measured here by rebuilding
-  commit 3825c30 and running ``signoff run --only clocks`` on it (its clock
-  skew, 0.198 ns, and port skew, 0.100 ns, equalled lp-eco-1's). The cause
-  of the 0.72 ps was not traced. The limit is 150 ps.
-- The top's worst DC electromigration ratio (``make em-check-eco``) is 0.141
-  on Metal1 at the supply pin of ``u_frame_bus.west_data[76]``, against
-  0.129 in the first ECO build. The limit is 1. Its cause was not found.
+==============================  ===============  ===============  ==========
+Figure                          First ECO        Try 11           Worse?
+==============================  ===============  ===============  ==========
+partition setup, hold (ns)      +0.233, +0.068   +0.243, +0.079   no
+top setup, hold (ns)            +0.041, +0.074   +0.058, +0.091   no
+flat setup, hold (ns)           +0.041, +0.103   +0.059, +0.112   no
+top port skew (ns)              0.4995           0.487            no
+partition clock-pin slew (ps)   64.18            61.47            no
+top clock-pin slew (ps)         101.1            100.92           no
+static IR drop, partition, top  0.033%, 0.051%   0.0325%, 0.048%  no
+electromigration, partition     0.080            0.080            no
+electromigration, top           0.129            0.144            yes
+==============================  ===============  ===============  ==========
 
-The top's port skew, 0.491 ns, its clock-pin slew, 100.54 ps, and every
-slack at both levels and flat are better than in the first ECO build.
+The partition's clock-pin slew, 64.90 ps in try 9 (64.18 ps in the first
+ECO build, measured by rebuilding commit 3825c30 and running ``signoff run
+--only clocks`` on it), is mended by tries 10 and 11 (above).
+
+The top's worst electromigration ratio (``make em-check-eco``) is 0.144 on
+Metal1 at (164.47, 67.65) um, in the supply pin of
+``u_frame_bus.west_data[76]``, judged at that pin's 0.26 um width (0.36 mA);
+it was 0.141 there in try 9. We traced it in the current map of sign-off's
+IR run. The analysis joins each cell's supply to a node of the grid and
+injects the currents of the cells it assigns to a node there. At this point
+it injects 51.9 uA (try 9: 50.6 uA), where the register's own power is
+15.7 uW, about 13 uA; the row from that node to the rail carries it. In
+the frozen layout the same lump, 50.3 uA, sits on the rail node 0.1 um
+away, (164.37, 68.04), and is judged at the rail's 0.44 um (ratio 0.114).
+What moved the node is the ECO's hold buffer ``hold8756`` on the frame bus
+input ``fbus_in`` path, placed against the register (x 162.72 to
+164.64 um), whose supply pin overlaps the rail there. The current at this
+place thus differs from the frozen layout's by 3%, and the figure rises
+because the analysis now puts the node inside the narrow pin. The check
+judges a row from a pin into a wire at the narrower shape, and we did not
+change that rule. The next worst row of try 11 is 0.120, on a rail (frozen
+0.121, first ECO 0.129). The limit is 1. This figure stays worse than in
+the first ECO build and is open in the README.
