@@ -62,8 +62,9 @@ driggs_tsc  28 of 30              19 of 20              100%       100%
 lane_pair   28 of 30              18 of 20              100%       100%
 ==========  ====================  ====================  =========  ==========
 
-The whole runs of the ECO build, ``lp-eco-1`` and ``top-eco-1``, gave the
-same figures.
+The whole runs of the ECO build, ``lp-eco-1`` and ``top-eco-1`` (release
+1.0) and ``lp-eco-4`` and ``top-eco-5`` (release 1.1), gave the same
+figures.
 
 One coverage exclusion is made: the notch's two saturation arms. The held
 sums bound the rebuilt pilot below 4,094 and the raw sample is at most 2,048
@@ -177,7 +178,8 @@ chains 4 to 6. A third ended chain 5 on a falling-edge flop.
 
 The scan flush of the ECO build (``top-eco-1`` over ``lp-eco-1``) also
 passed, every chain of both levels with every bit right (Late kit update on
-the top, section Whole sign-off and own checks).
+the top, section Whole sign-off and own checks), and so did that of release
+1.1's ECO build (``top-eco-5`` over ``lp-eco-4``, ``make scan-flush-eco``).
 
 Gate-level simulation
 ---------------------
@@ -194,7 +196,12 @@ lp-4       lane_pair   frozen  16 of 16  910 s   SIGNOFF PASS
 top-l      driggs_tsc  frozen  16 of 16  207 s   SIGNOFF PASS
 lp-eco-1   lane_pair   ECO     16 of 16  883 s   SIGNOFF PASS
 top-eco-1  driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
+lp-eco-4   lane_pair   ECO     16 of 16  955 s   SIGNOFF OPEN
+top-eco-5  driggs_tsc  ECO     16 of 16  200 s   SIGNOFF OPEN
 =========  ==========  ======  ========  ======  =============
+
+The runs of release 1.1's ECO build are SIGNOFF OPEN only on the
+partition's power goal (README, open items).
 
 It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 ``top-k``.
@@ -216,10 +223,12 @@ Check       Sign-off runs         Setup, slow      Hold, fast      Result
 flat-1      lp-3, top-k           +0.030 ns        -0.082 ns       fail
 flat-2      lp-4, top-l           +0.183 ns        +0.024 ns       pass
 ECO         lp-eco-1, top-eco-1   +0.041 ns        +0.103 ns       pass
+ECO 1.1     lp-eco-4, top-eco-5   +0.059 ns        +0.112 ns       pass
 ==========  ====================  ===============  ==============  ======
 
 The hold miss of ``flat-1`` came from a later revision of the standard
 cells' Liberty, which the check read at the time (record of the boundary
 timing and the lane capture). The ECO's flat timing is in the record of the
-late kit update on the top. Both passing checks ran again as steps of the
-clean ``make signoff`` run and passed.
+late kit update on the top, that of release 1.1 in the run record of the
+late-kit recovery. Each passing check ran again as a step of a clean
+``make signoff`` run and passed.
