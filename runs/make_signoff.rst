@@ -1,8 +1,56 @@
 make signoff from a clean checkout
 ==================================
 
-Release 1.1
------------
+Release 1.1, second run (ECO tries 10 and 11)
+---------------------------------------------
+
+After the ECO's clock-slew bound and its few-cell later rounds (commits
+d5a108f and b4ed6c9), ``make signoff`` ran again in a fresh clone at commit
+d2590ff, with an empty ``build/`` and ``SIGNOFF_JOBS=10``, from 00:34 to
+02:41 UTC on 2026-12-25. Every step, in order::
+
+   PASS build_lane_pair (84 s)
+   PASS build_driggs_tsc (69 s)
+   PASS signoff_lane_pair (1502 s)
+   PASS signoff_driggs_tsc (1695 s)
+   PASS flat_timing (32 s)
+   PASS scan_flush (12 s)
+   PASS xcheck_routed (8 s)
+   PASS floorplan (3 s)
+   PASS em (18 s)
+   PASS eco_build (253 s)
+   PENDING eco_signoff_lane_pair (1649 s)
+   PENDING eco_signoff_driggs_tsc (1653 s)
+   PASS eco_check (3 s)
+   PASS eco_flat_timing (30 s)
+   PASS eco_scan_flush (12 s)
+   PASS eco_em (27 s)
+   PASS handoff (298 s)
+   PASS handoff_check (249 s)
+   16 passed, 2 pending, 0 failed
+
+The verdicts of the four whole sign-off runs, each with the record check
+against runs/signoff.csv::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lane_pair_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN driggs_tsc_eco (not signed off): 31 passed; open: levels; not applicable: rebuilt, faults
+
+The partition's ECO is open on its power goal alone (40.272 mW against
+40.00 mW, on signoff/pending), the top's ECO only through its levels check;
+the top's area and power goals pass (213,638 um2, 180.69 mW). The record
+check compared both ECO runs with the figures of ``lp-eco-4`` and
+``top-eco-5``. The rebuilt frozen DEFs have the SHA-256 of ``lp-4`` and
+``top-l`` (704c4ef1... and 88cde9cf...), and the ECO's final DEFs equal
+those of ``lp-eco-4`` (47e1f6a5...) and ``top-eco-5`` (21cbf8e7...). Flat
+timing of the ECO build gave setup +0.059 ns and hold +0.112 ns; the
+electromigration check 0.0799 (partition) and 0.1441 (top) on Metal1. The
+later commits change comments and documents only: the ECO rebuilt from
+commit 9ed82c0 gave the same two DEFs.
+
+Release 1.1, first run
+----------------------
 
 ``make signoff`` ran once in a fresh clone at commit c4d4ec2, with an empty
 ``build/`` and ``SIGNOFF_JOBS=10``, from 20:47 to 23:05 UTC on 2026-12-24.
