@@ -881,6 +881,82 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# MIRRORED CELLS
+# The IR analysis models each rail as a chain of nodes, and where the
+# supply stub of a cell faces that of its neighbour across the rail, a few
+# tenths of a micron apart, it can route the rail's current through a node
+# inside the narrower stub, where the electromigration check judges it
+# (make em-check-eco; run record of the late-kit recovery). ECO_MIRROR names
+# cells of the ECO's own that are mirrored in their rows, on the same sites,
+# once the rounds end, so that their stubs no longer face the neighbour's.
+# Their nets are routed again and the timing read again. A name that the
+# database lacks, or a cell of the frozen layout, stops the ECO.
+set mirror [expr {[info exists ::env(ECO_MIRROR)] ? $::env(ECO_MIRROR) : ""}]
+if {[llength $mirror]} {
+  global_route -start_incremental
+  set mirrored {}
+  foreach name $mirror {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $start_cells $name]} {
+      error "ECO_MIRROR: $name is not a cell that the ECO added"
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    if {![dict exists {R0 MY MY R0 MX R180 R180 MX} $orient]} {
+      error "ECO_MIRROR: $name has orientation $orient"
+    }
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+    $inst setLocation $x $y
+    lappend mirrored $inst
+  }
+  check_placement -verbose
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $mirror} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+        break
+      }
+    }
+  }
+  figure mirror_cells [llength $mirrored]
+  figure mirror_nets_routed $touched
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  for {set pass 1} {$pass <= 5 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  }
+  set file [open $out/route_drc.rpt]
+  figure mirror_route_violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+
+  extract $updated_rules eco 1
+  read_extraction eco
+  set now [read_references]
+  if {$now ne $references} {
+    set references $now
+    load_constraints $references 1
+  }
+  set worst [report_timing_figures mirror]
+  lassign [slow_clock_drivers] clock_pins_over drivers
+  figure mirror_clock_pin_slew_worst_after_ns [format %.4f $clock_slew_worst]
+  if {$port_skew_bound > 0} {
+    lassign [late_port_registers $port_skew_bound] late_after - worst_late
+    figure mirror_port_register_latest_after_ns [format %.4f $worst_late]
+  }
+  set register_hold [worst_register_hold]
+  figure mirror_register_hold_ns [format %.3f $register_hold]
+  set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target
+                 && $register_hold >= $flat_hold_target}]
+}
 figure timing [expr {$met ? "met" : "missed"}]
 figure clock_pins_over $clock_pins_over
 figure antenna_violations [check_antennas]
