@@ -81,7 +81,12 @@ ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
 # at lp-eco-3), so its bound is 64.0 ps.
 ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08 ECO_TRIM_HOLD=1 ECO_FLAT_HOLD_TARGET=0.103
 ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 ECO_CLOCK_SLEW=0.064 $(ECO_RECOVERY)
-ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 ECO_PORT_SKEW=0.47 $(ECO_RECOVERY)
+# At the top, the hold buffer hold8756 (fbus_in[75] path) sat with its
+# supply stub 0.1 um from that of the register u_frame_bus.west_data[76]
+# across the rail, and the IR analysis then put the rail's 51.9 uA through
+# the register's 0.26 um stub (top EM ratio 0.144 at top-eco-5): the ECO
+# mirrors it on its sites (ECO_MIRROR).
+ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 ECO_PORT_SKEW=0.47 ECO_MIRROR=hold8756 $(ECO_RECOVERY)
 
 # Variables of flow.mk, which make reads after this file, are expanded in
 # the recipes only ($$ below).
