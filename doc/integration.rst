@@ -79,7 +79,7 @@ Points to note when reading the views:
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
 (SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-4``
-and ``top-eco-5`` of release 1.1, which pass every check but the
+and ``top-eco-6`` of release 1.1, which pass every check but the
 partition's power goal (SIGNOFF OPEN at both levels; README, open items).
 
 Clocks
@@ -98,18 +98,22 @@ apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean a
 The mean clock arrival at the registers is the edge that the chip's own
 registers on these interfaces must be balanced to. From the frozen runs
 (``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-4``,
-``top-eco-5``):
+``top-eco-6``):
 
 ==============  ==================  ==================  ===================
 Corner          core_clk, top       apb_clk, top        core_clk, partition
 ==============  ==================  ==================  ===================
-slow            3.77 / 3.87 ns      0.57 / 0.58 ns      1.68 / 1.69 ns
-typ             2.35 / 2.40 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
+slow            3.77 / 3.85 ns      0.57 / 0.58 ns      1.68 / 1.69 ns
+typ             2.35 / 2.39 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
 fast            1.56 / 1.59 ns      0.24 / 0.25 ns      0.71 / 0.71 ns
 ==============  ==================  ==================  ===================
 
 The partition's figure counts from its own ``core_clk`` pin, which the top
-drives from its tree.
+drives from its tree. Each figure is sign-off's ``clock_arrival`` of the
+run, functional mode, rounded to 10 ps. (The notes of commit d2590ff gave
+3.87 and 2.40 ns for the ECO top at the slow and the typical corner, which
+sign-off did not report: ``top-eco-5`` and ``top-eco-6`` both read 3.853 and
+2.393 ns.)
 
 Lane inputs and the falling-edge stage
 --------------------------------------
@@ -127,7 +131,7 @@ duty cycle at the pin matters.
 We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the whole sign-off
 runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
-``top-eco-5``, with ``scripts/duty_cycle_room.py``. A high time that moves
+``top-eco-6``, with ``scripts/duty_cycle_room.py``. A high time that moves
 the falling edge by dt takes dt from one check of each path and gives it to
 the other, so each slack bounds the duty cycle on one side; a lower bound is
 rounded up and an upper bound down to 0.1%. The slacks change with each
@@ -135,7 +139,7 @@ layout of the top, so the table must be taken again from the sign-off run
 whose views are handed off. All worst slacks are at the slow corner.
 
 ============================================  =====  ===============  ===============
-Path                                          Check  Frozen (top-l)   ECO (top-eco-5)
+Path                                          Check  Frozen (top-l)   ECO (top-eco-6)
 ============================================  =====  ===============  ===============
 ``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.391 ns,
 falling                                              at least 4.6%    at least 4.8%
@@ -160,7 +164,7 @@ at 50% only.
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
 register on an early leaf has 0.183 ns of setup slack at the slow corner in
-the frozen top and 0.058 ns in the ECO top (``top-eco-5``), the worst of
+the frozen top and 0.058 ns in the ECO top (``top-eco-6``), the worst of
 each, so a chip timing run at a duty cycle above 52.4% (frozen) or 50.7%
 (ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
@@ -177,7 +181,7 @@ setup, and each output path loses s of setup and gains s of hold; an early
 pin does the reverse. For the lane inputs, the analog core's launch clock
 takes the place of the chip's registers. The room below is the least port
 slack of each kind over all three corners of the ECO top's whole sign-off
-run ``top-eco-5`` (written by ``scripts/clock_skew_room.py`` from its timing
+run ``top-eco-6`` (written by ``scripts/clock_skew_room.py`` from its timing
 tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
 derates kept:
 

@@ -63,7 +63,7 @@ lane_pair   28 of 30              18 of 20              100%       100%
 ==========  ====================  ====================  =========  ==========
 
 The whole runs of the ECO build, ``lp-eco-1`` and ``top-eco-1`` (release
-1.0) and ``lp-eco-4`` and ``top-eco-5`` (release 1.1), gave the same
+1.0) and ``lp-eco-4``, ``top-eco-5`` and ``top-eco-6`` (release 1.1), gave the same
 figures.
 
 One coverage exclusion is made: the notch's two saturation arms. The held
@@ -179,7 +179,8 @@ chains 4 to 6. A third ended chain 5 on a falling-edge flop.
 The scan flush of the ECO build (``top-eco-1`` over ``lp-eco-1``) also
 passed, every chain of both levels with every bit right (Late kit update on
 the top, section Whole sign-off and own checks), and so did that of release
-1.1's ECO build (``top-eco-5`` over ``lp-eco-4``, ``make scan-flush-eco``).
+1.1's ECO build (``top-eco-5`` and ``top-eco-6``, each over ``lp-eco-4``,
+``make scan-flush-eco``).
 
 Gate-level simulation
 ---------------------
@@ -198,6 +199,7 @@ lp-eco-1   lane_pair   ECO     16 of 16  883 s   SIGNOFF PASS
 top-eco-1  driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
 lp-eco-4   lane_pair   ECO     16 of 16  955 s   SIGNOFF OPEN
 top-eco-5  driggs_tsc  ECO     16 of 16  200 s   SIGNOFF OPEN
+top-eco-6  driggs_tsc  ECO     16 of 16  161 s   SIGNOFF OPEN
 =========  ==========  ======  ========  ======  =============
 
 The runs of release 1.1's ECO build are SIGNOFF OPEN only on the
@@ -205,8 +207,10 @@ partition's power goal (README, open items).
 
 It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 ``top-k``.
-The one run of ``make signoff`` from a clean checkout repeated all four
-whole runs, and each ended in SIGNOFF PASS (record of make signoff from a
+Each run of ``make signoff`` from a clean checkout repeated all four whole
+runs, gatesim included: for release 1.0 each ended in SIGNOFF PASS, for
+release 1.1 the frozen ones in SIGNOFF PASS and the ECO ones in SIGNOFF
+OPEN on the partition's power goal alone (record of make signoff from a
 clean checkout).
 
 Flat timing
@@ -224,6 +228,7 @@ flat-1      lp-3, top-k           +0.030 ns        -0.082 ns       fail
 flat-2      lp-4, top-l           +0.183 ns        +0.024 ns       pass
 ECO         lp-eco-1, top-eco-1   +0.041 ns        +0.103 ns       pass
 ECO 1.1     lp-eco-4, top-eco-5   +0.059 ns        +0.112 ns       pass
+ECO 1.1     lp-eco-4, top-eco-6   +0.059 ns        +0.112 ns       pass
 ==========  ====================  ===============  ==============  ======
 
 The hold miss of ``flat-1`` came from a later revision of the standard

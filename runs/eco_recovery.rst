@@ -1,4 +1,4 @@
-Area and power recovery of the late-kit build (lp-eco-4, top-eco-5)
+Area and power recovery of the late-kit build (lp-eco-4, top-eco-6)
 ====================================================================
 
 The first ECO build (lp-eco-1, top-eco-1) signed off at both levels but grew
@@ -12,7 +12,7 @@ Where the first ECO's cells went
 --------------------------------
 
 Cells by type, on the frozen databases, the first ECO (try 0), try 5,
-try 9 and the release (try 11), counted in the final netlists::
+try 9 and try 11, counted in the final netlists::
 
    partition               frozen   lp-eco-1   lp-eco-2   lp-eco-3   lp-eco-4
    sg13g2_inv_1             4,741          0          0          0          0
@@ -34,7 +34,8 @@ try 9 and the release (try 11), counted in the final netlists::
    sg13g2_dlygate4sd*_1       796          0          0          0          0
    cell area (um2)        210,757    242,814    215,600    214,139    213,638
 
-(A dash: not counted then.)
+(A dash: not counted then. The release's top, ``top-eco-6`` of try 12, has
+the cells of ``top-eco-5``, one of them mirrored.)
 
 In the partition nearly all of the growth was the drive-1 cells taking their
 drive-2 twins (+14,174 um2); the first ECO added only 127 cells. In the top it
@@ -162,6 +163,7 @@ Try   Change                                          Level      Area um2  Power
 10    9, partition clock-pin slew bound of 64.0 ps    partition  666,544 c  -        0.265    0.079
 11    10, later rounds repair setup with few cells    partition  664,148   40.272 s  0.243 s  0.079 s
 11                                                    top        213,638   180.69 s  0.058 s  0.091 s
+12    11, one hold buffer of the top mirrored         top        213,638   180.69 s  0.058 s  0.091 s
 ====  ==============================================  =========  ========  ========  =======  =======
 
 (e: our estimate; the top's power adds four times the partition's. c: our
@@ -252,10 +254,13 @@ less. Its worst setup, +0.058 ns, is the same scan hop
 try 9's and 17 ps over the first ECO's; its port skew is 0.487 ns
 (``u_loop_estimator.lane_amplitude[14]``, slow corner).
 
-Try 11 is the release. Its scripts are those of commits d5a108f and
-b4ed6c9; its whole sign-off runs with ``--record`` are ``lp-eco-4`` and
-``top-eco-5``, and a ``make signoff`` from a clean checkout repeated them
-(``runs/make_signoff.rst``).
+Try 11 was the second release build. Its scripts are those of commits
+d5a108f and b4ed6c9; its whole sign-off runs with ``--record`` are
+``lp-eco-4`` and ``top-eco-5``, and a ``make signoff`` from a clean checkout
+repeated them (``runs/make_signoff.rst``). Try 12 (commits 53ffc53 and
+834c9fb) changes one cell of the top and is the release: its partition is
+try 11's, bit for bit, and its top's whole sign-off run is ``top-eco-6``
+(What ended worse, below).
 
 The partition's power goal
 --------------------------
@@ -310,22 +315,71 @@ The partition's clock-pin slew, 64.90 ps in try 9 (64.18 ps in the first
 ECO build, measured by rebuilding commit 3825c30 and running ``signoff run
 --only clocks`` on it), is mended by tries 10 and 11 (above).
 
-The top's worst electromigration ratio (``make em-check-eco``) is 0.144 on
-Metal1 at (164.47, 67.65) um, in the supply pin of
+Try 11 left the top's worst electromigration ratio (``make em-check-eco``)
+at 0.144 on Metal1 at (164.47, 67.65) um, in the supply pin of
 ``u_frame_bus.west_data[76]``, judged at that pin's 0.26 um width (0.36 mA);
 it was 0.141 there in try 9. We traced it in the current map of sign-off's
-IR run. The analysis joins each cell's supply to a node of the grid and
-injects the currents of the cells it assigns to a node there. At this point
-it injects 51.9 uA (try 9: 50.6 uA), where the register's own power is
-15.7 uW, about 13 uA; the row from that node to the rail carries it. In
-the frozen layout the same lump, 50.3 uA, sits on the rail node 0.1 um
-away, (164.37, 68.04), and is judged at the rail's 0.44 um (ratio 0.114).
-What moved the node is the ECO's hold buffer ``hold8756`` on the frame bus
-input ``fbus_in`` path, placed against the register (x 162.72 to
-164.64 um), whose supply pin overlaps the rail there. The current at this
-place thus differs from the frozen layout's by 3%, and the figure rises
-because the analysis now puts the node inside the narrow pin. The check
-judges a row from a pin into a wire at the narrower shape, and we did not
-change that rule. The next worst row of try 11 is 0.120, on a rail (frozen
-0.121, first ECO 0.129). The limit is 1. This figure stays worse than in
-the first ECO build and is open in the README.
+IR run. The analysis models the rail as a chain of nodes, which also passes
+through nodes in the supply pins of the cells that meet it. At this point
+the chain left the rail between x 164.21 and 164.63 um and ran through a
+node inside the register's pin, 0.39 um below the rail's centre line, and
+the row from that node back to the rail carried 51.9 uA (try 9: 50.6 uA),
+the same current as the rail row after it (x 164.63 to 166.10 um). The check
+judged that row at the pin's width. The register's own power is 15.7 uW,
+about 13 uA. In the frozen layout the chain stays on the rail there, and the
+rail rows carry 50.3 uA, judged at the rail's 0.44 um (ratio 0.114). What
+changed the chain was the ECO's hold buffer ``hold8756`` on the frame bus
+input ``fbus_in[75]`` path, placed in the row above (x 162.72 to 164.64 um):
+its supply pin's stub, at x 164.37 um, faced the register's, at x 164.47 um,
+across the rail. The current at this place differs from the frozen layout's
+by 3%; the figure rose because the analysis put the rail's current into the
+narrow pin. The check judges a row from a pin into a wire at the narrower
+shape, and we did not change that rule.
+
+Try 12 mirrors ``hold8756`` on its own sites (orientation S for FS), which
+puts its stub on the cell's other side, at x 163.48 um, and routes its two
+nets again (``ECO_MIRROR`` in ``eco/eco.tcl``, set for the top in the tools'
+make include). Before the change to the ECO we tried it on the sign-off
+database of try 11 alone: the IR analysis run again on the mirrored cell
+gave 0.1215, on the rail. The ECO then changed that cell and the routes of
+``net5066`` and ``net8214`` and nothing else in the top's DEF; its own
+timing read every scene as try 11 did, to the picosecond. The physical
+current in the register's pin is the same either way: the change is to the
+layout that the analysis models, and the figure now judges the rail's
+current at the rail's width, as in the frozen layout.
+
+Its whole sign-off run ``top-eco-6`` (commit 834c9fb, with ``--record``) gave
+SIGNOFF OPEN, open only through its levels check, as try 11, with every
+figure that sign-off records equal to ``top-eco-5``'s (``runs/signoff.csv``
+unchanged): 213,638 um2, 180.69 mW, setup +0.058 ns, hold +0.091 ns, port
+skew 0.4867 ns, clock-pin slew 100.92 ps, IR drop 0.048% (the wire length is
+1.9 um shorter, and the power 0.03 uW less). Flat timing gave
++0.059 ns and +0.112 ns, and the scan flush passed. The electromigration
+check gave 0.1215 at the top (53.46 uA on the 0.44 um rail at (164.71,
+68.04) um, beside the same register) and 0.0799 in the partition.
+
+The first try of ``top-eco-6`` was stopped after an hour. Rebuilding the
+ECO had written the partition's GDS again, the same but for its date
+stamps (1,224 bytes), so sign-off found no earlier partition run that had
+passed drc and lvs on that file, and checked the partition's layout inside
+the top's: each of the top's extra rule sets then ran five to ten times longer than
+in ``top-eco-5``. The partition's whole run was made again on the new GDS
+first (without ``--record``; its record check compared all 18 figures with
+``lp-eco-4``'s and passed), and the top's run after it. ``make signoff``
+runs them in that order.
+
+Against the first ECO, try 12 gives:
+
+==============================  ===============  ===============  ==========
+Figure                          First ECO        Try 12           Worse?
+==============================  ===============  ===============  ==========
+partition setup, hold (ns)      +0.233, +0.068   +0.243, +0.079   no
+top setup, hold (ns)            +0.041, +0.074   +0.058, +0.091   no
+flat setup, hold (ns)           +0.041, +0.103   +0.059, +0.112   no
+top port skew (ns)              0.4995           0.487            no
+partition clock-pin slew (ps)   64.18            61.47            no
+top clock-pin slew (ps)         101.1            100.92           no
+static IR drop, partition, top  0.033%, 0.051%   0.0325%, 0.048%  no
+electromigration, partition     0.080            0.080            no
+electromigration, top           0.129            0.1215           no
+==============================  ===============  ===============  ==========

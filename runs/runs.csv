@@ -51,3 +51,4 @@ top-eco-3,driggs_tsc,sign-off,0.000,0.000,0.086,-,0,214123,12591,7324371
 top-eco-4,driggs_tsc,sign-off,0.000,0.000,0.086,-,0,214139,12592,c4d4ec2
 lp-eco-4,lane_pair,sign-off,0.000,0.000,0.079,-,0,664148,50612,b4ed6c9
 top-eco-5,driggs_tsc,sign-off,0.000,0.000,0.091,-,0,213638,12539,b4ed6c9
+top-eco-6,driggs_tsc,sign-off,0.000,0.000,0.091,-,0,213638,12539,834c9fb
