@@ -1,6 +1,51 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.1, third run (ECO try 12)
+-----------------------------------
+
+After the ECO's mirrored hold buffer at the top (commits 53ffc53 and
+834c9fb), ``make signoff`` ran again in a fresh clone at commit 834c9fb,
+with an empty ``build/`` and ``SIGNOFF_JOBS=10``, from 05:40 to 07:37 UTC
+on 2026-12-25. Every step, in order::
+
+   PASS build_lane_pair (97 s)
+   PASS build_driggs_tsc (84 s)
+   PASS signoff_lane_pair (1622 s)
+   PASS signoff_driggs_tsc (1458 s)
+   PASS flat_timing (27 s)
+   PASS scan_flush (10 s)
+   PASS xcheck_routed (6 s)
+   PASS floorplan (2 s)
+   PASS em (16 s)
+   PASS eco_build (241 s)
+   PENDING eco_signoff_lane_pair (1486 s)
+   PENDING eco_signoff_driggs_tsc (1479 s)
+   PASS eco_check (3 s)
+   PASS eco_flat_timing (23 s)
+   PASS eco_scan_flush (9 s)
+   PASS eco_em (15 s)
+   PASS handoff (242 s)
+   PASS handoff_check (173 s)
+   16 passed, 2 pending, 0 failed
+
+The verdicts of the four whole sign-off runs, each with the record check
+against runs/signoff.csv (passed at all four levels)::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lane_pair_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN driggs_tsc_eco (not signed off): 31 passed; open: levels; not applicable: rebuilt, faults
+
+The partition's ECO is open on its power goal alone (40.272 mW against
+40.00 mW, on signoff/pending), the top's ECO only through its levels check.
+The rebuilt frozen DEFs have the SHA-256 of ``lp-4`` and ``top-l``
+(704c4ef1... and 88cde9cf...); the ECO's final DEFs equal those of
+``lp-eco-4`` (47e1f6a5...) and ``top-eco-6`` (3fa7f1dc...). Flat timing of
+the ECO build gave setup +0.059 ns and hold +0.112 ns; the electromigration
+check 0.0799 (partition) and 0.1215 (top) on Metal1, the top's no longer
+worse than the first ECO's 0.129. Later commits change documents only.
+
 Release 1.1, second run (ECO tries 10 and 11)
 ---------------------------------------------
 
