@@ -1,3 +1,6 @@
+# Layout settings of the ECO
+include eco/settings.mk
+
 # Steps that name a tool are in the includes under tools/.
 include $(sort $(wildcard tools/*.mk))
 
@@ -51,7 +54,7 @@ signoff:
 .PHONY: flat-timing-eco scan-flush-eco em-check-eco
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_PAIR_OUT=build/signoff/lane_pair_eco \
-	  FLAT_TOP_OUT=build/signoff/driggs_tsc_eco FLAT_DIR=build/flat_eco
+	  FLAT_TOP_OUT=build/signoff/driggs_tsc_eco FLAT_DIR=build/flat_eco FLAT_LIBERTY=$(ECO_LIBERTY)
 
 scan-flush-eco:
 	$(MAKE) --no-print-directory scan-flush-lane_pair scan-flush-driggs_tsc SCAN_DIR=build/scan_eco \

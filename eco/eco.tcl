@@ -239,10 +239,10 @@ global_route -start_incremental
 # Slew, capacitance and fanout first, then setup and hold in every scene, on
 # the extracted wires and with the updated kit's values for the nets that
 # the repair changes. No logic is rebuilt, so the netlist stays a sized and
-# buffered copy of the frozen one. Each level must end with at least the
-# slack of its first ECO's sign-off (ECO_SETUP_TARGET, ECO_HOLD_TARGET). The
-# margins add the most that this timing was seen to read better than
-# sign-off's on the same layout, 5 ps, rounded up to 10 ps.
+# buffered copy of the frozen one. Each level must end with the slack of
+# ECO_SETUP_TARGET and ECO_HOLD_TARGET in every scene. The margins add the
+# most that this timing was seen to read better than sign-off's on the same
+# layout, 5 ps, rounded up to 10 ps.
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_margin [expr {$setup_target + 0.01}]
@@ -625,6 +625,83 @@ set port_skew_strengthened {}
 set port_skew_bound [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0}]
 set port_cells [expr {$port_skew_bound > 0 ? [port_registers] : {}}]
 
+# DIRECT PATHS
+# Where a register drives the pin of a register that misses setup with no
+# cell between them, as on the scan path from a falling-edge lane flop to
+# the early input register after it, repair has nothing to size. The
+# drive-2 buffers and inverters of the launch clock's own branch, below the
+# point where it leaves the capture clock's path, take the next stronger
+# cell, once. The kit's Liberty gives each input pin a range of capacitance
+# from revision 0.1.4 on, and a late path sees its upper end, which slows a
+# branch of weak stages most.
+proc clock_cells {pin} {
+  set cells {}
+  set iterm [$::block findITerm $pin]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      break
+    }
+    lappend cells [$inst getName]
+    set iterm [input_iterm $inst]
+  }
+  return $cells
+}
+proc register_clock_pin {cell} {
+  if {[string match {RM_*} [get_property $cell ref_name]] || [get_property $cell ref_name] eq "lane_pair"} {
+    return ""
+  }
+  set pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  expr {[llength $pins] == 1 ? [get_full_name $pins] : ""}
+}
+proc direct_path_drivers {target} {
+  set missed 0
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -scenes $::scenes -group_path_count 10000 \
+                  -endpoint_path_count 1 -slack_max $target] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $end direction] ne "input" || [catch {get_cells -of_objects $start} start_cell]
+        || [llength $start_cell] != 1} {
+      continue
+    }
+    set end_cell [get_cells -of_objects $end]
+    set launch [register_clock_pin $start_cell]
+    set capture [register_clock_pin $end_cell]
+    if {$launch eq "" || $capture eq ""} {
+      continue
+    }
+    set sources [get_pins -quiet -of_objects [get_nets -of_objects $end] -filter "direction == output"]
+    if {[llength $sources] != 1 || [get_full_name [get_cells -of_objects $sources]] ne [get_full_name $start_cell]} {
+      continue
+    }
+    incr missed
+    set common [clock_cells $capture]
+    foreach name [clock_cells $launch] {
+      if {$name in $common} {
+        break
+      }
+      set master [[[$::block findInst $name] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_2$} $master] && ![dict exists $::port_skew_strengthened $name]} {
+        dict set drivers $name 1
+        dict set ::port_skew_strengthened $name 1
+      }
+    }
+  }
+  list $missed [dict keys $drivers]
+}
+
 proc strengthen {drivers} {
   foreach name $drivers {
     set master [[[$::block findInst $name] getMaster] getName]
@@ -656,11 +733,12 @@ proc changed_since {cells} {
 
 # HOLD BETWEEN REGISTERS
 # Flat timing across the hierarchy times only the paths between registers
-# (SRAMs included), and it must keep the first ECO's flat hold slack
-# (ECO_FLAT_HOLD_TARGET), which lies above the level's own hold target, set
-# by its port paths. Each endpoint between registers that misses it, with
-# the same 10 ps margin, gets one sg13g2_buf_2 in front of its pin in a
-# pass, while its setup slack keeps what the buffer can cost it.
+# (SRAMs included), and they keep ECO_FLAT_HOLD_TARGET of hold slack, which
+# lies above the level's own hold target, since hold inside a partition reads
+# a few picoseconds worse in flat timing than alone. Each endpoint between
+# registers that misses it, with the same 10 ps margin, gets one
+# sg13g2_buf_2 in front of its pin in a pass, while its setup slack keeps
+# what the buffer can cost it.
 set flat_hold_target [expr {[info exists ::env(ECO_FLAT_HOLD_TARGET)] ? $::env(ECO_FLAT_HOLD_TARGET) : 0}]
 set flat_hold_margin [expr {$flat_hold_target + 0.01}]
 proc register_hold_misses {margin} {
@@ -799,6 +877,10 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set port_skew_strengthened $cell 1
     }
   }
+  lassign [direct_path_drivers $setup_target] direct direct_drivers
+  figure round${round}_direct_paths_missed $direct
+  figure round${round}_direct_path_clock_cells [llength $direct_drivers]
+  set drivers [lsort -unique [concat $drivers $direct_drivers]]
   strengthen $drivers
 
   set changed [changed_since $round_cells]
@@ -882,81 +964,6 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# MIRRORED CELLS
-# The IR analysis models each rail as a chain of nodes, and where the
-# supply stub of a cell faces that of its neighbour across the rail, a few
-# tenths of a micron apart, it can route the rail's current through a node
-# inside the narrower stub, where the electromigration check judges it
-# (make em-check-eco; run record of the late-kit recovery). ECO_MIRROR names
-# cells of the ECO's own that are mirrored in their rows, on the same sites,
-# once the rounds end, so that their stubs no longer face the neighbour's.
-# Their nets are routed again and the timing read again. A name that the
-# database lacks, or a cell of the frozen layout, stops the ECO.
-set mirror [expr {[info exists ::env(ECO_MIRROR)] ? $::env(ECO_MIRROR) : ""}]
-if {[llength $mirror]} {
-  global_route -start_incremental
-  set mirrored {}
-  foreach name $mirror {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [dict exists $start_cells $name]} {
-      error "ECO_MIRROR: $name is not a cell that the ECO added"
-    }
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    if {![dict exists {R0 MY MY R0 MX R180 R180 MX} $orient]} {
-      error "ECO_MIRROR: $name has orientation $orient"
-    }
-    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-    $inst setLocation $x $y
-    lappend mirrored $inst
-  }
-  check_placement -verbose
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] in $mirror} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        incr touched
-        break
-      }
-    }
-  }
-  figure mirror_cells [llength $mirrored]
-  figure mirror_nets_routed $touched
-  global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -verbose 1
-  for {set pass 1} {$pass <= 5 && [check_antennas]} {incr pass} {
-    repair_antennas
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
-  }
-  set file [open $out/route_drc.rpt]
-  figure mirror_route_violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-
-  extract $updated_rules eco 1
-  read_extraction eco
-  set now [read_references]
-  if {$now ne $references} {
-    set references $now
-    load_constraints $references 1
-  }
-  set worst [report_timing_figures mirror]
-  lassign [slow_clock_drivers] clock_pins_over drivers
-  figure mirror_clock_pin_slew_worst_after_ns [format %.4f $clock_slew_worst]
-  if {$port_skew_bound > 0} {
-    lassign [late_port_registers $port_skew_bound] late_after - worst_late
-    figure mirror_port_register_latest_after_ns [format %.4f $worst_late]
-  }
-  set register_hold [worst_register_hold]
-  figure mirror_register_hold_ns [format %.3f $register_hold]
-  set met [expr {[dict get $worst setup] >= $setup_target && [dict get $worst hold] >= $hold_target
-                 && $register_hold >= $flat_hold_target}]
-}
 figure timing [expr {$met ? "met" : "missed"}]
 figure clock_pins_over $clock_pins_over
 figure antenna_violations [check_antennas]

@@ -3,9 +3,33 @@ set out $::env(KIT_OUT)
 file mkdir $out
 
 # LIBERTY
-foreach lib [lsort [glob $platform/lib/sg13g2_stdcell_*.lib]] {
+# The kit's own standard-cell Liberty, whose revision must be the one that
+# the ECO build is signed off on. The flow platform keeps an older copy.
+set liberty $::env(KIT_LIBERTY)
+set revision $::env(KIT_LIBERTY_REVISION)
+set libraries [lsort [glob -nocomplain $liberty/sg13g2_stdcell_*.lib]]
+if {![llength $libraries]} {
+  error "no standard-cell Liberty in $liberty"
+}
+set found {}
+foreach lib $libraries {
+  set file [open $lib]
+  set head [read $file 4000]
+  close $file
+  if {![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $head -> library_revision]
+      || ![regexp {date\s*:\s*"\$Date:\s*([^$]+?)\s*\$"} $head -> library_date]} {
+    error "$lib gives no revision or date"
+  }
+  if {$library_revision ne $revision} {
+    error "$lib is revision $library_revision, not $revision"
+  }
+  lappend found [format "%s revision %s, %s" $lib $library_revision $library_date]
   read_liberty $lib
 }
+set file [open $out/liberty.txt w]
+puts $file [join $found "\n"]
+close $file
+puts [join $found "\n"]
 
 proc output_pin {cell} {
   foreach pin [get_lib_pins -of_objects $cell] {

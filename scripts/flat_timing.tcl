@@ -3,7 +3,7 @@
 # and extracted parasitics), links the top with every partition flat, and
 # times one mode at one corner. Exits non-zero on a negative slack or a
 # missing input.
-foreach name {PAIR_OUT TOP_OUT MODE CORNER SDC REPORT} {
+foreach name {PAIR_OUT TOP_OUT MODE CORNER SDC REPORT STDCELL_LIBERTY} {
   if {![info exists ::env($name)]} {
     puts "FAIL setup: $name is not set"
     exit 2
@@ -16,7 +16,7 @@ set mode $::env(MODE)
 set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 set sram_corner [string map {m40C m55C} $corner]
 
-set inputs [list $pair/layout/final.v $top/layout/final.v $pair/parasitics/$corner.spef $top/parasitics/$corner.spef]
+set inputs [list $::env(STDCELL_LIBERTY)/sg13g2_stdcell_$corner.lib $pair/layout/final.v $top/layout/final.v $pair/parasitics/$corner.spef $top/parasitics/$corner.spef]
 foreach file $inputs {
   if {![file exists $file]} {
     puts "FAIL setup: no $file"
@@ -25,9 +25,10 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-# The standard cells come from the flow platform's Liberty, as in the flow and
-# in sign-off: the kit's libs.ref holds a later revision of the same views.
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
+# The standard cells come from the folder that the build was signed off on:
+# the flow platform's Liberty for the frozen build, the kit's own later
+# revision for the ECO build.
+read_liberty $::env(STDCELL_LIBERTY)/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

@@ -35,20 +35,25 @@ value = "cells_moved - cells_resized"
 max = 0
 
 # CORNERS
-# The updated kit's extraction rules. Sign-off reads the kit's own rules with
-# 12% more capacitance at the slow corner and 12% less at the fast one, and
-# make eco-kit writes the updated rules at that spread.
+# The updated kit's extraction rules and the kit's current standard-cell
+# Liberty, revision 0.1.4 (release 1.2). Sign-off reads the kit's own rules
+# with 12% more capacitance at the slow corner and 12% less at the fast one,
+# and make eco-kit writes the updated rules at that spread. The frozen build
+# stays on the flow platform's Liberty, revision 0.1.3, as released.
 [[corner]]
 name = "slow_1p08V_125C"
 rcx = "build/eco/kit/rcx_patterns_max.rules"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 [[corner]]
 name = "typ_1p20V_25C"
 rcx = "build/eco/kit/rcx_patterns.rules"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 rcx = "build/eco/kit/rcx_patterns_min.rules"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[mode]]
 name = "func"
