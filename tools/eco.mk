@@ -20,7 +20,15 @@ eco_results = $(CURDIR)/$(call eco_dir,$(1))/pnr/results/$(PNR_PLATFORM)/$(1)/ec
 eco_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call eco_dir,$(1))/pnr FLOW_VARIANT=eco \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) PNR_LEVEL_TCL=$(PNR_LEVEL_TCL_$(1)) \
-  SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) $(ECO_MAKE_ARGS_$(1))
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) $(call eco_liberty,$(1)) $(ECO_MAKE_ARGS_$(1))
+
+# Each corner's Liberty in place of the flow platform's: the kit's standard
+# cells, the level's SRAM and, at the top, the partition's ECO view.
+eco_corner_files = $(ECO_LIBERTY)/sg13g2_stdcell_$(2).lib $(ECO_SRAM_LIBERTY)/$(ECO_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib \
+  $(if $(filter driggs_tsc,$(1)),$(CURDIR)/$(call eco_dir,lane_pair)/views/lane_pair_$(word 1,$(subst _, ,$(2))).lib)
+eco_liberty = SLOW_LIB_FILES="$(call eco_corner_files,$(1),slow_1p08V_125C)" \
+  TYP_LIB_FILES="$(call eco_corner_files,$(1),typ_1p20V_25C)" \
+  FAST_LIB_FILES="$(call eco_corner_files,$(1),fast_1p32V_m40C)"
 
 # $(1) the hash file, $(2) the inputs. The file is rewritten only when the
 # hash changes, so the targets behind it follow content, not dates.
@@ -31,15 +39,15 @@ define eco_sum
 endef
 
 # KIT
-ECO_KIT_INPUTS = eco/kit.tcl $(sort $(wildcard $(ECO_PLATFORM)/lib/sg13g2_stdcell_*.lib)) \
+ECO_KIT_INPUTS = eco/kit.tcl eco/settings.mk $(sort $(wildcard $(ECO_LIBERTY)/sg13g2_stdcell_*.lib)) \
   $(ECO_PLATFORM)/setRC.tcl $(ECO_PLATFORM)/rcx_patterns.rules $(ECO_PLATFORM)/lef/sg13g2_tech.lef
-ECO_KIT_FILES  = $(addprefix $(ECO_KIT)/,banned.txt setRC.tcl rcx_patterns.rules rcx_patterns_max.rules rcx_patterns_min.rules)
+ECO_KIT_FILES  = $(addprefix $(ECO_KIT)/,banned.txt liberty.txt setRC.tcl rcx_patterns.rules rcx_patterns_max.rules rcx_patterns_min.rules)
 
 $(ECO_KIT)/inputs.sha256: FORCE
 	$(call eco_sum,$@,$(ECO_KIT_INPUTS))
 
 $(ECO_KIT)/banned.txt: $(ECO_KIT)/inputs.sha256
-	KIT_PLATFORM=$(ECO_PLATFORM) KIT_OUT=$(ECO_KIT) \
+	KIT_PLATFORM=$(ECO_PLATFORM) KIT_LIBERTY=$(ECO_LIBERTY) KIT_LIBERTY_REVISION=$(ECO_LIBERTY_REVISION) KIT_OUT=$(ECO_KIT) \
 	  laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) eco/kit.tcl > $(ECO_KIT)/kit.log 2>&1 \
 	  || { rm -f $@; tail -20 $(ECO_KIT)/kit.log; exit 1; }
 	@grep -v "^read \|^generated-by\|STA-9719\|ODB-0227" $(ECO_KIT)/kit.log
@@ -64,35 +72,14 @@ ECO_SRAM_GDS_driggs_tsc  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IH
 ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
   ADDITIONAL_GDS="$(ECO_SRAM_GDS_driggs_tsc) $(CURDIR)/$(call eco_dir,lane_pair)/final.gds"
 
-# SLACK TARGETS AND RECOVERY
-# No level may end with less slack than in the first ECO's sign-off (lp-eco-1
-# and top-eco-1), in ns. A banned buffer is removed where its paths keep
-# 0.15 ns of setup and 0.08 ns of hold beyond the margins, about what a
-# weakest buffer's delay is at the slow and the fast corner. The same holds
-# for a hold buffer of the ECO's own that the extracted wires show to be
-# more than a path needs (ECO_TRIM_HOLD). Paths between registers keep the
-# first ECO's flat hold slack, 0.103 ns (ECO_FLAT_HOLD_TARGET). The top's
-# registers on port paths stay within 0.47 ns of the reference's clock
-# arrival in the ECO's timing (ECO_PORT_SKEW): sign-off's bound is 0.5 ns,
-# and sign-off read the latest of them 19 ps later than the ECO did. The
-# partition's register clock pins keep the first ECO's worst slew at the
-# typical corner, 64.18 ps (ECO_CLOCK_SLEW): the ECO's own extraction read
-# the worst pin 0.1 ps above sign-off (65.0 against 64.90 ps on the same pin
-# at lp-eco-3), so its bound is 64.0 ps.
-ECO_RECOVERY           = ECO_RECOVER=1 ECO_REMOVAL_SETUP=0.15 ECO_REMOVAL_HOLD=0.08 ECO_TRIM_HOLD=1 ECO_FLAT_HOLD_TARGET=0.103
-ECO_TARGETS_lane_pair  = ECO_SETUP_TARGET=0.233 ECO_HOLD_TARGET=0.068 ECO_CLOCK_SLEW=0.064 $(ECO_RECOVERY)
-# At the top, the hold buffer hold8756 (fbus_in[75] path) sat with its
-# supply stub 0.1 um from that of the register u_frame_bus.west_data[76]
-# across the rail, and the IR analysis then put the rail's 51.9 uA through
-# the register's 0.26 um stub (top EM ratio 0.144 at top-eco-5): the ECO
-# mirrors it on its sites (ECO_MIRROR).
-ECO_TARGETS_driggs_tsc = ECO_SETUP_TARGET=0.041 ECO_HOLD_TARGET=0.074 ECO_PORT_SKEW=0.47 ECO_MIRROR=hold8756 $(ECO_RECOVERY)
+# The layout's settings of the ECO (slack targets, recovery, the kit's
+# Liberty) stand in eco/settings.mk, which the Makefile reads first.
 
 # Variables of flow.mk, which make reads after this file, are expanded in
 # the recipes only ($$ below).
 define eco_level
 $(call eco_dir,$(1))/inputs.sha256: FORCE
-	$$(call eco_sum,$$@,$$(ECO_INPUTS_$(1)) $$(ECO_SCRIPTS) $$(ECO_KIT_FILES) tools/eco.mk)
+	$$(call eco_sum,$$@,$$(ECO_INPUTS_$(1)) $$(ECO_SCRIPTS) $$(ECO_KIT_FILES) tools/eco.mk eco/settings.mk)
 
 $(call eco_dir,$(1))/final.def: $(call eco_dir,$(1))/inputs.sha256 $(ECO_KIT)/banned.txt
 	rm -rf $(call eco_dir,$(1))/pnr $(call eco_dir,$(1))/reports $(call eco_dir,$(1))/final.*
@@ -126,7 +113,7 @@ ECO_RULES_typ  = rcx_patterns.rules
 ECO_RULES_fast = rcx_patterns_min.rules
 
 $(ECO_VIEWS)/inputs.sha256: FORCE
-	$(call eco_sum,$@,$(call eco_dir,lane_pair)/final.def flow/scripts/partition_views.tcl tools/eco.mk $(ECO_KIT_FILES))
+	$(call eco_sum,$@,$(call eco_dir,lane_pair)/final.def flow/scripts/partition_views.tcl tools/eco.mk eco/settings.mk $(ECO_KIT_FILES))
 
 $(ECO_VIEWS)/lane_pair.lef: $(ECO_VIEWS)/inputs.sha256 $(call eco_dir,lane_pair)/final.def
 	rm -f $(ECO_VIEWS)/lane_pair*
@@ -187,3 +174,35 @@ eco-check: $(ECO_KIT)/banned.txt
 	  || { echo "FAIL: the moved pin of the case was not found"; status=1; }; \
 	[ $$status = 0 ] && echo "PASS eco-check" || echo "FAIL eco-check"; \
 	exit $$status
+
+# FROZEN BUILD ON THE KIT'S LIBERTY
+# make frozen-kit-timing times the frozen build, as released, on the kit's
+# standard-cell Liberty that the ECO build is signed off on: the partition's
+# views are written again from its routed database with that Liberty, one
+# corner a session, and sign-off times both levels (timing only) with
+# configurations that differ from the frozen ones in the Liberty alone.
+KIT_VIEWS  = build/lane_pair/views_kit
+KIT_TIMING = build/kit_timing
+kit_corners = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\n[[corner]]\nname = "$(corner)"\nlib = "$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib"\n)
+
+.PHONY: frozen-kit-views frozen-kit-timing
+frozen-kit-views:
+	mkdir -p $(KIT_VIEWS)
+	grep -v '^set_driving_cell' $(call pnr_results,lane_pair)/6_final.sdc > $(KIT_VIEWS)/views.sdc
+	for corner in slow typ fast; do \
+	  $(call pnr_make,lane_pair) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_kit_$$corner \
+	    $(call eco_liberty,lane_pair) CORNERS=$$corner VIEW_SOURCE=6_final VIEW_SDC=$(CURDIR)/$(KIT_VIEWS)/views.sdc \
+	    VIEW_OUT=$(CURDIR)/$(KIT_VIEWS) > /dev/null || exit 1; \
+	done
+
+frozen-kit-timing: frozen-kit-views
+	mkdir -p $(KIT_TIMING)
+	{ cat signoff/lane_pair.toml; printf '$(kit_corners)'; } > $(KIT_TIMING)/lane_pair_kit.toml
+	{ sed 's#build/lane_pair/views/lane_pair_\([a-z]*\)\.lib#$(KIT_VIEWS)/lane_pair_\1.lib#g' signoff/driggs_tsc.toml; \
+	  printf '$(kit_corners)'; } > $(KIT_TIMING)/driggs_tsc_kit.toml
+	grep -q '$(KIT_VIEWS)/lane_pair_slow.lib' $(KIT_TIMING)/driggs_tsc_kit.toml
+	@status=0; for level in lane_pair driggs_tsc; do \
+	  signoff run $(KIT_TIMING)/$${level}_kit.toml --only timing --out $(KIT_TIMING)/$$level > $(KIT_TIMING)/$$level.log 2>&1; \
+	  cat $(KIT_TIMING)/$$level.log; \
+	  grep -q "^SIGNOFF \(PARTIAL\|FAIL\)" $(KIT_TIMING)/$$level.log || { echo "FAIL: no timing verdict for $$level"; status=1; }; \
+	done; exit $$status

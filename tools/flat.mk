@@ -6,6 +6,7 @@
 FLAT_PAIR_OUT ?= build/signoff/lane_pair_full
 FLAT_TOP_OUT  ?= build/signoff/driggs_tsc_full
 FLAT_DIR      ?= build/flat
+FLAT_LIBERTY  ?= $(FLOW_HOME)/platforms/$(PNR_PLATFORM)/lib
 
 .PHONY: flat-timing
 flat-timing:
@@ -14,7 +15,7 @@ flat-timing:
 	for mode in func shift; do \
 	  sdc=constraints/driggs_tsc.sdc; [ $$mode = shift ] && sdc=constraints/driggs_tsc_shift.sdc; \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    PAIR_OUT=$(FLAT_PAIR_OUT) TOP_OUT=$(FLAT_TOP_OUT) MODE=$$mode CORNER=$$corner SDC=$$sdc \
+	    PAIR_OUT=$(FLAT_PAIR_OUT) TOP_OUT=$(FLAT_TOP_OUT) MODE=$$mode CORNER=$$corner SDC=$$sdc STDCELL_LIBERTY=$(FLAT_LIBERTY) \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.txt \
 	      laypnr -exit -no_init -threads 4 -no_splash scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \

@@ -33,12 +33,16 @@ HANDOFF_LEFS_driggs_tsc = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLAT
   $(HANDOFF_SRAMS)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # LIBERTY OF ONE CORNER
-# $(1) level, $(2) corner. The SRAM's fast view is characterized at -55 C.
+# $(1) level, $(2) corner, $(3) build. The frozen build takes the standard
+# cells' Liberty of the flow platform (revision 0.1.3), the ECO build the
+# kit's own (eco/settings.mk). The SRAM's fast view is characterized at -55 C.
 # The top's also needs the partition's view of the corner, which the
 # callers add from their own partition folder.
+handoff_stdcell_frozen  = $(HANDOFF_PLATFORM)/lib
+handoff_stdcell_eco     = $(ECO_LIBERTY)
 HANDOFF_SRAM_lane_pair  = RM_IHPSG13_1P_256x16_c2_bm_bist
 HANDOFF_SRAM_driggs_tsc = RM_IHPSG13_1P_256x32_c2_bm_bist
-handoff_liberty = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(2).lib \
+handoff_liberty = $(handoff_stdcell_$(3))/sg13g2_stdcell_$(2).lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(HANDOFF_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib
 handoff_short = $(word 1,$(subst _, ,$(1)))
 HANDOFF_MODES = func shift
@@ -91,7 +95,7 @@ test $(2) = driggs_tsc || for view in slow typ fast; do need $$views/lane_pair_$
 test $(2) = lane_pair || need $$partition_gds "partition GDS in the top's"; \
 need constraints/$(2).sdc "functional mode"; \
 need constraints/$(2)_shift.sdc "shift mode"; \
-for lib in $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(2),$(corner))); do need $$lib "Liberty of a corner"; done; \
+for lib in $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(2),$(corner),$(1))); do need $$lib "Liberty of a corner"; done; \
 test $(2) = lane_pair || for edge in north south; do need flow/driggs_tsc/pins_$$edge.txt "pin order"; done; \
 if [ -d $$run ]; then \
   for kind in v pg.v def; do need $$run/layout/final.$$kind "layout of the sign-off run"; done; \
@@ -151,6 +155,8 @@ test $$changed = 0 || commit="$$commit, with $$changed tracked files changed in 
 { echo "Driggs-TSC hand-off, $(2), $(1) build"; \
   echo "commit: $$commit"; \
   echo "sign-off run: $$run, $$verdict"; \
+  stdcell=$(handoff_stdcell_$(1))/sg13g2_stdcell_typ_1p20V_25C.lib; \
+  echo "standard-cell Liberty: revision $$(sed -n 's/^ *revision : "\$$Revision: \([0-9.]*\) \$$";/\1/p' $$stdcell | head -1), $(handoff_stdcell_$(1))"; \
   echo "SPEF: from the sign-off run$${extracted:+, except$$extracted, extracted here from its layout}"; \
   echo "SDC: $(2)_MODE_CORNER.sdc, plain SDC of constraints/$(2).sdc (func) and constraints/$(2)_shift.sdc (shift) for each corner, with every port budget referred to the clock and reference pin that the port budget helper chooses on this netlist and the corner's SPEF"; \
   test $(2) = lane_pair || echo "timing model: $(2)_CORNER.lib, from the sign-off run's layout with the corner's SPEF and plain functional SDC, read back and checked"; \
@@ -187,7 +193,7 @@ endef
 # out with it.
 define handoff_sdc
 LEVEL=$(2) CORNER=$(4) NETLIST=$$work/$(2).v SPEF=$$work/$(2)_$(4).spef \
-  LIBERTY="$(call handoff_liberty,$(2),$(4)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair_$(call handoff_short,$(4)).lib)" \
+  LIBERTY="$(call handoff_liberty,$(2),$(4),$(1)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair_$(call handoff_short,$(4)).lib)" \
   LEF="$(HANDOFF_LEFS_$(2)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair.lef)" \
   SDC=$(call handoff_committed_sdc,$(2),$(3)) PLAIN_OUT=$$work/$(2)_$(3)_$(4).sdc \
   $(handoff_sta) scripts/handoff_sdc.tcl > $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log 2>&1 && test -s $$work/$(2)_$(3)_$(4).sdc \
@@ -202,7 +208,7 @@ endef
 define handoff_model
 grep -v '^set_driving_cell' $$work/driggs_tsc_func_$(2).sdc > $$logs/$(1)_driggs_tsc_$(2)_model.sdc; \
 { for lef in $(HANDOFF_LEFS_driggs_tsc) $$views/lane_pair.lef; do echo "read_lef $$lef"; done; \
-  for lib in $(call handoff_liberty,driggs_tsc,$(2)) $$views/lane_pair_$(call handoff_short,$(2)).lib; do echo "read_liberty $$lib"; done; \
+  for lib in $(call handoff_liberty,driggs_tsc,$(2),$(1)) $$views/lane_pair_$(call handoff_short,$(2)).lib; do echo "read_liberty $$lib"; done; \
   echo "read_def $$run/layout/final.def"; \
   echo "read_spef $$work/driggs_tsc_$(2).spef"; \
   echo "read_sdc $$logs/$(1)_driggs_tsc_$(2)_model.sdc"; \
@@ -211,7 +217,7 @@ grep -v '^set_driving_cell' $$work/driggs_tsc_func_$(2).sdc > $$logs/$(1)_driggs
   | $(handoff_pnr) > $$logs/$(1)_driggs_tsc_$(2)_model.log 2>&1 && test -s $$work/driggs_tsc_$(2).lib \
   || { echo "handoff $(1)/driggs_tsc: timing model at $(2) failed, see $$logs/$(1)_driggs_tsc_$(2)_model.log"; exit 1; }; \
 LEVEL=driggs_tsc MODEL=$$work/driggs_tsc_$(2).lib NETLIST=$$work/driggs_tsc.v CLOCKS="core_clk apb_clk" \
-  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2)) $$views/lane_pair_$(call handoff_short,$(2)).lib" \
+  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2),$(1)) $$views/lane_pair_$(call handoff_short,$(2)).lib" \
   sta -no_splash -exit scripts/model_check.tcl > $$logs/$(1)_driggs_tsc_$(2)_model_check.log 2>&1 \
   || { echo "handoff $(1)/driggs_tsc: timing model at $(2) failed its check:"; grep "^FAIL" $$logs/$(1)_driggs_tsc_$(2)_model_check.log; exit 1; }; \
 grep "^PASS" $$logs/$(1)_driggs_tsc_$(2)_model_check.log | sed 's|^|handoff $(1)/driggs_tsc: |';
@@ -252,7 +258,7 @@ HANDOFF_CASE = $(HANDOFF_CHECK_DIR)/$(HANDOFF_CASE_BUILD)_driggs_tsc_func_slow_1
 # handed-off netlist and SPEF, with the handed-off partition's views at the top
 handoff_check_design = LEVEL=$(2) CORNER=$(3) NETLIST=$(HANDOFF_ROOT)/$(1)/$(2)/$(2).v \
   SPEF=$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3).spef \
-  LIBERTY="$(call handoff_liberty,$(2),$(3)) $(if $(filter driggs_tsc,$(2)),$(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(3).lib)" \
+  LIBERTY="$(call handoff_liberty,$(2),$(3),$(1)) $(if $(filter driggs_tsc,$(2)),$(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(3).lib)" \
   LEF="$(HANDOFF_LEFS_$(2)) $(if $(filter driggs_tsc,$(2)),$(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair.lef)"
 
 # $(1) build, $(2) level, $(3) mode, $(4) corner
@@ -304,7 +310,7 @@ handoff-sdc-check:
 
 # $(1) build, $(2) corner, $(3) model
 handoff_model_check = LEVEL=driggs_tsc MODEL=$(3) NETLIST=$(HANDOFF_ROOT)/$(1)/driggs_tsc/driggs_tsc.v CLOCKS="core_clk apb_clk" \
-  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2)) $(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(2).lib" \
+  LIBERTY="$(call handoff_liberty,driggs_tsc,$(2),$(1)) $(HANDOFF_ROOT)/$(1)/lane_pair/lane_pair_$(2).lib" \
   sta -no_splash -exit scripts/model_check.tcl 2>&1 | grep "^PASS\|^FAIL"; test $${PIPESTATUS[0]} = 0
 
 handoff-model-check: SHELL = /bin/bash
