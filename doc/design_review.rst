@@ -333,3 +333,50 @@ after release 1.0. The findings and what release 1.1 did about each:
      - ``make handoff-check`` reads each model back; a model without a
        clock port must fail it (``tests/cases``).
      - passes in ``make signoff`` (``runs/make_signoff.rst``)
+
+Review of release 1.1
+---------------------
+
+The ECO of release 1.1 was read again before release 1.2. The findings and
+what release 1.2 did about each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - The ECO's mirror step named one hold buffer that its own rounds
+       create and number, so any change to the rounds renames it and the
+       mirror lands on another cell or on none.
+     - medium
+     - The step is dropped. The top's worst electromigration ratio on
+       release 1.2's ECO is 0.1351 on Metal1, against a limit of 1.
+     - ``make em-check-eco`` on ``top-eco-7``.
+     - done
+   * - R2
+     - The ECO's layout settings (slack targets, removal thresholds, clock
+       slew and port skew bounds, the mirror list) stood in the tools' make
+       include.
+     - low
+     - They stand in ``eco/settings.mk`` beside the ECO script, with the
+       kit's Liberty folder and revision; the tools' include keeps the tool
+       calls.
+     - Reading of ``tools/eco.mk`` and ``eco/settings.mk``; the ECO DEF of
+       the partition built again from them is the same bit for bit.
+     - done
+   * - R3
+     - The pending row of the partition's power goal said that its drive-1
+       inverters can only become ``sg13g2_inv_2``. That holds only because
+       the ECO configuration keeps ``logic`` in its ``[frozen]`` table.
+     - low
+     - The pending row and the run record state that condition, and that
+       absorbing the inverters into their loads' inverted inputs or a flop's
+       inverted output was not tried.
+     - ``signoff/pending``; run record of the kit's Liberty revision.
+     - done, absorption not tried

@@ -78,9 +78,45 @@ Points to note when reading the views:
   back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
-(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-4``
-and ``top-eco-6`` of release 1.1, which pass every check but the
-partition's power goal (SIGNOFF OPEN at both levels; README, open items).
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-5``
+and ``top-eco-7`` of release 1.2, which pass every check but three area and
+power goals of release 1.1 (SIGNOFF OPEN at both levels; README, open
+items).
+
+The two builds are timed on different revisions of the standard cells'
+Liberty, and each MANIFEST names its revision:
+
+======  ============================  ====================================
+Build   Standard-cell Liberty         Folder
+======  ============================  ====================================
+frozen  revision 0.1.3, June 2025     the flow platform's ``lib`` folder
+ECO     revision 0.1.4, November      the kit's
+        2025                          ``libs.ref/sg13g2_stdcell/lib``
+======  ============================  ====================================
+
+The SRAMs' views come from the kit in both builds. The partition's Liberty
+views and the top's timing models of each build are written on that
+build's revision. Revision 0.1.4 gives every input pin a capacitance range
+about 11% either side of its nominal value, and a timer that reads the range
+loads late paths with its upper end and early paths with its lower end. The
+chip must time the ECO build on 0.1.4, as we signed it off.
+
+Timed on 0.1.4 by sign-off, the frozen build, which is signed off on 0.1.3
+only, gives (worst over both modes, ns):
+
+=========  ======  ============  =============  =========================================
+Level      Check   Worst slack   Corner         Where
+=========  ======  ============  =============  =========================================
+partition  setup   -0.099        slow           five Farrow products
+partition  hold    -0.054        fast           85 input paths, worst ``xe_in0[3]``
+top        setup   +0.051        slow           met
+top        hold    -0.093        typical        eight paths from the telemetry logger into
+                                                ``u_access_engine.response_data``
+=========  ======  ============  =============  =========================================
+
+So the frozen build does not meet timing on 0.1.4, and the chip takes the
+ECO build (``make frozen-kit-timing``; run record of the kit's Liberty
+revision).
 
 Clocks
 ------
@@ -97,23 +133,20 @@ apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean a
 
 The mean clock arrival at the registers is the edge that the chip's own
 registers on these interfaces must be balanced to. From the frozen runs
-(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-4``,
-``top-eco-6``):
+(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-5``,
+``top-eco-7``, on Liberty 0.1.4):
 
 ==============  ==================  ==================  ===================
 Corner          core_clk, top       apb_clk, top        core_clk, partition
 ==============  ==================  ==================  ===================
-slow            3.77 / 3.85 ns      0.57 / 0.58 ns      1.68 / 1.69 ns
-typ             2.35 / 2.39 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
-fast            1.56 / 1.59 ns      0.24 / 0.25 ns      0.71 / 0.71 ns
+slow            3.77 / 3.85 ns      0.57 / 0.58 ns      1.68 / 1.68 ns
+typ             2.35 / 2.41 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
+fast            1.56 / 1.61 ns      0.24 / 0.25 ns      0.71 / 0.72 ns
 ==============  ==================  ==================  ===================
 
 The partition's figure counts from its own ``core_clk`` pin, which the top
 drives from its tree. Each figure is sign-off's ``clock_arrival`` of the
-run, functional mode, rounded to 10 ps. (The notes of commit d2590ff gave
-3.87 and 2.40 ns for the ECO top at the slow and the typical corner, which
-sign-off did not report: ``top-eco-5`` and ``top-eco-6`` both read 3.853 and
-2.393 ns.)
+run, functional mode, rounded to 10 ps.
 
 Lane inputs and the falling-edge stage
 --------------------------------------
@@ -131,7 +164,7 @@ duty cycle at the pin matters.
 We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the whole sign-off
 runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
-``top-eco-6``, with ``scripts/duty_cycle_room.py``. A high time that moves
+``top-eco-7``, with ``scripts/duty_cycle_room.py``. A high time that moves
 the falling edge by dt takes dt from one check of each path and gives it to
 the other, so each slack bounds the duty cycle on one side; a lower bound is
 rounded up and an upper bound down to 0.1%. The slacks change with each
@@ -139,21 +172,21 @@ layout of the top, so the table must be taken again from the sign-off run
 whose views are handed off. All worst slacks are at the slow corner.
 
 ============================================  =====  ===============  ===============
-Path                                          Check  Frozen (top-l)   ECO (top-eco-6)
+Path                                          Check  Frozen (top-l)   ECO (top-eco-7)
 ============================================  =====  ===============  ===============
-``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.391 ns,
-falling                                              at least 4.6%    at least 4.8%
-``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.578 ns,
-                                                     at most 72.0%    at most 71.0%
-``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.753 ns,
-falling to rising                                    at most 85.3%    at most 86.7%
-``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.296 ns,
-                                                     at least 4.9%    at least 6.1%
+``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.364 ns,
+falling                                              at least 4.6%    at least 5.2%
+``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.583 ns,
+                                                     at most 72.0%    at most 71.1%
+``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.451 ns,
+falling to rising                                    at most 85.3%    at most 82.6%
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.174 ns,
+                                                     at least 4.9%    at least 7.7%
 ============================================  =====  ===============  ===============
 
 The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.9% to
-72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 6.1% to
-71.0% (0.46 to 5.32 ns), with the setup and hold uncertainty and the 5% OCV
+72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 7.7% to
+71.1% (0.58 to 5.33 ns), with the setup and hold uncertainty and the 5% OCV
 derates kept. (Release 1.0 and the first 1.1 notes gave 4.8% to 72.1% for
 the frozen design, rounded to the nearest 0.1%, which overstated both
 bounds by up to 0.07%.) The bound must hold after the chip's own clock distribution,
@@ -164,8 +197,8 @@ at 50% only.
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
 register on an early leaf has 0.183 ns of setup slack at the slow corner in
-the frozen top and 0.058 ns in the ECO top (``top-eco-6``), the worst of
-each, so a chip timing run at a duty cycle above 52.4% (frozen) or 50.7%
+the frozen top and 0.112 ns in the ECO top (``top-eco-7``), the worst of
+each, so a chip timing run at a duty cycle above 52.4% (frozen) or 51.4%
 (ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
 2.7% to 91.1%.
@@ -181,18 +214,18 @@ setup, and each output path loses s of setup and gains s of hold; an early
 pin does the reverse. For the lane inputs, the analog core's launch clock
 takes the place of the chip's registers. The room below is the least port
 slack of each kind over all three corners of the ECO top's whole sign-off
-run ``top-eco-6`` (written by ``scripts/clock_skew_room.py`` from its timing
+run ``top-eco-7`` (written by ``scripts/clock_skew_room.py`` from its timing
 tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
 derates kept:
 
 ==========  ========  ================  ==========================================
 Clock       Mode      Pin may be late   Pin may be early
 ==========  ========  ================  ==========================================
-core_clk    func and  0.091 ns          0.197 ns
-            shift     (``adc_lane*``    (``fbus_out`` output hold, fast)
+core_clk    func and  0.032 ns          0.255 ns
+            shift     (``fbus_in``      (``cor_lane*`` output hold, fast)
                       input hold, fast)
-apb_clk     func and  0.099 ns          0.153 ns
-            shift     (``scan_in[7]``   (``apb_prdata`` output hold, fast)
+apb_clk     func and  0.066 ns          0.154 ns
+            shift     (``apb_paddr``    (``apb_prdata`` output hold, fast)
                       input hold, fast)
 ==========  ========  ================  ==========================================
 
@@ -201,19 +234,19 @@ The worst slack by port group, functional mode, ``core_clk`` (ns):
 ==================  ===  ===========  ==========
 Ports               Dir  Setup, slow  Hold, fast
 ==================  ===  ===========  ==========
-``adc_lane*``       in   3.080        0.091
-``fbus_in``         in   1.924        0.092
-``fbus_in_valid``   in   2.099        0.092
-``scan_in[6:0]``    in   0.870        0.109
-``cor_lane*``       out  2.679        0.265
-``cor_valid``       out  1.439        0.297
-``fbus_out``        out  2.288        0.197
-``fbus_out_valid``  out  2.565        0.202
-``scan_out[6:0]``   out  1.010        0.467
+``adc_lane*``       in   2.730        0.034
+``fbus_in``         in   1.382        0.032
+``fbus_in_valid``   in   1.462        0.090
+``scan_in[6:0]``    in   0.615        0.039
+``cor_lane*``       out  2.597        0.255
+``cor_valid``       out  1.315        0.337
+``fbus_out``        out  2.180        0.266
+``fbus_out_valid``  out  2.396        0.275
+``scan_out[6:0]``   out  1.272        0.481
 ==================  ===  ===========  ==========
 
-So the chip may skew its clock at our ``core_clk`` pin by up to 0.091 ns
-late or 0.197 ns early against the registers that face our ports (and the
+So the chip may skew its clock at our ``core_clk`` pin by up to 0.032 ns
+late or 0.255 ns early against the registers that face our ports (and the
 analog core's lane launch) before a port path fails, beyond the uncertainty
 that our constraints already hold. The hold side is the tighter one: a late
 pin is met by balancing the chip's registers no earlier than our mean clock
@@ -223,12 +256,12 @@ build's room differs and is taken the same way from ``top-l``.
 Two margins stay thin and do not depend on this skew, since both ends of
 each lie inside the block:
 
-- The worst setup slack of the ECO top, +0.058 ns at the slow corner, is the
+- The worst setup slack of the ECO top, +0.112 ns at the slow corner, is the
   scan hop from the falling-edge stage back to an input register
   (``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD`` pin), timed in
-  functional mode as a half-cycle path. It was +0.041 ns in the first ECO
-  build; the recovery gave its room back here first. It bounds the duty
-  cycle, not the skew (above).
+  functional mode as a half-cycle path. On 0.1.4 it read -0.007 ns until
+  the ECO strengthened the drive-2 stages of its launch clock branch. It
+  bounds the duty cycle, not the skew (above).
 - Port skew, the spread of the clock arrival at the registers on port
   paths around their mean, is the block's own tree. A common delay at our
   pin moves all of them together and leaves it as it is.
@@ -528,3 +561,13 @@ them. Against the first ECO build the partition has 5,361 um2 less cell area
 and the top 28,675 um2 less. The outline, pins, SRAM and
 partition places and the port budgets are the same as in the first ECO
 build, so the change reaches the chip only through the views.
+
+Release 1.2 rebuilt the ECO once more from the same frozen databases, now
+timed and repaired on the kit's standard-cell Liberty revision 0.1.4, on
+which the release 1.1 build failed setup and hold at both levels (run record
+of the kit's Liberty revision). The outline, pins, SRAM and partition places
+and the port budgets are unchanged again. The partition keeps 0.160 ns of
+setup, since its slow Liberty view gives the top a minimum period on
+``core_clk`` about 0.12 ns above 7.5 ns less that slack (7.456 ns in the
+handed-off view). A hierarchical chip timing run reads that figure from the
+view, and a flat one does not need it.

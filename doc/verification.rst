@@ -63,8 +63,8 @@ lane_pair   28 of 30              18 of 20              100%       100%
 ==========  ====================  ====================  =========  ==========
 
 The whole runs of the ECO build, ``lp-eco-1`` and ``top-eco-1`` (release
-1.0) and ``lp-eco-4``, ``top-eco-5`` and ``top-eco-6`` (release 1.1), gave the same
-figures.
+1.0), ``lp-eco-4``, ``top-eco-5`` and ``top-eco-6`` (release 1.1) and
+``lp-eco-5`` and ``top-eco-7`` (release 1.2), gave the same figures.
 
 One coverage exclusion is made: the notch's two saturation arms. The held
 sums bound the rebuilt pilot below 4,094 and the raw sample is at most 2,048
@@ -180,7 +180,8 @@ The scan flush of the ECO build (``top-eco-1`` over ``lp-eco-1``) also
 passed, every chain of both levels with every bit right (Late kit update on
 the top, section Whole sign-off and own checks), and so did that of release
 1.1's ECO build (``top-eco-5`` and ``top-eco-6``, each over ``lp-eco-4``,
-``make scan-flush-eco``).
+``make scan-flush-eco``) and of release 1.2's (``top-eco-7`` over
+``lp-eco-5``).
 
 Gate-level simulation
 ---------------------
@@ -200,10 +201,20 @@ top-eco-1  driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
 lp-eco-4   lane_pair   ECO     16 of 16  955 s   SIGNOFF OPEN
 top-eco-5  driggs_tsc  ECO     16 of 16  200 s   SIGNOFF OPEN
 top-eco-6  driggs_tsc  ECO     16 of 16  161 s   SIGNOFF OPEN
+lp-eco-5   lane_pair   ECO     16 of 16  409 s   SIGNOFF FAIL
+top-eco-7  driggs_tsc  ECO     16 of 16  202 s   SIGNOFF FAIL
 =========  ==========  ======  ========  ======  =============
 
-The runs of release 1.1's ECO build are SIGNOFF OPEN only on the
-partition's power goal (README, open items).
+The runs of release 1.1's ECO build are SIGNOFF OPEN only on the partition's
+power goal. Those of release 1.2 (on the kit's Liberty 0.1.4) miss the
+partition's power and area goals and the top's power goal, which
+``signoff/pending`` now lists (README, open items). The simulation reads no
+Liberty timing, so the revision does not enter it. ``lp-eco-5`` and
+``top-eco-7`` ended in SIGNOFF FAIL only because their missed goals were not
+yet on ``signoff/pending`` and the record still held release 1.1's figures.
+Both were then written (the record by a run of the figures' checks with
+``--record``), and ``make signoff`` from a clean checkout repeats both whole
+runs.
 
 It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 ``top-k``.
@@ -229,11 +240,13 @@ flat-2      lp-4, top-l           +0.183 ns        +0.024 ns       pass
 ECO         lp-eco-1, top-eco-1   +0.041 ns        +0.103 ns       pass
 ECO 1.1     lp-eco-4, top-eco-5   +0.059 ns        +0.112 ns       pass
 ECO 1.1     lp-eco-4, top-eco-6   +0.059 ns        +0.112 ns       pass
+ECO 1.2     lp-eco-5, top-eco-7   +0.091 ns        +0.042 ns       pass
 ==========  ====================  ===============  ==============  ======
 
 The hold miss of ``flat-1`` came from a later revision of the standard
 cells' Liberty, which the check read at the time (record of the boundary
 timing and the lane capture). The ECO's flat timing is in the record of the
 late kit update on the top, that of release 1.1 in the run record of the
-late-kit recovery. Each passing check ran again as a step of a clean
+late-kit recovery, that of release 1.2, on the kit's Liberty 0.1.4, in the
+run record of the kit's Liberty revision. Each passing check ran again as a step of a clean
 ``make signoff`` run and passed.

@@ -237,8 +237,11 @@ both ECO levels end SIGNOFF OPEN.
 Results
 -------
 
-Sign-off of ``lp-eco-5`` and ``top-eco-7`` on 0.1.4, whole runs, record
-renewed with ``--record``:
+Sign-off of ``lp-eco-5`` and ``top-eco-7`` on 0.1.4, whole runs. Both ended
+in SIGNOFF FAIL on their missed goals, which were not yet on
+``signoff/pending``, and on the record, which still held release 1.1's
+figures. We then wrote the pending rows and renewed the record with a run
+of the figures' checks and ``--record``:
 
 =================================  ===============  ===============
 Figure                             lp-eco-5         top-eco-7
@@ -252,7 +255,8 @@ static IR drop                     0.033%           0.051%
 electromigration, worst ratio      0.0808           0.1351
 cell area                          667,737 um2      218,480 um2
 power                              41.292 mW        185.42 mW
-verdict                            OPEN (goals)     OPEN (goal)
+verdict of the whole run           FAIL (goals,     FAIL (goal,
+                                   record)          record)
 =================================  ===============  ===============
 
 Flat timing across the hierarchy on 0.1.4 (``make flat-timing-eco``) passes

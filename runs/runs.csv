@@ -52,3 +52,9 @@ top-eco-4,driggs_tsc,sign-off,0.000,0.000,0.086,-,0,214139,12592,c4d4ec2
 lp-eco-4,lane_pair,sign-off,0.000,0.000,0.079,-,0,664148,50612,b4ed6c9
 top-eco-5,driggs_tsc,sign-off,0.000,0.000,0.091,-,0,213638,12539,b4ed6c9
 top-eco-6,driggs_tsc,sign-off,0.000,0.000,0.091,-,0,213638,12539,834c9fb
+lp-4,lane_pair,timing on Liberty 0.1.4,-0.099,-0.281,-0.054,-,-,654579,51112,cd8cf54
+top-l,driggs_tsc,timing on Liberty 0.1.4,0.000,0.000,-0.093,-,-,210757,11771,cd8cf54
+lp-eco-4,lane_pair,timing on Liberty 0.1.4,-0.179,-2.546,-0.021,-,-,664148,50612,abfc7df
+top-eco-6,driggs_tsc,timing on Liberty 0.1.4,-0.098,-1.405,-0.050,-,-,213638,12539,abfc7df
+lp-eco-5,lane_pair,sign-off,0.000,0.000,0.040,-,0,667737,50899,abfc7df
+top-eco-7,driggs_tsc,sign-off,0.000,0.000,0.032,-,0,218480,13033,abfc7df
