@@ -114,8 +114,10 @@ What changed in the ECO
   the top, 0.03 ns of hold for paths between registers. The partition keeps
   0.15 ns of setup, because its slow view gives the top a minimum period
   about 0.12 ns above 7.5 ns less the partition's setup slack (7.381 ns at
-  +0.243 ns, 7.790 ns at -0.179 ns, 7.456 ns at +0.160 ns). The view leaves
-  out the reconvergence credit on the partition's own tree.
+  +0.243 ns, 7.790 ns at -0.179 ns, 7.456 ns at +0.160 ns). We did not
+  trace how the view's writer sums that period. The reconvergence credit of
+  the partition's worst path alone is 0.286 ns, so the view does not simply
+  leave it out.
 - A new step strengthens the launch clock of a register-to-register path
   that misses setup with no cell between the registers (``eco/eco.tcl``,
   DIRECT PATHS). At the top it found the one path above and took the ten
