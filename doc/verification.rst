@@ -221,8 +221,10 @@ It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 Each run of ``make signoff`` from a clean checkout repeated all four whole
 runs, gatesim included: for release 1.0 each ended in SIGNOFF PASS, for
 release 1.1 the frozen ones in SIGNOFF PASS and the ECO ones in SIGNOFF
-OPEN on the partition's power goal alone (record of make signoff from a
-clean checkout).
+OPEN on the partition's power goal alone, and for release 1.2 the frozen
+ones in SIGNOFF PASS and the ECO ones, on the kit's Liberty 0.1.4, in
+SIGNOFF OPEN on the pending power and area goals (record of make signoff
+from a clean checkout).
 
 Flat timing
 -----------

@@ -261,6 +261,11 @@ verdict of the whole run           FAIL (goals,     FAIL (goal,
                                    record)          record)
 =================================  ===============  ===============
 
+``make signoff`` from a clean checkout at commit 5226e7d built the same
+DEFs (``8c267e6e…`` and ``80bda7f2…``) and gave SIGNOFF OPEN at both ECO
+levels, open only on the pending goals, with the record compared (record
+of make signoff from a clean checkout).
+
 Flat timing across the hierarchy on 0.1.4 (``make flat-timing-eco``) passes
 at both corners in both modes: +0.091 ns of setup and +0.042 ns of hold
 (functional mode). ``make eco-check``, ``make em-check-eco`` and

@@ -1,6 +1,56 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.2 (ECO on the kit's Liberty 0.1.4)
+--------------------------------------------
+
+After the ECO moved to the kit's standard-cell Liberty revision 0.1.4
+(commits abfc7df, cd8cf54 and 5226e7d), ``make signoff`` ran in a fresh
+clone at commit 5226e7d, with an empty ``build/`` and ``SIGNOFF_JOBS=10``,
+from 09:57 to 12:05 UTC on 2026-12-25. Every step, in order::
+
+   PASS build_lane_pair (103 s)
+   PASS build_driggs_tsc (84 s)
+   PASS signoff_lane_pair (1531 s)
+   PASS signoff_driggs_tsc (1557 s)
+   PASS flat_timing (28 s)
+   PASS scan_flush (12 s)
+   PASS xcheck_routed (7 s)
+   PASS floorplan (3 s)
+   PASS em (22 s)
+   PASS eco_build (375 s)
+   PENDING eco_signoff_lane_pair (1588 s)
+   PENDING eco_signoff_driggs_tsc (1760 s)
+   PASS eco_check (2 s)
+   PASS eco_flat_timing (26 s)
+   PASS eco_scan_flush (13 s)
+   PASS eco_em (22 s)
+   PASS handoff (314 s)
+   PASS handoff_check (205 s)
+   16 passed, 2 pending, 0 failed
+
+The verdicts of the four whole sign-off runs, each with the record check
+against runs/signoff.csv (passed at all four levels)::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lane_pair_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN driggs_tsc_eco (not signed off): 30 passed; open: levels, goals; not applicable: rebuilt, faults
+
+The frozen build, on the flow platform's Liberty 0.1.3, is signed off at
+both levels, and its rebuilt DEFs have the SHA-256 of ``lp-4`` and
+``top-l`` (704c4ef1... and 88cde9cf...). The ECO build, on 0.1.4, meets
+every timing target and is open only on the goals that ``signoff/pending``
+lists: the partition's power (41.292 mW against 40.00 mW) and cell area
+(667,737 um2 against 664,600 um2), and the top's power (185.42 mW against
+180.8 mW); the top's levels check is open through the partition. The ECO's
+final DEFs equal those of ``lp-eco-5`` (8c267e6e...) and ``top-eco-7``
+(80bda7f2...). Flat timing of the ECO build on 0.1.4 gave setup +0.091 ns
+and hold +0.042 ns, the electromigration check 0.0808 (partition) and 0.1351
+(top) on Metal1. The hand-off's MANIFEST names revision 0.1.3 for the
+frozen build and 0.1.4 for the ECO build. Later commits change documents
+only.
+
 Release 1.1, third run (ECO try 12)
 -----------------------------------
 
