@@ -3,6 +3,7 @@
 set scan_data_pin SCD
 set reset_pin RESET_B
 set data_outputs {Q 0 Q_N 1}
+set lockup_cell sg13g2_dllrq_1
 
 proc fail {message} {
     puts stderr "netlist: $message"
@@ -65,8 +66,8 @@ proc declared_bits {declaration} {
 }
 
 # CELL LIBRARY
-# Port directions of every cell, and which cells are plain buffers or
-# inverters, from the bodies of the kit's cell models.
+# Port directions of every cell, and which cells are plain buffers,
+# inverters or tie cells, from the bodies of the kit's cell models.
 proc read_cells {path} {
     global cell_outputs cell_inputs cell_kind
     set text [strip_comments [read_text $path]]
@@ -94,6 +95,10 @@ proc read_cells {path} {
             } elseif {$gate eq "not"} {
                 set cell_kind($name) inverter
             }
+        }
+        if {[llength $outputs] == 1 && [llength $inputs] == 0 && [llength $gates] == 2
+            && [regexp {\mbuf\s*\(\s*\w+\s*,\s*1'b([01])\s*\)} $logic -> level]} {
+            set cell_kind($name) [expr {$level ? "tie_high" : "tie_low"}]
         }
     }
     if {[array size cell_outputs] == 0} {
@@ -349,12 +354,12 @@ proc drives_data {from to} {
 }
 
 # SCAN CHAINS
-# Every scan data pin, block scan input and scan output reached from a net
-# through buffers and inverters, each with the number of inversions on the
-# way (0 or 1).
+# Every scan data pin, block scan input, lockup latch and scan output reached
+# from a net through buffers and inverters, each with the number of
+# inversions on the way (0 or 1).
 proc reach {start inverted} {
     global net_loads inst_cell inst_pins cell_kind cell_outputs scan_data_pin scan_outputs
-    global block_chains scan_in_pattern
+    global block_chains scan_in_pattern lockup_cell
     set found {}
     set seen [dict create]
     set pending [list [list $start $inverted]]
@@ -384,10 +389,47 @@ proc reach {start inverted} {
                 lappend found [list flop $inst $parity]
             } elseif {[info exists block_chains($cell)] && [regexp $scan_in_pattern $pin -> index]} {
                 lappend found [list block $inst $parity $index]
+            } elseif {$cell eq $lockup_cell && $pin eq "D" && [feeds_scan [pin_net $inst Q]]} {
+                lappend found [list latch $inst $parity]
             }
         }
     }
     return $found
+}
+
+# Whether a latch output reaches a scan data pin, a block scan input, another
+# lockup latch or a scan output. A latch whose output reaches none of them is
+# functional logic and not part of a chain.
+proc feeds_scan {start} {
+    global net_loads inst_cell cell_kind cell_outputs scan_data_pin scan_outputs
+    global block_chains scan_in_pattern lockup_cell
+    set pending [list $start]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        if {[dict exists $scan_outputs $net]} {
+            return 1
+        }
+        if {![info exists net_loads($net)]} {
+            continue
+        }
+        foreach load $net_loads($net) {
+            lassign $load inst pin
+            set cell $inst_cell($inst)
+            set kind [expr {[info exists cell_kind($cell)] ? $cell_kind($cell) : "other"}]
+            if {$kind eq "buffer" || $kind eq "inverter"} {
+                lappend pending [pin_net $inst [lindex $cell_outputs($cell) 0]]
+            } elseif {$pin eq $scan_data_pin || ($cell eq $lockup_cell && $pin eq "D")
+                      || ([info exists block_chains($cell)] && [regexp $scan_in_pattern $pin])} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc describe {found} {
@@ -399,6 +441,82 @@ proc describe {found} {
     return [join $names ", "]
 }
 
+# Whether a net is held high by a constant or a tie cell, through buffers
+# and inverters.
+proc tied_high {net} {
+    global net_driver inst_cell cell_kind cell_inputs
+    set level 1
+    for {set step 0} {$step < 100} {incr step} {
+        if {[regexp {^\d*'[bBhHdDoO]([01])$} $net -> value]} {
+            return [expr {$value == $level}]
+        }
+        if {![info exists net_driver($net)]} {
+            return 0
+        }
+        set inst [lindex $net_driver($net) 0]
+        set cell $inst_cell($inst)
+        set kind [expr {[info exists cell_kind($cell)] ? $cell_kind($cell) : "other"}]
+        switch -- $kind {
+            tie_high {
+                return $level
+            }
+            tie_low {
+                return [expr {!$level}]
+            }
+            inverter {
+                set level [expr {!$level}]
+            }
+            buffer {}
+            default {
+                return 0
+            }
+        }
+        set net [pin_net $inst [lindex $cell_inputs($cell) 0]]
+    }
+    return 0
+}
+
+# A lockup latch takes the bit that the domain before it launched at a
+# rising edge, opens while that clock is low and holds the bit over the next
+# rising edge, where the next domain takes it. It therefore adds no shift
+# cycle, as long as its GATE_N is that launching clock, not inverted, and its
+# reset is off.
+proc lockup_fault {latch launch before} {
+    lassign [clock_of_net [pin_net $latch GATE_N]] clock inversions
+    if {$clock eq ""} {
+        return "lockup latch $latch has no clock on GATE_N ($inversions)"
+    }
+    if {$clock ne $launch} {
+        return "lockup latch $latch takes GATE_N from $clock, but $before before it launches on $launch"
+    }
+    if {$inversions} {
+        return "lockup latch $latch takes GATE_N inverted from $clock, so it is open while $clock is high"
+    }
+    set reset [pin_net $latch RESET_B]
+    if {![tied_high $reset]} {
+        return "lockup latch $latch has RESET_B on [expr {$reset eq "" ? "nothing" : $reset}], which is not tied high"
+    }
+    return ""
+}
+
+# Takes the chain of the caller into the clock of its next stage (a flop or
+# a block's first flop, named head). Returns the fault, or nothing.
+proc change_clock {index next_clock edge head} {
+    upvar 1 clock clock clocks clocks latch latch last_stage last_stage
+    if {$latch ne "" && $edge eq "falling"} {
+        return "chain $index: falling-edge flop $head follows lockup latch $latch"
+    }
+    if {$clock ne "" && $next_clock ne $clock && $latch eq ""} {
+        return "chain $index changes from $clock to $next_clock without a lockup latch after $last_stage"
+    }
+    if {$next_clock ne $clock} {
+        lappend clocks $next_clock
+        set clock $next_clock
+    }
+    set latch ""
+    return ""
+}
+
 # Falling-edge flops may lead a chain, follow each other, or follow the
 # rising-edge flop that drives their data input. In that last case the pair
 # takes one bit a cycle (the falling-edge flop takes its partner's new bit
@@ -407,6 +525,10 @@ proc describe {found} {
 # rising-edge flop, that flop's capture would be lost at the first unload
 # shift. A chain ending on a falling-edge flop would hold its last bit into
 # the next cycle and is refused too.
+#
+# A chain changes clock only through a lockup latch (lockup_fault). The
+# latch is open in the low phase, when a falling-edge flop behind it would
+# take the bit launched in the same cycle, so none may follow it.
 proc trace_chain {index scan_in scan_out} {
     global data_outputs inst_cell block_chains on_chain
     set start "$scan_in\[$index\]"
@@ -414,6 +536,9 @@ proc trace_chain {index scan_in scan_out} {
     set flops {}
     set through {}
     set clocks {}
+    set clock ""
+    set latch ""
+    set latches 0
     set length 0
     set shift 0
     set falling 0
@@ -421,6 +546,7 @@ proc trace_chain {index scan_in scan_out} {
     set last_edge ""
     set last_flop ""
     set last_own 0
+    set last_stage ""
     set first_flop ""
     set first_edge ""
     set found [reach $start 0]
@@ -438,15 +564,37 @@ proc trace_chain {index scan_in scan_out} {
             if {$name ne $end} {
                 return [list error "chain $index from $start ends on $name"]
             }
+            if {$latch ne ""} {
+                return [list error "chain $index ends on lockup latch $latch"]
+            }
             if {$last_edge eq "falling"} {
                 return [list error "chain $index ends on falling-edge flop $last_flop"]
             }
-            if {[llength $clocks] > 1} {
-                return [list error "chain $index mixes the clocks [join $clocks { and }]"]
-            }
             return [list ok [dict create length $length shift $shift falling $falling parity $parity \
-                clock [lindex $clocks 0] flops $flops through $through \
+                clock [lindex $clocks 0] clocks $clocks latches $latches flops $flops through $through \
                 first_flop $first_flop first_edge $first_edge last_flop $last_flop]]
+        }
+
+        if {$type eq "latch"} {
+            if {[dict exists $on_chain $name]} {
+                return [list error "chain $index loops back to $name"]
+            }
+            dict set on_chain $name $index
+            if {$last_stage eq ""} {
+                return [list error "chain $index: lockup latch $name follows no flop"]
+            }
+            if {$latch ne ""} {
+                return [list error "chain $index: lockup latch $name follows lockup latch $latch"]
+            }
+            set fault [lockup_fault $name $clock $last_stage]
+            if {$fault ne ""} {
+                return [list error "chain $index: $fault"]
+            }
+            set latch $name
+            incr latches
+            set where $name
+            set found [reach [pin_net $name Q] 0]
+            continue
         }
 
         if {$type eq "block"} {
@@ -456,32 +604,45 @@ proc trace_chain {index scan_in scan_out} {
             }
             dict set on_chain $key $index
             set segment [lindex $block_chains($inst_cell($name)) $block_index]
-            lassign [clock_of_net [pin_net $name [dict get $segment clock]]] clock inversions
-            if {$clock eq ""} {
-                return [list error "chain $index: clock pin of $name has no clock ($inversions)"]
-            }
-            if {$inversions} {
-                return [list error "chain $index: the clock of $name arrives inverted from $clock"]
+            set segment_clocks {}
+            foreach port [dict get $segment clocks] {
+                lassign [clock_of_net [pin_net $name $port]] segment_clock inversions
+                if {$segment_clock eq ""} {
+                    return [list error "chain $index: clock pin of $name has no clock ($inversions)"]
+                }
+                if {$inversions} {
+                    return [list error "chain $index: the clock of $name arrives inverted from $segment_clock"]
+                }
+                lappend segment_clocks $segment_clock
             }
             set head "$name/[dict get $segment first_flop]"
+            set fault [change_clock $index [lindex $segment_clocks 0] [dict get $segment first_edge] $head]
+            if {$fault ne ""} {
+                return [list error $fault]
+            }
             if {[dict get $segment first_edge] eq "falling" && $last_edge eq "rising"} {
                 return [list error "chain $index: falling-edge flop $head follows rising-edge flop $last_flop across the block's pins"]
+            }
+            foreach segment_clock [lrange $segment_clocks 1 end] {
+                if {$segment_clock ne $clock} {
+                    lappend clocks $segment_clock
+                    set clock $segment_clock
+                }
             }
             if {$first_flop eq ""} {
                 set first_flop $head
                 set first_edge [dict get $segment first_edge]
             }
             lappend through "$name/$block_index"
-            if {$clock ni $clocks} {
-                lappend clocks $clock
-            }
             incr length [dict get $segment length]
             incr shift [dict get $segment shift]
             incr falling [dict get $segment falling]
+            incr latches [dict get $segment latches]
             set parity [expr {$parity ^ [dict get $segment parity]}]
             set last_edge rising
             set last_flop "$name/[dict get $segment last_flop]"
             set last_own 0
+            set last_stage $key
             set where $key
             set net [pin_net $name "$scan_out\[$block_index\]"]
             set found {}
@@ -495,14 +656,15 @@ proc trace_chain {index scan_in scan_out} {
             return [list error "chain $index loops back to $name"]
         }
         dict set on_chain $name $index
-        lassign [clock_of_net [pin_net $name CLK]] clock inversions
-        if {$clock eq ""} {
+        lassign [clock_of_net [pin_net $name CLK]] flop_clock inversions
+        if {$flop_clock eq ""} {
             return [list error "chain $index: $name has no clock ($inversions)"]
         }
-        if {$clock ni $clocks} {
-            lappend clocks $clock
-        }
         set edge [expr {$inversions ? "falling" : "rising"}]
+        set fault [change_clock $index $flop_clock $edge $name]
+        if {$fault ne ""} {
+            return [list error $fault]
+        }
         if {$first_flop eq ""} {
             set first_flop $name
             set first_edge $edge
@@ -525,6 +687,7 @@ proc trace_chain {index scan_in scan_out} {
         set last_edge $edge
         set last_flop $name
         set last_own 1
+        set last_stage $name
         set where $name
         set found {}
         foreach {pin inversion} $data_outputs {
@@ -537,8 +700,10 @@ proc trace_chain {index scan_in scan_out} {
 }
 
 # Traces every chain of the module read last. Returns the report lines, the
-# errors and the traced chains.
-proc trace_module {netlist top scan_in scan_out through} {
+# errors and the traced chains. With order "listed", chain k passes chain k
+# of every block in through, in that order. With order "free", the chains may
+# pass the chains of those blocks in any order and grouping.
+proc trace_module {netlist top scan_in scan_out through {order listed}} {
     global module_inputs module_outputs inst_pins inst_cell block_chains on_chain
     global scan_outputs input_ports clock_memo scan_in_pattern
     array unset clock_memo
@@ -564,7 +729,6 @@ proc trace_module {netlist top scan_in scan_out through} {
     }
 
     set chains {}
-    set rows {}
     set errors {}
     for {set index 0} {$index < $count} {incr index} {
         lassign [trace_chain $index $scan_in $scan_out] status result
@@ -577,9 +741,36 @@ proc trace_module {netlist top scan_in scan_out through} {
         if {[dict get $result length] == 0} {
             lappend errors "chain $index holds no flop"
         }
+    }
+
+    # Table rows. The latch column is shown only where a chain has latches,
+    # so that the table of a netlist without them keeps its old form.
+    set clock_width 9
+    set latched 0
+    foreach chain $chains {
+        if {$chain eq {}} {
+            continue
+        }
+        set clock_width [expr {max($clock_width, [string length [join [dict get $chain clocks] >]])}]
+        if {[dict get $chain latches] > 0} {
+            set latched 1
+        }
+    }
+    set row_format "%-6d %6d %6d %8d  %-9s %-${clock_width}s[expr {$latched ? { %7d} : {}}] %5d"
+    set header_format "%-6s %6s %6s %8s  %-9s %-${clock_width}s[expr {$latched ? { %7s} : {}}] %5s  %s"
+    set rows {}
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set result [lindex $chains $index]
+        if {$result eq {}} {
+            continue
+        }
         set flops [dict get $result flops]
-        set row [format "%-6d %6d %6d %8d  %-9s %-9s %5d" $index [dict get $result length] [dict get $result shift] \
-            [dict get $result falling] [expr {[dict get $result parity] ? "yes" : "no"}] [dict get $result clock] [llength $flops]]
+        set values [list $index [dict get $result length] [dict get $result shift] [dict get $result falling] \
+            [expr {[dict get $result parity] ? "yes" : "no"}] [join [dict get $result clocks] >]]
+        if {$latched} {
+            lappend values [dict get $result latches]
+        }
+        set row [format $row_format {*}$values [llength $flops]]
         if {[llength $flops] > 0} {
             append row "  [lindex $flops 0] -> [lindex $flops end]"
         }
@@ -614,13 +805,28 @@ proc trace_module {netlist top scan_in scan_out through} {
         lappend errors "[llength $missing] scan flops are on no chain: [join [lrange $missing 0 4] {, }]"
     }
 
-    # Chain k through chain k of each listed block, in the listed order
+    # Chain k through chain k of each listed block, in the listed order, or
+    # through chains of the listed blocks only, in any order. Unused and
+    # twice-used chains of blocks were refused above.
     foreach inst $through {
         if {$inst ni $blocks} {
             fail "$inst is no block instance of $top"
         }
     }
-    if {[llength $through] > 0} {
+    if {[llength $through] > 0 && $order eq "free"} {
+        for {set index 0} {$index < [llength $chains]} {incr index} {
+            set chain [lindex $chains $index]
+            if {$chain eq {}} {
+                continue
+            }
+            foreach passed [dict get $chain through] {
+                regexp {^(.*)/(\d+)$} $passed -> inst block_index
+                if {$inst ni $through} {
+                    lappend errors "chain $index passes $inst chain $block_index, and $inst is not one of [join $through {, }]"
+                }
+            }
+        }
+    } elseif {[llength $through] > 0} {
         for {set index 0} {$index < [llength $chains]} {incr index} {
             set chain [lindex $chains $index]
             if {$chain eq {}} {
@@ -646,7 +852,11 @@ proc trace_module {netlist top scan_in scan_out through} {
         set lengths [lmap chain $block_chains($inst_cell($inst)) {dict get $chain length}]
         lappend report "block $inst ($inst_cell($inst)), chains of [join $lengths {, }] flops"
     }
-    lappend report [format "%-6s %6s %6s %8s  %-9s %-9s %5s  %s" chain flops shift falling inverted clock own "first -> last of its own flops"] {*}$rows
+    set headers [list chain flops shift falling inverted clock]
+    if {$latched} {
+        lappend headers latches
+    }
+    lappend report [format $header_format {*}$headers own "first -> last of its own flops"] {*}$rows
     return [list $report $errors $chains $count]
 }
 
@@ -679,7 +889,7 @@ proc read_block {path scan_in scan_out} {
 
 proc chains_command {arguments} {
     global module_inputs
-    set options [dict create --scan-in scan_in --scan-out scan_out --svh "" --table "" --block {} --through {}]
+    set options [dict create --scan-in scan_in --scan-out scan_out --svh "" --table "" --block {} --through {} --segments {}]
     set netlist [parse_options $arguments options {--cells --top} {--block}]
     read_cells [dict get $options --cells]
     set scan_in [dict get $options --scan-in]
@@ -691,7 +901,16 @@ proc chains_command {arguments} {
 
     set top [dict get $options --top]
     read_netlist $netlist $top
-    lassign [trace_module $netlist $top $scan_in $scan_out [dict get $options --through]] lines errors chains count
+    set through [dict get $options --through]
+    set order listed
+    if {[llength [dict get $options --segments]] > 0} {
+        if {[llength $through] > 0} {
+            fail "--through and --segments exclude each other"
+        }
+        set through [dict get $options --segments]
+        set order free
+    }
+    lassign [trace_module $netlist $top $scan_in $scan_out $through $order] lines errors chains count
     lappend report {*}$lines
     puts [join $lines "\n"]
     if {[llength $errors] > 0} {
@@ -757,7 +976,7 @@ proc drop_reset_command {arguments} {
             if {[pin_net $inst $reset_pin] ne ""} {
                 break
             }
-            if {![info exists cell_kind($cell)] || $cell_kind($cell) eq "other"} {
+            if {![info exists cell_kind($cell)] || $cell_kind($cell) ni {buffer inverter}} {
                 fail "$net comes from $inst ($cell), which has no $reset_pin"
             }
             set net [pin_net $inst A]
@@ -820,7 +1039,8 @@ switch -- [lindex $argv 0] {
         drop_reset_command [lrange $argv 1 end]
     }
     default {
-        fail "usage: netlist.tcl chains --cells CELLS.v --top MODULE \[--block BLOCK.v\]... \[--through \"INSTANCE...\"\]
+        fail "usage: netlist.tcl chains --cells CELLS.v --top MODULE \[--block BLOCK.v\]...
+                     \[--through \"INSTANCE...\" | --segments \"INSTANCE...\"\]
                      \[--svh FILE\] \[--table FILE\] NETLIST
        netlist.tcl drop-reset --cells CELLS.v --register NAME|--port PORT --output FILE NETLIST"
     }
