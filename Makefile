@@ -30,10 +30,11 @@ ci:
 # DC electromigration of the supply grids, on the current files of both levels' sign-off runs
 EM_PAIR_OUT ?= build/signoff/lane_pair_full
 EM_TOP_OUT ?= build/signoff/driggs_tsc_full
+EM_DIR ?= build/em
 
 .PHONY: em-check em-check-bad
 em-check:
-	python3 scripts/em_check.py $(EM_PAIR_OUT) $(EM_TOP_OUT) --out build/em
+	python3 scripts/em_check.py $(EM_PAIR_OUT) $(EM_TOP_OUT) --out $(EM_DIR)
 
 # Passes only when each bad case ends as it must: 1 for a current over its limit,
 # 2 for a row that no shape of the grid holds.

@@ -445,6 +445,80 @@ if {"chains" in $items} {
   puts "Chains of [join $lengths {, }] flops"
 }
 
+# WEST UNIT REGIONS
+# Revision B holds each west unit to a region named after it. Each region is
+# one box in the core, clear of the partitions, of the other units' boxes
+# and of the frozen top's regions (wrap register, apply register, frame bus
+# stages), and every register of the unit is a member and stands inside.
+# The logger's region holds the two SRAMs that it writes.
+if {"regions" in $items} {
+  set units {u_apb_bridge u_access_engine u_telemetry_logger u_register_bank u_cordic u_dump_reader
+             u_loop_estimator u_shadow_delays}
+  set blocks [instances_of lane_pair]
+  set placed {}
+  foreach region [$block getRegions] {
+    if {[$region getName] ni $units} {
+      foreach box [$region getBoundaries] {
+        lappend placed [list [$region getName] $box]
+      }
+    }
+  }
+  foreach unit $units {
+    set region NULL
+    foreach candidate [$block getRegions] {
+      if {[$candidate getName] eq $unit} {
+        set region $candidate
+      }
+    }
+    if {$region eq "NULL"} {
+      fail regions "no region $unit"
+      continue
+    }
+    set boundaries [$region getBoundaries]
+    if {[llength $boundaries] != 1} {
+      fail regions "region $unit has [llength $boundaries] boxes, not one"
+      continue
+    }
+    set box [lindex $boundaries 0]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail regions "region $unit reaches out of the core"
+    }
+    foreach other [concat $blocks $placed] {
+      set other_box [expr {[llength $other] == 2 ? [lindex $other 1] : [$other getBBox]}]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        set name [expr {[llength $other] == 2 ? "region [lindex $other 0]" : [$other getName]}]
+        fail regions "region $unit overlaps $name"
+      }
+    }
+    lappend placed [list $unit $box]
+    set members 0
+    set strays {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match $unit.* [$inst getName]] || ![string match *df* [$master getName]]} {
+        continue
+      }
+      incr members
+      set cell [$inst getBBox]
+      set member [$inst getRegion]
+      if {$member eq "NULL" && [$inst getGroup] ne "NULL"} {
+        set member [[$inst getGroup] getRegion]
+      }
+      if {$member eq "NULL" || [$member getName] ne $unit
+          || [$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+        lappend strays [$inst getName]
+      }
+    }
+    if {!$members} {
+      fail regions "no register of $unit"
+    } elseif {[llength $strays]} {
+      fail regions "[llength $strays] of $members registers of $unit stand outside its region, first [lindex $strays 0]"
+    }
+    puts [format "Region %s: %d registers in %.1f %.1f %.1f %.1f um" $unit $members {*}[box_um $box]]
+  }
+}
+
 if {$failures} {
   puts "$failures floorplan check(s) failed on $path"
   exit 1

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds every level of the frozen and the ECO design from the checkout, runs
-# the sign-off command whole on each, then the project's own checks. A miss
+# Builds every level of the frozen and the ECO design and revision B of the
+# top from the checkout, runs the sign-off command whole on each, then the
+# project's own checks. A miss
 # fails the run unless signoff/pending lists its key. Each step's log is in
 # build/signoff_all/.
 set -uo pipefail
@@ -43,7 +44,7 @@ step() {
 # Only SIGNOFF PASS passes here. SIGNOFF OPEN, where every miss is on the
 # pending list, ends with 75 and shows as pending; any other end fails.
 signoff_whole() {
-  signoff run "$1" -j "$jobs" --out "$2"
+  signoff run "$1" -j "$jobs" --out "$2" "${@:3}"
   local status=$?
   test -s "$2/report.json" || { echo "no report.json in $2 (signoff ended with $status)"; return 1; }
   python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit({"PASS": 0, "OPEN": 75}.get(verdict, 1))' "$2/report.json" || return $?
@@ -73,6 +74,21 @@ step eco_check make eco-check
 step eco_flat_timing make flat-timing-eco
 step eco_scan_flush make scan-flush-eco
 step eco_em make em-check-eco
+# REVISION B OF THE TOP
+# A new layout of the top on the updated kit, around the ECO partition. Its
+# whole sign-off renews the record.
+step b_build make route-driggs_tsc_b
+step b_signoff signoff_whole signoff/driggs_tsc_b.toml build/signoff/driggs_tsc_b --record
+
+# OWN CHECKS, REVISION B
+step b_check make revision-b-check
+step b_flat_timing make flat-timing-b
+step b_scan_flush make scan-flush-b
+step b_xcheck_routed make xcheck-routed-b
+step b_floorplan make floorplan-check-b
+step b_em make em-check-b
+step b_clock_arrivals make clock-arrivals-b
+
 step handoff make handoff
 step handoff_check make handoff-check
 
