@@ -7,13 +7,14 @@ FLAT_PAIR_OUT ?= build/signoff/lane_pair_full
 FLAT_TOP_OUT  ?= build/signoff/driggs_tsc_full
 FLAT_DIR      ?= build/flat
 FLAT_LIBERTY  ?= $(FLOW_HOME)/platforms/$(PNR_PLATFORM)/lib
+FLAT_SDC_FUNC ?= constraints/driggs_tsc.sdc
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in func shift; do \
-	  sdc=constraints/driggs_tsc.sdc; [ $$mode = shift ] && sdc=constraints/driggs_tsc_shift.sdc; \
+	  sdc=$(FLAT_SDC_FUNC); [ $$mode = shift ] && sdc=constraints/driggs_tsc_shift.sdc; \
 	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    PAIR_OUT=$(FLAT_PAIR_OUT) TOP_OUT=$(FLAT_TOP_OUT) MODE=$$mode CORNER=$$corner SDC=$$sdc STDCELL_LIBERTY=$(FLAT_LIBERTY) \
 	      REPORT=$(FLAT_DIR)/$$mode.$$corner.txt \

@@ -4,28 +4,36 @@
 # corner and the top's timing models. It builds nothing upstream: a missing
 # input stops that level with the input's name, and the other levels go on.
 
-HANDOFF_BUILDS  ?= frozen eco
+HANDOFF_BUILDS  ?= frozen eco b
 HANDOFF_LEVELS   = lane_pair driggs_tsc
 HANDOFF_ROOT    ?= build/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # LAYOUTS, PARTITION VIEWS AND SIGN-OFF RUNS
+# Revision B (build b) is the ECO partition under revision B of the top.
 handoff_layout_frozen = build/$(1)/final
 handoff_layout_eco    = build/$(1)/eco
+handoff_layout_b      = $(if $(filter lane_pair,$(1)),build/lane_pair/eco,build/driggs_tsc_b/final)
 handoff_views_frozen  = build/lane_pair/views
 handoff_views_eco     = build/lane_pair/eco/views
+handoff_views_b       = build/lane_pair/eco/views
 handoff_partition_gds_frozen = build/lane_pair/final/final.gds
 handoff_partition_gds_eco    = build/lane_pair/eco/final.gds
+handoff_partition_gds_b      = build/lane_pair/eco/final.gds
 handoff_views_source_frozen  = the partition's routed database, extracted in its view session
 handoff_views_source_eco     = the partition's ECO database with the ECO's final extraction (the sign-off's updated rules) and each corner's functional constraints
+handoff_views_source_b       = $(handoff_views_source_eco)
 
 HANDOFF_RUN_frozen_lane_pair  ?= build/signoff/lane_pair_full
 HANDOFF_RUN_frozen_driggs_tsc ?= build/signoff/driggs_tsc_full
 HANDOFF_RUN_eco_lane_pair     ?= build/signoff/lane_pair_eco
 HANDOFF_RUN_eco_driggs_tsc    ?= build/signoff/driggs_tsc_eco
+HANDOFF_RUN_b_lane_pair       ?= build/signoff/lane_pair_eco
+HANDOFF_RUN_b_driggs_tsc      ?= build/signoff/driggs_tsc_b
 handoff_config_frozen = signoff/$(1).toml
 handoff_config_eco    = signoff/$(1)_eco.toml
+handoff_config_b      = $(if $(filter lane_pair,$(1)),signoff/lane_pair_eco.toml,signoff/driggs_tsc_b.toml)
 
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/$(PNR_PLATFORM)
 HANDOFF_SRAMS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -42,13 +50,16 @@ HANDOFF_LEFS_driggs_tsc = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLAT
 # callers add from their own partition folder.
 handoff_stdcell_frozen  = $(HANDOFF_PLATFORM)/lib
 handoff_stdcell_eco     = $(ECO_LIBERTY)
+handoff_stdcell_b       = $(ECO_LIBERTY)
 HANDOFF_SRAM_lane_pair  = RM_IHPSG13_1P_256x16_c2_bm_bist
 HANDOFF_SRAM_driggs_tsc = RM_IHPSG13_1P_256x32_c2_bm_bist
 handoff_liberty = $(handoff_stdcell_$(3))/sg13g2_stdcell_$(2).lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(HANDOFF_SRAM_$(1))_$(subst m40C,m55C,$(2)).lib
 handoff_short = $(word 1,$(subst _, ,$(1)))
 HANDOFF_MODES = func shift
-handoff_committed_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift).sdc
+# $(1) level, $(2) mode, $(3) build: revision B's top has functional
+# constraints of its own.
+handoff_committed_sdc = constraints/$(1)$(if $(filter shift,$(2)),_shift,$(if $(filter b_driggs_tsc,$(3)_$(1)),_b)).sdc
 
 # RULES FOR A MISSING CORNER
 # A corner that the sign-off run lacks is extracted here from the run's layout
@@ -70,6 +81,8 @@ handoff_rules_eco_fast_1p32V_m40C    = $(ECO_KIT)/rcx_patterns_min.rules
 handoff_unit_eco_slow_1p08V_125C     = 1
 handoff_unit_eco_typ_1p20V_25C       = 1
 handoff_unit_eco_fast_1p32V_m40C     = 1
+$(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_rules_b_$(corner) = $$(handoff_rules_eco_$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_unit_b_$(corner) = $$(handoff_unit_eco_$(corner))))
 
 handoff_pnr = laypnr -exit -no_init -no_splash -threads $(HANDOFF_THREADS) /dev/stdin
 handoff_sta = env -u TEST_PINS_FREE openroad -no_splash -no_init -exit -threads 1
@@ -95,7 +108,7 @@ need $$layout/final.def "layout of the $(1) build"; \
 need $$views/lane_pair.lef "partition abstract"; \
 test $(2) = driggs_tsc || for view in slow typ fast; do need $$views/lane_pair_$$view.lib "partition Liberty"; done; \
 test $(2) = lane_pair || need $$partition_gds "partition GDS in the top's"; \
-need constraints/$(2).sdc "functional mode"; \
+need $(call handoff_committed_sdc,$(2),func,$(1)) "functional mode"; \
 need constraints/$(2)_shift.sdc "shift mode"; \
 for lib in $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(2),$(corner),$(1))); do need $$lib "Liberty of a corner"; done; \
 test $(2) = lane_pair || for edge in north south; do need flow/driggs_tsc/pins_$$edge.txt "pin order"; done; \
@@ -160,7 +173,7 @@ test $$changed = 0 || commit="$$commit, with $$changed tracked files changed in 
   stdcell=$(handoff_stdcell_$(1))/sg13g2_stdcell_typ_1p20V_25C.lib; \
   echo "standard-cell Liberty: revision $$(sed -n 's/^ *revision : "\$$Revision: \([0-9.]*\) \$$";/\1/p' $$stdcell | head -1), $(handoff_stdcell_$(1))"; \
   echo "SPEF: from the sign-off run$${extracted:+, except$$extracted, extracted here from its layout}"; \
-  echo "SDC: $(2)_MODE_CORNER.sdc, plain SDC of constraints/$(2).sdc (func) and constraints/$(2)_shift.sdc (shift) for each corner, with every port budget referred to the clock and reference pin that the port budget helper chooses on this netlist and the corner's SPEF"; \
+  echo "SDC: $(2)_MODE_CORNER.sdc, plain SDC of $(call handoff_committed_sdc,$(2),func,$(1)) (func) and constraints/$(2)_shift.sdc (shift) for each corner, with every port budget referred to the clock and reference pin that the port budget helper chooses on this netlist and the corner's SPEF"; \
   echo "partition views: lane_pair.lef and lane_pair_CORNER.lib, one corner a session, from $(handoff_views_source_$(1))"; \
   test $(2) = lane_pair || echo "timing model: $(2)_CORNER.lib, from the sign-off run's layout with the corner's SPEF and plain functional SDC, read back and checked"; \
   echo; \
@@ -198,7 +211,7 @@ define handoff_sdc
 LEVEL=$(2) CORNER=$(4) NETLIST=$$work/$(2).v SPEF=$$work/$(2)_$(4).spef \
   LIBERTY="$(call handoff_liberty,$(2),$(4),$(1)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair_$(call handoff_short,$(4)).lib)" \
   LEF="$(HANDOFF_LEFS_$(2)) $(if $(filter driggs_tsc,$(2)),$$views/lane_pair.lef)" \
-  SDC=$(call handoff_committed_sdc,$(2),$(3)) PLAIN_OUT=$$work/$(2)_$(3)_$(4).sdc \
+  SDC=$(call handoff_committed_sdc,$(2),$(3),$(1)) PLAIN_OUT=$$work/$(2)_$(3)_$(4).sdc \
   $(handoff_sta) scripts/handoff_sdc.tcl > $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log 2>&1 && test -s $$work/$(2)_$(3)_$(4).sdc \
   || { echo "handoff $(1)/$(2): plain SDC of $(3) at $(4) failed, see $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log"; \
        grep "^FAIL" $$logs/$(1)_$(2)_$(3)_$(4)_sdc.log; exit 1; };
@@ -226,7 +239,7 @@ LEVEL=driggs_tsc MODEL=$$work/driggs_tsc_$(2).lib NETLIST=$$work/driggs_tsc.v CL
 grep "^PASS" $$logs/$(1)_driggs_tsc_$(2)_model_check.log | sed 's|^|handoff $(1)/driggs_tsc: |';
 endef
 
-HANDOFF_TARGETS = $(foreach build,frozen eco,$(foreach level,$(HANDOFF_LEVELS),handoff-$(build)-$(level)))
+HANDOFF_TARGETS = $(foreach build,frozen eco b,$(foreach level,$(HANDOFF_LEVELS),handoff-$(build)-$(level)))
 
 .PHONY: handoff $(HANDOFF_TARGETS)
 $(HANDOFF_TARGETS): handoff-%:
@@ -234,7 +247,7 @@ $(HANDOFF_TARGETS): handoff-%:
 
 # Every level is tried, and the target fails at the end if one of them did.
 handoff:
-	@test -z "$(filter-out frozen eco,$(HANDOFF_BUILDS))" || { echo "HANDOFF_BUILDS takes frozen and eco"; exit 1; }
+	@test -z "$(filter-out frozen eco b,$(HANDOFF_BUILDS))" || { echo "HANDOFF_BUILDS takes frozen, eco and b"; exit 1; }
 	@status=0; \
 	for build in $(HANDOFF_BUILDS); do \
 	  for level in $(HANDOFF_LEVELS); do \
@@ -267,7 +280,7 @@ handoff_check_design = LEVEL=$(2) CORNER=$(3) NETLIST=$(HANDOFF_ROOT)/$(1)/$(2)/
 # $(1) build, $(2) level, $(3) mode, $(4) corner
 define handoff_sdc_check
 name=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)_$(4); \
-$(call handoff_check_design,$(1),$(2),$(4)) SDC=$(call handoff_committed_sdc,$(2),$(3)) EFFECTIVE_OUT=$$name.committed \
+$(call handoff_check_design,$(1),$(2),$(4)) SDC=$(call handoff_committed_sdc,$(2),$(3),$(1)) EFFECTIVE_OUT=$$name.committed \
   $(handoff_sta) scripts/handoff_sdc.tcl > $$name.committed.log 2>&1 \
   || { echo "FAIL sdc $(1)/$(2)/$(3)/$(4): the committed SDC could not be read, see $$name.committed.log"; exit 1; }; \
 $(call handoff_check_design,$(1),$(2),$(4)) SDC=$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3)_$(4).sdc EFFECTIVE_OUT=$$name.handed_off \

@@ -1,4 +1,4 @@
-set options [dict merge {params {} blackboxes {} block_libs {} threads 8} $argv]
+set options [dict merge {params {} blackboxes {} block_libs {} dont_use {} threads 8} $argv]
 set top [dict get $options top]
 set out [dict get $options out]
 file mkdir $out
@@ -27,8 +27,10 @@ foreach sram $srams {
 # The kit's own dont_use cells (the platform's list), the scan flops, which are
 # swapped in after the floorplan, and the tri-state drivers, which the design
 # has no use for. The frozen build uses every other cell of the kit as
-# installed; the late kit update's bans are applied by the ECO alone.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
+# installed; the late kit update's bans are applied by the ECO alone, and
+# by revision B of the top, which passes them in as dont_use.
+set_dont_use [concat {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*} \
+    [dict get $options dont_use]]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count [dict get $options threads]
 
