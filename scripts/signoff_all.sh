@@ -87,7 +87,7 @@ step b_scan_flush make scan-flush-b
 step b_xcheck_routed make xcheck-routed-b
 step b_floorplan make floorplan-check-b
 step b_em make em-check-b
-step b_clock_arrivals make clock-arrivals-b
+step b_clock_arrivals make clock-arrivals-b clock-arrivals-bad hold-cells-bad
 
 step handoff make handoff
 step handoff_check make handoff-check

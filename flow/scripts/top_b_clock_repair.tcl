@@ -308,7 +308,10 @@ set ::sram_clock_pins {}
 # LANE INPUT REGISTERS
 # The lane inputs are timed against the clock pin with no least delay, so the
 # registers that sample them (u_adc_input.sampled) hang eight to a leaf on
-# the earliest tree net within 300 um. The
+# the earliest tree net within 1100 um, which reaches the trunk's halfway
+# repeaters from the lanes of partitions 0 and 3 too; their drops, nearer,
+# come 0.4 ns later. The leaves are of the strongest buffer (a drive-8 leaf
+# reached 150.6 ps of slew at the typical corner). The
 # falling-edge stage behind them (u_adc_input.raw_lanes) is clocked midway
 # between them and the other registers.
 set inputs {}
@@ -319,8 +322,8 @@ foreach inst [$block getInsts] {
   }
 }
 set inputs [lsort -integer -index 0 $inputs]
-set reach [expr {round(300 * $dbu)}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set reach [expr {round(1100 * $dbu)}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 for {set first 0} {$first < [llength $inputs]} {incr first 8} {
   set cluster [lrange $inputs $first [expr {$first + 7}]]
   set x [expr {round([tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / double([llength $cluster]))}]
@@ -527,6 +530,7 @@ legalize
 # and hold are repaired at both corners.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source [file join $::env(FLOW_SCRIPTS) top_b_lane_hold.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper

@@ -10,19 +10,27 @@ proc legalize_on_routes {} {
   global_route -end_incremental
 }
 
-# Slew and capacitance keep a fifth of their limits, since sign-off's
-# extraction read the SRAMs' read data nets up to 40% above the global
-# routes' estimates.
+# The global routes' estimates read long nets lighter than sign-off's
+# extraction. A 1.5 mm net from the loop estimator to the logger that they
+# put at +0.2 ns missed setup by 0.27 ns at sign-off, a 4 mm configuration
+# link into partition 3 missed by 0.08 ns, both on weak repeaters, and the
+# SRAMs' read data and the partitions' dump words broke their capacitance
+# limits by up to 40%. Slew, capacitance and setup are therefore repaired on
+# estimates with a quarter more wire capacitance at the slow corner, slew
+# with 30% of its limit in hand, capacitance with 20% and setup with
+# 0.5 ns. Then the stock repair, hold included, on the plain estimates.
+set ::wire_margin 1.25
+source [file join $::env(FLOW_SCRIPTS) top_b_wire_rc.tcl]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 legalize_on_routes
 
-# Setup is repaired first with 0.5 ns in hand: the global routes' estimates
-# read long nets lighter than sign-off's extraction, and a 1.5 mm net from
-# the loop estimator to the logger that they put at +0.2 ns missed setup by
-# 0.27 ns at sign-off. Then the stock repair, hold included.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.5
+set ::wire_margin 1.0
+source [file join $::env(FLOW_SCRIPTS) top_b_wire_rc.tcl]
+source [file join $::env(FLOW_SCRIPTS) top_b_lane_hold.tcl]
+estimate_parasitics -global_routing
 repair_timing_helper
 legalize_on_routes
 check_placement -verbose

@@ -4,6 +4,7 @@
 # the estimates that steer the tree and the repair see what sign-off
 # extracts.
 set spread {slow 1.12 typ 1.0 fast 0.88}
+set wire_margin [expr {[info exists ::wire_margin] ? $::wire_margin : 1.0}]
 set file [open [file join $::env(UPDATED_KIT) setRC.tcl]]
 set lines [split [read $file] "\n"]
 close $file
@@ -15,7 +16,8 @@ foreach corner $::env(CORNERS) {
     }
     set index [lsearch -exact $words -capacitance]
     if {$index >= 0} {
-      lset words $index+1 [expr {[dict get $spread $corner] * [lindex $words $index+1]}]
+      set factor [expr {[dict get $spread $corner] * ($corner eq "slow" ? $wire_margin : 1.0)}]
+      lset words $index+1 [expr {$factor * [lindex $words $index+1]}]
     }
     {*}$words -corner $corner
   }
