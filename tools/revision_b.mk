@@ -35,8 +35,8 @@ synth-driggs_tsc_b: $(B_DIR)/synth/synth.v
 # the kit's bans and wires and the scan exceptions.
 FLOORPLAN_SCRIPTS_driggs_tsc_b = plan tracks fastroute rows top_floorplan top_macros top_b_macros top_b_pins top_grid scan_swap
 PLACE_SCRIPTS_driggs_tsc_b     = scan_chains top_scan_chains top_b_scan_chains top_b_global_place top_port_buffers top_b_port_nets top_b_region_keep
-CTS_SCRIPTS_driggs_tsc_b       = top_b_clock_plan top_b_wire_rc top_b_clock_repair top_b_region_keep
-ROUTE_SCRIPTS_driggs_tsc_b     = top_b_route_layers top_b_region_keep top_diodes top_b_wire_rc route_layers top_b_route_repair
+CTS_SCRIPTS_driggs_tsc_b       = top_b_clock_plan top_b_wire_rc top_b_clock_repair top_b_lane_hold top_b_region_keep
+ROUTE_SCRIPTS_driggs_tsc_b     = top_b_route_layers top_b_region_keep top_diodes top_b_wire_rc route_layers top_b_route_repair top_b_lane_hold
 PNR_LEVEL_TCL_driggs_tsc_b     = $(CURDIR)/tools/laypnr_top.tcl
 B_VIEWS = $(addprefix $(call eco_dir,lane_pair)/views/,lane_pair.lef lane_pair_slow.lib lane_pair_typ.lib lane_pair_fast.lib)
 FLOORPLAN_INPUTS_driggs_tsc_b  = $(B_VIEWS) $(call eco_dir,lane_pair)/final.gds build/driggs_tsc/final/final.def \
@@ -120,3 +120,6 @@ floorplan-check-b:
 	  && grep -q "^FAIL regions: region u_dump_reader overlaps region u_cordic" $(B_DIR)/regions_bad.log \
 	  && grep -q "^FAIL regions: no region u_apb_bridge" $(B_DIR)/regions_bad.log \
 	  || { echo "FAIL: the check did not find each fault of the case"; exit 1; }
+
+# The layout picture: make image-driggs_tsc_b IMAGE_STAGE=routed.
+IMAGE_WIDTH_driggs_tsc_b = 1500
