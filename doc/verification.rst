@@ -117,8 +117,10 @@ four-state reset check               no control or data output unknown after
                                      ones; a copy with one reset removed
                                      fails, synthesized and routed
 scan flush                           every chain traced through the
-(``make scan-flush-lane_pair``,      partitions, one clock a chain, each
-``make scan-flush-driggs_tsc``)      falling-edge flop at a chain's head or
+(``make scan-flush-lane_pair``,      partitions, one clock a chain or a
+``make scan-flush-driggs_tsc``,      change of clock through a lockup latch
+``make scan-flush-b``)               clocked by the domain it leaves, each
+                                     falling-edge flop at a chain's head or
                                      behind the flop that drives it; a
                                      pattern shifted through every chain
                                      appears at its output after exactly the
@@ -128,6 +130,26 @@ scan flush                           every chain traced through the
 floorplan check                      utilization, keep-outs, pin sides, macro
 (``make floorplan-check``)           orientation, layers and scan ports of the
                                      placed partition; a bad DEF fails
+west unit regions                    revision B's units each in one region
+(``make floorplan-check-b``)         clear of the partitions and the other
+                                     regions, every register of a unit inside
+                                     it; a top outline with a stray register,
+                                     two overlapping regions and six missing
+                                     ones fails for each
+clock arrivals                       each partition clock pin, the latest top
+(``make clock-arrivals-b``)          register and the mean arrival against
+                                     their limits on a sign-off run's own
+                                     netlist, parasitics and constraints, the
+                                     mean equal to sign-off's within 5 ps; a
+                                     late hand-written top, a missing run, a
+                                     top with no register, another Liberty and
+                                     a wrong recorded mean each fail
+                                     (``make clock-arrivals-bad``)
+hold cells by place                  the layout's hold cells grouped by where
+(``make hold-cells``)                their path ends; the hand-written top
+                                     must give its known table, and a netlist
+                                     without hold cells or a missing one fails
+                                     (``make hold-cells-bad``)
 flow checks (``make ci-flow``)       no constraint that matches nothing, no
                                      unconstrained endpoint, legal macros,
                                      connected supplies; a bad SDC fails
@@ -185,6 +207,37 @@ the top, section Whole sign-off and own checks), and so did that of release
 ``lp-eco-5``) and of release 1.3's (``top-eco-8`` over ``lp-eco-6``), whose
 absorbed inverters leave every register and its place in the chain as it
 was.
+
+Revision B of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's eight chains take the sixteen chains of the ECO partition two
+apiece, in an order of their own, and chain 7 crosses into the core domain
+and back through two lockup latches (floorplan document, Revision B of the
+top). The trace follows a chain into any partition chain and refuses a
+change of clock without a latch, a latch on the wrong clock, an inverted
+latch gate, a latch reset not tied high and a partition chain left unused;
+the fixtures of ``make scan-flush-check`` show each. On the routed netlist
+of revision B over ``lp-eco-6`` (``make scan-flush-b``):
+
+=====  =====================================  =====  =====  ======
+Chain  Path                                   Flops  Shift  Result
+=====  =====================================  =====  =====  ======
+0      ``u_pair0`` 0 and 1, top                1,846  1,775  pass
+1      ``u_pair1`` 0 and 1, top                1,846  1,846  pass
+2      ``u_pair1`` 2 and 3, top                1,846  1,846  pass
+3      ``u_pair2`` 0 and 1, top                1,846  1,846  pass
+4      ``u_pair2`` 2 and 3, top                1,846  1,846  pass
+5      ``u_pair3`` 0 and 1, top                1,846  1,846  pass
+6      ``u_pair3`` 2 and 3, top                1,840  1,840  pass
+7      APB, latch, ``u_pair0`` 2 and 3, top,  1,846  1,821  pass
+       latch, APB
+=====  =====================================  =====  =====  ======
+
+The longest chain holds 1,846 flops (at most 1,900 was the aim), so the
+shift takes 1,846 cycles against 3,328 in the frozen and ECO tops. The reset
+check passed on revision B's routed netlist over ``lp-eco-6``, and the copy
+with a reset removed failed as it must (``make xcheck-routed-b``).
 
 Gate-level simulation
 ---------------------
