@@ -426,3 +426,90 @@ Review of release 1.2
        release 1.3's apart.
      - ``signoff/pending``.
      - done
+
+Review of revision B of the top
+-------------------------------
+
+Revision B changes the top's clock structure, its scan order and its
+placement regions. Before layout, a reader who had no part in it reviewed
+the plan (the floorplan document's section on revision B) against the
+specification alone, and worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - B1
+     - The plan gave chains of 1,846 or 1,847 flops, which needs 14,768 or
+       more scan flops; the design has 14,762 (1,845.25 a chain).
+     - medium
+     - The floorplan document gives the lengths as traced: seven chains of
+       1,846 flops and one of 1,840.
+     - ``make scan-flush-b`` (chain table and flush of all eight chains).
+     - done
+   * - B2
+     - The plan said that a lockup latch holds the last bit while its clock
+       is low. ``sg13g2_dllrq_1`` is open while its gate is low, and a latch
+       that held while low would lose a bit on every shift.
+     - low
+     - The text now says that the latch holds while the clock is high and
+       passes while it is low. The scan trace refuses a latch whose gate is
+       inverted or on the wrong clock.
+     - ``make scan-flush-check`` (bad fixtures with an inverted gate and a
+       gate on the wrong clock); ``make scan-flush-b``.
+     - done
+   * - B3
+     - Revision B contradicts the specification: no chain across domains,
+       the chain plan, "the only crossings are the APB handshake", and the
+       west units in the west region.
+     - medium
+     - The specification now states revision B's chains, its two scan-only
+       crossings and its unit regions beside the frozen and ECO tops'. The
+       functional constraints bound both hops by one core period, and the
+       hop into partition 0 has a crossing entry with its reason.
+     - Specification (Clocks; Scan and clock gating; Floorplan); sign-off
+       ``crossings``, ``constrained`` and ``exceptions`` of revision B.
+     - done
+   * - B4
+     - The access engine's region covered the frozen top's 60 um strip of
+       the wrap register, level with partition 0's west pins.
+     - medium
+     - The access engine's region stops at the strip. The floorplan check
+       fails a unit region that overlaps another region of the top.
+     - ``make floorplan-check-b``.
+     - done
+   * - B5
+     - The SRAMs' read data registers might stand 100 to 540 um from the
+       pins, where the plan puts a register at each pin.
+     - low
+     - The read registers are the logger's, and after global placement each
+       register that takes an SRAM's read data straight from its pin moves
+       to that pin.
+     - Sign-off ``electrical`` (capacitance of the SRAMs' read data pins).
+     - done
+   * - B6
+     - The balance aims the top's registers at the mean of the view's least
+       and most clock tree paths (1.58 ns), while the partition's own mean
+       arrival is 1.64 to 1.68 ns, so the top's registers are about 0.1 ns
+       early against the partitions'.
+     - low
+     - Not changed: the issue is a bias of the aim, and the links between
+       the top and the partitions are timed flat with their real arrivals.
+     - ``make flat-timing-b``.
+     - open, covered by flat timing
+   * - B7
+     - The lane input registers of partitions 0 and 3 hang on later nets of
+       the trunk than those of partitions 1 and 2, so they need more hold
+       delay under one input budget.
+     - medium
+     - The input registers take the earliest tree net within 300 um; an
+       early spine from the root was not built. The hold cells that the lane
+       inputs take are counted per build.
+     - ``make hold-cells``; run record of revision B.
+     - open

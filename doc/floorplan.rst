@@ -280,6 +280,147 @@ Metal5 (SRAM)    2.2 um      18.9 um   across the SRAMs' Metal4 supply pins
 
 The TopMetal2 straps join each partition's TopMetal1 straps by vias alone.
 
+Revision B of the top
+---------------------
+
+Revision B is a second layout of the top, built on the updated kit (its
+don't-use list, the kit's Liberty 0.1.4 and its extraction rules) around the
+ECO partition ``lp-eco-6``, from synthesis on. It drops into the chip in
+place of the ECO top, so its outline, pins and pin order, and the places of
+the SRAMs and partitions, are those of the frozen top. Its own scripts are
+``top_b_*.tcl`` in ``flow/scripts``, its settings
+``flow/driggs_tsc_b/config.mk`` and its constraints from the tree on
+``constraints/driggs_tsc_b.sdc``. It changes three things.
+
+West units
+~~~~~~~~~~
+
+Each west unit is held to a placement region of its own, chosen from its
+connections. The APB bridge stands by the APB pins, the access engine between
+it and the north band, and the logger around the two SRAMs that it writes.
+The register bank, CORDIC, dump reader, loop estimator and shadow delays
+follow their data flow along the north band over partition 0 and the west
+end of partition 1, toward the apply register at the middle of the band.
+The band above the lane pins of partitions 0 and 1 (260 um wide) stays
+free for the lane input registers and their falling-edge stage, and the
+access engine stops short of the wrap register's strip.
+
+=====================  ===================  ====================  ===========================
+Unit                   x (um)               y (um)                Connections that place it
+=====================  ===================  ====================  ===========================
+APB bridge             20.2 to 240.2        1016.4 to 1553.6      APB pins on the west edge
+access engine          240.2 to 485.3       1016.4 to 1394.8      bridge, register bank, SRAM
+                                                                  reads
+telemetry logger       20.2 to 545.3        563.7 to 1016.4       both SRAMs' pin edges
+register bank          545.3 to 707.7       1394.8 to 1553.6      access engine, every unit
+CORDIC                 707.7 to 957.7       1394.8 to 1553.6      dump reader, loop
+dump reader            1217.7 to 1477.7     1394.8 to 1553.6      partitions' dump words,
+                                                                  CORDIC
+loop estimator         1477.7 to 1757.7     1394.8 to 1553.6      CORDIC, shadow delays
+shadow delays          1757.7 to 2002.6     1394.8 to 1553.6      loop, apply register,
+                                                                  ``dly_lane*`` trunks
+=====================  ===================  ====================  ===========================
+
+A unit is its registers, which keep the unit's name, and the logic cells
+whose fan-out reaches that unit's registers alone. The regions stop six rows
+below the top of the core, so that the clock trunk stands outside them.
+Legalization moves a cell out of a region that it does not belong to, so
+the cells that the tree and repair add join the region of their loads (tree
+cells) or of all their neighbours (others, with an SRAM counting as none)
+before each legalization. The frozen top's four regions (wrap register,
+apply register, frame bus stages) stay as they are.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock's tree is planned from the ``core_clk`` pin, and the tree
+builder makes only the branches below the taps and behind the clock gates.
+
+- Trunk: an H in the top rows of the north band. A root buffer below the
+  pin drives a buffer midway between the four partitions' clock pins
+  (x 2655.6 um), which drives one branch west and one east, each with a
+  repeater halfway, to the midpoint of partitions 0 and 1 (x 1610.6 um) and
+  of partitions 2 and 3 (x 3700.6 um). Every branch segment is 522.5 um, half
+  a partition pitch, so the four partitions are reached alike.
+- Drops: each partition's clock pin hangs alone on a buffer two rows above
+  it.
+- Feeds: the west region and the south band's west half are fed from a
+  buffer at the west region's north-east corner, and the south band's east
+  half down the plain channel east of partition 3, from a buffer at its top.
+- Taps: every other sink of the core clock joins a group by place (nine
+  slices of the north band, the west region north of the SRAMs and around
+  them, the two halves of the south band) and hangs on a tap driven from
+  the nearest trunk net or its feed. The taps of the north band stand in its
+  top rows, clear of the units' regions.
+- Balance: the partitions' registers are clocked at their pin's arrival
+  plus the insertion that their slow view gives, 1.58 ns (the mean of its
+  least and most clock tree paths). Each tap is delayed by whole buffers
+  until its registers behind no clock gate come within half a buffer of
+  that, and then each clock gate's input moves up the tree to the net that
+  brings its own registers nearest it (for the APB clock, nearest the mean
+  of its registers behind no gate).
+- The SRAMs' clock pins get leaves of their own beside their registers. The
+  lane input registers hang eight to a drive-16 leaf on the earliest tree
+  net within 1100 um, and the falling-edge stage behind them on inverter
+  leaves at the midpoint of the input registers' and the other registers'
+  arrival, as in the frozen top.
+
+Clock nets are estimated and routed on Metal4 and above. In ``top-rb-6`` the
+partitions' clock pins come 1.23 to 1.39 ns after the pin at the slow
+corner, the top's registers at 2.76 ns on average and 3.42 ns at the latest
+(run record of revision B).
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains are stitched again after the first global placement so
+that they are of equal length. The partitions' own four chains stay as they
+are, 811 or 812 flops each, and each top chain takes two of these sixteen
+segments, chains 0 and 1 of a partition or chains 2 and 3, whose pins lie
+next to each other on the partition's north edge. The top's 1,690 core flops
+(96 of them falling-edge) are ordered along one route round the die (up the
+west region, east along the north band, west along the south band, each
+band in 60 um columns of alternating direction) and cut into stretches. The
+14,762 scan flops give 1,845.25 a chain: seven chains take 1,846 flops and
+one, the last on the route, takes what is left.
+
+=====  =====================  ===================================================
+Chain  Partition segments     Top flops
+=====  =====================  ===================================================
+0      ``u_pair0`` 0 and 1    second stretch of the route
+1      ``u_pair1`` 0 and 1    third stretch
+2      ``u_pair1`` 2 and 3    fourth stretch
+3      ``u_pair2`` 0 and 1    fifth stretch
+4      ``u_pair2`` 2 and 3    sixth stretch
+5      ``u_pair3`` 0 and 1    seventh stretch
+6      ``u_pair3`` 2 and 3    eighth stretch
+7      ``u_pair0`` 2 and 3    the 88 APB flops and the first, shorter stretch
+=====  =====================  ===================================================
+
+A chain runs from its scan input on the west edge into its partition
+segments, then through its stretch from the end nearer the partition, and
+back to its scan output. A falling-edge flop follows its input register, and
+no chain ends on a falling-edge flop or on a synchronizer's first stage.
+
+Chain 7's scan ports are timed on ``apb_clk``, so the chain starts and ends
+in the APB domain: half of the APB flops, a lockup latch, the partition
+segments and core flops, a second lockup latch and the other half. Each
+lockup latch (``sg13g2_dllrq_1``, reset tied high) is clocked by the domain
+that it follows. It holds that domain's last bit while the clock is high and
+passes it while the clock is low, so the next domain's first flop takes the
+old bit on the same rising edge and the new one on the next, for any skew
+between the two trees below half a shift period. In shift mode both clocks come from the
+tester at 40 ns and the two hops are timed. Functional mode holds
+``scan_en`` low, so no flop takes what the latches pass, and each hop is
+bounded by one core period, like the handshake's crossings, with no hold
+check between the asynchronous clocks (``constraints/driggs_tsc_b.sdc``).
+
+Pins
+~~~~
+
+Every pin keeps the layer, place and shape that the frozen top's DEF gives
+it, including the west pins that the pin placer chose there.
+
 Results at placement
 --------------------
 

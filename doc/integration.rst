@@ -13,8 +13,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both builds, the frozen one and the one
-after the late kit update (ECO), to ``build/handoff/BUILD/LEVEL``.
-``HANDOFF_BUILDS=frozen`` limits it to one build. It builds nothing itself
+after the late kit update (ECO), and of revision B of the top (build ``b``,
+the ECO partition under revision B; section Revision B of the top below) to
+``build/handoff/BUILD/LEVEL``. ``HANDOFF_BUILDS=frozen`` limits it to one
+build. It builds nothing itself
 and stops a level, naming the input, when a layout, a view or the level's
 sign-off run is missing, or when the sign-off run was made on another layout
 than the one handed off.
@@ -587,3 +589,76 @@ the new way of writing moved the other arcs of the slow view too: hold
 constraints by about +32 ps, clock to output by +34 ps and the clock tree
 delay by +51 ps. A hierarchical chip timing run reads those
 figures from the view, and a flat one does not need them.
+
+Revision B of the top
+---------------------
+
+Release 1.4 adds a second layout of the top, revision B, built on the
+updated kit around the ECO partition (floorplan document, Revision B of the
+top; run record of revision B). It has the frozen top's outline, pins, pin
+order and SRAM and partition places, so it drops into the chip in the ECO
+top's place. ``make handoff`` writes its views to ``build/handoff/b``,
+beside the ECO partition's, with the functional constraints
+``constraints/driggs_tsc_b.sdc``, which add to the top's the bounds of scan
+chain 7's two hops between the clock domains.
+
+The chip takes the ECO top. Revision B is better on setup (+0.405 against
++0.114 ns), hold (+0.087 against +0.031 ns), port skew (0.467 against
+0.488 ns), clock slew, clock latency and scan shift time, but worse on
+cell area (256,536 against 217,011 um2), power (190.11 against 184.93 mW),
+static IR drop (0.091% against 0.053%), electromigration (a worst ratio of
+0.231 against 0.137) and the duty cycle that the lane stage allows. Its
+sign-off is open on the area, power and port skew goals and, through
+``levels``, on the partition's power goal (``signoff/pending``). Where the
+chip takes revision B instead, the figures below replace those of the
+sections above.
+
+Clock arrival, ``top-rb-6``, functional mode, sign-off's ``clock_arrival``
+(the partition's figures, counted from its own pin, are those of
+``lp-eco-6`` above):
+
+==============  ==================  ==================
+Corner          core_clk, top       apb_clk, top
+==============  ==================  ==================
+slow            2.76 ns             1.15 ns
+typ             1.76 ns             0.72 ns
+fast            1.21 ns             0.48 ns
+==============  ==================  ==================
+
+The partitions' clock pins are reached 1.23 to 1.39 ns after the
+``core_clk`` pin at the slow corner (late arrival), and the latest register
+of the top at 3.42 ns (``make clock-arrivals-b``).
+
+Duty cycle, from the worst slacks of ``top-rb-6`` at 50% duty, all at the
+slow corner (``scripts/duty_cycle_room.py``): the lane stage allows a
+``core_clk`` duty cycle of 19.7% to 61.5% at the pin (high time 1.48 to
+4.61 ns), bounded below by the setup of ``sampled`` to ``raw_lanes``
+(2.276 ns) and above by the setup of ``raw_lanes`` to the partitions'
+``raw_lane`` inputs (0.869 ns). The scan hop from ``raw_lanes`` back to an
+input register has +0.405 ns of setup and bounds it at 55.3% in functional
+mode.
+
+Clock skew at the ``core_clk`` pin (``scripts/clock_skew_room.py`` on
+``top-rb-6``): the pin may be 0.087 ns late (``adc_lane`` input hold, fast)
+or 0.126 ns early (``fbus_out`` output hold, fast) against the registers
+that face our ports, beyond the uncertainty in our constraints.
+
+Scan chains of revision B (``make scan-flush-b``). Every chain takes two of
+the partitions' chains and a stretch of the top's flops, and chain 7 holds
+the APB flops at both ends, with a lockup latch at each change of clock, so
+in shift mode both clocks must come from the tester in phase:
+
+=====  ==================  =====  ============
+Chain  Partition chains    Flops  Shift cycles
+=====  ==================  =====  ============
+0      ``u_pair0`` 0, 1    1,846  1,775
+1      ``u_pair1`` 0, 1    1,846  1,846
+2      ``u_pair1`` 2, 3    1,846  1,846
+3      ``u_pair2`` 0, 1    1,846  1,846
+4      ``u_pair2`` 2, 3    1,846  1,846
+5      ``u_pair3`` 0, 1    1,846  1,846
+6      ``u_pair3`` 2, 3    1,840  1,840
+7      ``u_pair0`` 2, 3    1,846  1,821
+=====  ==================  =====  ============
+
+The shift takes 1,846 cycles (74 us at 40 ns) against 3,328 in the ECO top.

@@ -425,6 +425,9 @@ apb_clk    20 ns func, 40 ns    system bus, asynchronous west
 
 The only crossings are the APB handshake (``req``, ``ack`` and the held
 words that they qualify) and each domain's view of the other's reset.
+Revision B of the top adds the two hops of its scan chain 7 between the
+domains (Scan and clock gating), which carry data only while ``scan_en`` is
+high.
 
 The lane inputs are timed against the ``core_clk`` pin, while the partitions'
 registers are clocked at the end of the top's tree and their own (about
@@ -499,6 +502,17 @@ on a falling-edge flop. ``test_mode`` bypasses
 the reset synchronizers. In the RTL the scan outputs are tied low and the
 chains are stitched in the layout.
 
+Revision B of the top balances its eight chains instead, at 1,846 flops at
+most. Each takes two of the partitions' sixteen chains and a stretch of the
+top's core-domain flops. Chain 7's ports stay on ``apb_clk``, so it holds
+the APB flops at both ends and crosses into the core domain and back, each
+time through a lockup latch clocked by the domain that it leaves. The latch
+passes the last bit of that domain while its clock is low and holds it while
+the clock is high, so the next domain takes the bit on its next rising edge
+for any skew between the two trees below half a shift period. In shift mode
+both clocks come from the tester in phase. In functional mode ``scan_en`` is
+low, so no flop takes what the latches pass.
+
 Clock gates (``clock_gate``, wrapping ``sg13g2_slgcp_1``) cover the
 coefficient, held-sum, delay, loop, logger and register-bank flops. Their
 test enable is ``scan_en``, so every flop shifts in scan mode.
@@ -545,7 +559,14 @@ south band                83.16 um                22 rows, at least 80 um
 
 - West region, at least 500 um wide, full height: APB slave, register bank,
   dump reader, CORDIC, loop, shadow delays, logger and the two 256x32 SRAMs
-  stacked with their pins facing the logic. APB pins on the west edge.
+  stacked with their pins facing the logic. APB pins on the west edge. The
+  frozen and ECO tops leave the units to the placer, which puts those that
+  talk to the partitions in the north band over partition 0. Revision B of
+  the top holds each unit to a region of its own, chosen from its
+  connections: the APB slave, its access engine and the logger in the west
+  region, and the register bank, CORDIC, dump reader, loop and shadow delays
+  along the north band over partition 0 (floorplan document, Revision B of
+  the top).
 - Partitions 0 to 3 from west to east, all R0, 40 um channels between them.
   Inside, the two capture SRAMs sit in the north-west and north-east corners
   with their pins facing south into the logic. North-edge pins carry lane

@@ -60,3 +60,9 @@ lp-eco-5,lane_pair,sign-off,0.000,0.000,0.040,-,0,667737,50899,abfc7df
 top-eco-7,driggs_tsc,sign-off,0.000,0.000,0.032,-,0,218480,13033,abfc7df
 lp-eco-6,lane_pair,sign-off,0.000,0.000,0.032,-,0,664442,50510,5a8abbf
 top-eco-8,driggs_tsc,sign-off,0.000,0.000,0.031,-,0,217011,12663,5a8abbf
+top-rb-1,driggs_tsc_b,sign-off,0.000,0.000,-0.247,-,0,256362,15803,none
+top-rb-2,driggs_tsc_b,sign-off,-0.261,-0.336,0.001,-,0,245953,15284,none
+top-rb-3,driggs_tsc_b,sign-off timing,-0.272,-0.364,-0.012,-,-,247158,14607,none
+top-rb-4,driggs_tsc_b,sign-off timing,-0.085,-0.085,-,-,-,258737,15556,none
+top-rb-5,driggs_tsc_b,sign-off timing,0.000,0.000,0.071,-,-,254920,15325,none
+top-rb-6,driggs_tsc_b,sign-off,0.000,0.000,0.087,-,0,256536,15377,fcf9a9c
