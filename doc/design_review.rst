@@ -508,8 +508,11 @@ specification alone, and worked cases through it.
        the trunk than those of partitions 1 and 2, so they need more hold
        delay under one input budget.
      - medium
-     - The input registers take the earliest tree net within 300 um; an
-       early spine from the root was not built. The hold cells that the lane
-       inputs take are counted per build.
+     - The input registers take the earliest tree net within 1100 um. In
+       ``top-rb-6`` those of partitions 1 and 2 hang on the trunk's root and
+       middle, most of those of partitions 0 and 3 on nets three or four
+       stages down; an early spine from the root to the lanes of partitions
+       0 and 3 was not built. The hold cells that the lane inputs take are counted per
+       build (1,116 in ``top-rb-6``, 1,227 in the ECO top).
      - ``make hold-cells``; run record of revision B.
      - open
