@@ -431,9 +431,11 @@ Review of revision B of the top
 -------------------------------
 
 Revision B changes the top's clock structure, its scan order and its
-placement regions. Before layout, a reader who had no part in it reviewed
-the plan (the floorplan document's section on revision B) against the
-specification alone, and worked cases through it.
+placement regions. A reader who had no part in it reviewed the plan (the
+floorplan document's section on revision B) against the specification
+alone, and worked cases through it. The review ran while the first layout
+(``top-rb-1``) was built, and its findings were dealt with before the layout
+that is signed off (``top-rb-6``).
 
 .. list-table::
    :header-rows: 1

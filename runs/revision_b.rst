@@ -178,7 +178,15 @@ What limits revision B
   (3.86 ns mean) but even.
 - The partitions' pins are five buffer stages from the pin (root, middle,
   halfway repeater, branch end, drop): 1.23 to 1.39 ns at sign-off against
-  0.88 to 1.14 in the flow's estimates, over the target of 1.2 ns.
+  0.88 to 1.14 in the flow's estimates, over the target of 1.2 ns. A try
+  without the halfway repeaters (``--only`` run on the layout of
+  ``top-rb-6``'s scripts with that one change) brought partitions 1 and 2 to
+  1.16 and 1.15 ns but left partitions 0 and 3 at 1.29 and 1.27 ns, and
+  broke the fanout limit on the branch ends, which drive the taps of their
+  slices as well as two drops (9 loads). The taps' loads on the trunk's
+  nets and the 522 um from each branch end to the outer partitions' pins
+  are what limit it; a trunk that carries the drops alone, with the taps on
+  a branch of their own, was not tried.
 - Electromigration and IR drop are worse, though far inside the kit's
   limits and the 1% share of the top: 2,700 more cells, most of them hold
   and clock cells in the west region and the north band over partition 0,
