@@ -1,6 +1,73 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.4 (revision B of the top)
+-----------------------------------
+
+With revision B of the top in the chain (commits acccad3 to fa32dbd),
+``make signoff`` ran in a fresh clone at commit fa32dbd, with an empty
+``build/`` and ``SIGNOFF_JOBS=10``, from 19:49 to 21:58 UTC on 2026-12-25.
+Every step, in order::
+
+   PASS build_lane_pair (67 s)
+   PASS build_driggs_tsc (54 s)
+   PASS signoff_lane_pair (1391 s)
+   PASS signoff_driggs_tsc (1285 s)
+   PASS flat_timing (20 s)
+   PASS scan_flush (9 s)
+   PASS xcheck_routed (5 s)
+   PASS floorplan (2 s)
+   PASS em (15 s)
+   PASS eco_build (301 s)
+   PENDING eco_signoff_lane_pair (1213 s)
+   PENDING eco_signoff_driggs_tsc (1304 s)
+   PASS eco_check (2 s)
+   PASS eco_flat_timing (21 s)
+   PASS eco_scan_flush (8 s)
+   PASS eco_em (16 s)
+   PASS b_build (119 s)
+   PENDING b_signoff (1252 s)
+   PASS b_check (1 s)
+   PASS b_flat_timing (19 s)
+   PASS b_scan_flush (6 s)
+   PASS b_xcheck_routed (4 s)
+   PASS b_floorplan (2 s)
+   PASS b_em (15 s)
+   PENDING b_clock_arrivals (2 s)
+   PASS handoff (350 s)
+   PASS handoff_check (249 s)
+   23 passed, 4 pending, 0 failed
+
+The verdicts of the five whole sign-off runs; the record check compared the
+four frozen and ECO runs with ``runs/signoff.csv`` and passed, and revision
+B's run wrote its row with ``--record``::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN lane_pair_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN driggs_tsc_eco (not signed off): 30 passed; open: levels, goals; not applicable: rebuilt, faults
+   SIGNOFF OPEN driggs_tsc_b (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record
+
+The frozen and ECO builds came out as in release 1.3, bit for bit: DEFs
+704c4ef1... and 88cde9cf... (frozen), 7c6ebd68... and 1f0461ef... (ECO),
+with the same verdicts. Revision B's DEF equals ``top-rb-6``'s
+(7755a025...). It is open through ``levels`` on the partition's power goal
+and on the three goals that ``signoff/pending`` lists (area 256,536 um2,
+power 190.11 mW, port skew 0.4665 ns); every other check passes, DRC and
+LVS included. Its own checks passed: no banned instance and the frozen
+top's outline, macro places and pins (``b_check``), flat timing with
+``lp-eco-6`` (setup +0.037 ns, hold +0.046 ns), the scan flush of all eight
+chains, the routed reset check, the floorplan check with the unit regions
+and its bad case, and the electromigration check (0.2314 on Metal1). The
+clock arrival check is pending on the partitions' clock pins (1.227 to
+1.385 ns against 1.2); since it stopped the step's make, the two bad-case
+targets listed after it in that step (``clock-arrivals-bad``,
+``hold-cells-bad``) did not run there; both passed when run on their own
+at commit 62a438b. The hand-off wrote the three builds; revision B's
+MANIFEST names its sign-off run as OPEN and the commit with one tracked
+file changed, ``runs/signoff.csv``, which the ``--record`` run had
+written. The row is committed since.
+
 Release 1.3 (ECO with logic changes)
 ------------------------------------
 

@@ -15,6 +15,22 @@ driggs_tsc,setup_slack_ns,0.183058
 driggs_tsc,synth_cells,5814
 driggs_tsc,timed_endpoints,12267
 driggs_tsc,wire_length_um,2.34521e+06
+driggs_tsc_b,bench_cycles,33820
+driggs_tsc_b,bench_lane_samples_per_cycle,1
+driggs_tsc_b,bench_latency_cycles,15
+driggs_tsc_b,cell_area_um2,256536
+driggs_tsc_b,core_area_um2,7.38936e+06
+driggs_tsc_b,die_area_um2,7.63303e+06
+driggs_tsc_b,excepted_endpoints,3568
+driggs_tsc_b,exceptions,20
+driggs_tsc_b,hold_slack_ns,0.086593
+driggs_tsc_b,max_delays_ns,7.5
+driggs_tsc_b,period_ns,7.5
+driggs_tsc_b,power_mw,190.111
+driggs_tsc_b,setup_slack_ns,0.404639
+driggs_tsc_b,synth_cells,5817
+driggs_tsc_b,timed_endpoints,12272
+driggs_tsc_b,wire_length_um,3.34763e+06
 driggs_tsc_eco,bench_cycles,33820
 driggs_tsc_eco,bench_lane_samples_per_cycle,1
 driggs_tsc_eco,bench_latency_cycles,15
