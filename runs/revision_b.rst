@@ -99,6 +99,14 @@ of hold; taking the lanes' least input delay 0.1 ns early in the flow left
             fail power_mw: 190.11 (at most 180.8)
             fail port_skew_ns: 0.46652 (at most 0.45)
 
+.. image:: ../doc/img/driggs_tsc_b_routed.png
+   :width: 100%
+
+The routed layout of ``top-rb-6`` (``make image-driggs_tsc_b
+IMAGE_STAGE=routed``): the west units' regions in the west region and the
+north band over partition 0, the clock trunk along the top of the north
+band.
+
 Against the ECO top
 -------------------
 
