@@ -1,6 +1,72 @@
 make signoff from a clean checkout
 ==================================
 
+Steps after a pending miss
+--------------------------
+
+In release 1.4's run below, the clock arrival check of revision B missed
+with its key on ``signoff/pending``, and that stopped the make of step
+``b_clock_arrivals``, so the two bad-case targets behind it in the same
+step never ran. A listed key covers its whole step, so had they run and
+failed, their failures would have shown as pending too. We changed
+``scripts/signoff_all.sh`` as follows:
+
+- ``clock-arrivals-b`` runs alone in ``b_clock_arrivals``, and the bad
+  cases run in steps of their own, ``clock_arrivals_bad`` and
+  ``hold_cells_bad``, whose keys are not listed.
+- The steps that run several independent checks in one make
+  (``scan_flush``, ``xcheck_routed``, ``eco_scan_flush``,
+  ``b_xcheck_routed``) now run ``make -k``. Every target runs, and the step
+  fails if any of them fails, since none of these keys is listed.
+- ``eco_build`` keeps its three targets in one make, because each needs the
+  one before it.
+- ``floorplan`` and ``b_floorplan`` still stop inside one target: the top's
+  floorplan check does not run after a failing partition check, and the bad
+  regions case does not run after a failing check of revision B's layout.
+  Neither key is listed, so such a failure still fails the run.
+
+The step runner moved to ``scripts/signoff_steps.sh``, which takes the
+pending list from ``SIGNOFF_PENDING`` (``signoff/pending`` by default).
+``tests/signoff_steps.sh`` runs three steps through it with
+``tests/cases/signoff_pending``: a miss whose key is listed, a miss whose
+key is not listed (the list holds only a longer key that begins with it),
+and a passing step after both::
+
+   $ tests/signoff_steps.sh
+   PENDING listed_miss (0 s): listed_miss  1.30 ns against a target of 1.2
+   FAIL unlisted_miss (0 s), last lines of /tmp/tmp.uJ23po6Cdw/unlisted_miss.log:
+       clock pin at 1.30 ns
+   PASS after_misses (0 s)
+   1 passed, 1 pending, 1 failed
+   pending: listed_miss
+   failed: unlisted_miss
+
+   ok listed_miss: PENDING
+   ok unlisted_miss: FAIL
+   ok after_misses: PASS
+   PASS signoff steps
+
+With the listed key left out of the list, the test fails::
+
+   $ grep -v '^listed_miss' tests/cases/signoff_pending > /tmp/pending_without_key
+   $ tests/signoff_steps.sh /tmp/pending_without_key
+   FAIL listed_miss (0 s), last lines of /tmp/tmp.kdDxpcBddw/listed_miss.log:
+       clock pin at 1.30 ns
+   FAIL unlisted_miss (0 s), last lines of /tmp/tmp.kdDxpcBddw/unlisted_miss.log:
+       clock pin at 1.30 ns
+   PASS after_misses (0 s)
+   1 passed, 0 pending, 2 failed
+   failed: listed_miss unlisted_miss
+
+   FAIL signoff steps: listed_miss did not end PENDING
+   ok unlisted_miss: FAIL
+   ok after_misses: PASS
+   FAIL signoff steps: 1 passed, 0 pending, 2 failed, not 1 of each
+   FAIL signoff steps
+
+It ends with status 1 there and 0 on the committed list. ``make signoff``
+has not run with the new steps yet.
+
 Release 1.4 (revision B of the top)
 -----------------------------------
 

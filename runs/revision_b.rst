@@ -12,6 +12,19 @@ power goals, a port skew goal of 0.45 ns, a mean clock arrival goal of
 3.0 ns, and a ``[frozen]`` table that holds ports, pins, pin order and
 outline to the frozen top's DEF.
 
+In short, the three changes against the ECO top are these:
+
+- Eight scan chains of at most 1,846 flops, each taking two of the
+  partitions' sixteen chains. Chain 7 crosses into the core domain and back
+  through lockup latches. The shift takes 1,846 cycles against 3,328.
+- A planned clock trunk along the north band with a drop to each
+  partition, taps for the top's register groups balanced against the
+  partitions' insertion from their views, and clock gates moved up the
+  tree to match. The mean arrival at the top's registers is 2.76 ns at the
+  slow corner (3.86 ns in the ECO top), and the latest register's 3.42 ns
+  (5.03 ns).
+- Each west unit held to a region of its own, chosen from its connections.
+
 Every layout below was built by ``make route-driggs_tsc_b`` from the
 committed scripts of its time and judged by sign-off, a whole run where the
 table says so and otherwise ``--only slack,electrical,clocks,antenna``. The
@@ -110,26 +123,26 @@ band.
 Against the ECO top
 -------------------
 
-=========================================  ==============  ==============
-Figure                                     ``top-eco-8``   ``top-rb-6``
-=========================================  ==============  ==============
-setup slack, slow, functional              +0.114 ns       +0.405 ns
-hold slack, all corners and modes          +0.031 ns       +0.087 ns
-flat setup / hold with ``lp-eco-6``        +0.037 / +0.039 +0.037 / +0.046
-port skew                                  0.488 ns        0.467 ns
-clock slew at the clock pins (typical)     104.6 ps        98.9 ps
-partition clock pins after the pin (slow)  2.50 to 2.70    1.23 to 1.39
-latest register of the top (slow)          5.03 ns         3.42 ns
-mean arrival, core clock (slow / fast)     3.862 / 1.611   2.760 / 1.209
-mean arrival, APB clock (slow)             0.585 ns        1.152 ns
-static IR drop                             0.053%          0.091%
-DC electromigration, worst ratio           0.137           0.231
-cell area                                  217,011 um2     256,536 um2
-placed cells                               12,663          15,377
-power                                      184.93 mW       190.11 mW
-longest scan chain (flops / shift cycles)  3,361 / 3,328   1,846 / 1,846
-duty cycle the lane stage allows           8.3% to 70.9%   19.7% to 61.5%
-=========================================  ==============  ==============
+=========================================  ================  ===============
+Figure                                     ``top-eco-8``     ``top-rb-6``
+=========================================  ================  ===============
+setup slack, slow, functional              +0.114 ns         +0.405 ns
+hold slack, all corners and modes          +0.031 ns         +0.087 ns
+flat setup / hold with ``lp-eco-6``        +0.037 / +0.039   +0.037 / +0.046
+port skew                                  0.488 ns          0.467 ns
+clock slew at the clock pins (typical)     104.6 ps          98.9 ps
+partition clock pins after the pin (slow)  2.50 to 2.70      1.23 to 1.39
+latest register of the top (slow)          5.03 ns           3.42 ns
+mean arrival, core clock (slow / fast)     3.862 / 1.611     2.760 / 1.209
+mean arrival, APB clock (slow)             0.585 ns          1.152 ns
+static IR drop                             0.053%            0.091%
+DC electromigration, worst ratio           0.137             0.231
+cell area                                  217,011 um2       256,536 um2
+placed cells                               12,663            15,377
+power                                      184.93 mW         190.11 mW
+longest scan chain (flops / shift cycles)  3,361 / 3,328     1,846 / 1,846
+duty cycle the lane stage allows           8.3% to 70.9%     19.7% to 61.5%
+=========================================  ================  ===============
 
 Clock arrivals are the late (maximum) arrival of ``make clock-arrivals-b``
 for the partition pins and the latest register, and sign-off's
@@ -222,3 +235,33 @@ Check                            Result
 ``make clock-arrivals-b``        partition pins 1.227 to 1.385 ns over 1.2 (pending),
                                  latest register 3.420 ns, mean 2.761 ns
 ===============================  ======================================================
+
+Standing at release 1.4
+-----------------------
+
+The whole sign-off run ``top-rb-6`` (layout of commit fcf9a9c, DEF
+``7755a025``), repeated by release 1.4's clean ``make signoff`` with
+``--record``, passes 29 checks and is SIGNOFF OPEN on three goals and,
+through ``levels``, on the partition's power goal. It misses the ECO top's
+area goal (256,536 against 232,000 um2) and power goal (190.11 against
+180.8 mW) and its own port skew goal (0.467 against 0.45 ns). Its
+partitions' clock pins come 1.23 to 1.39 ns after the pin, five buffer
+stages down the trunk, against its target of 1.2 ns. All four stand on
+``signoff/pending`` with their attempts. The hold cells (3,747 against
+2,715) and the clock tree, built in branches below taps and balanced by 130
+buffers, make most of the difference to the ECO top.
+
+Against the ECO top, revision B is better on setup (+0.405 ns), hold
+(+0.087 ns), port skew, clock slew and shift time. It is worse on area,
+power, IR drop (0.091%), electromigration (worst ratio 0.231) and the lane
+stage's duty cycle room (19.7% to 61.5%). The chip therefore takes the ECO
+top, and revision B is handed off beside it (``build/handoff/b``). Flat
+timing with ``lp-eco-6``, the scan flush, the routed reset check, the
+floorplan check with the unit regions and the electromigration check pass
+on it.
+
+The design review of revision B leaves two findings open (Design review,
+Review of revision B of the top). The balance aims at the mean of the
+view's least and most clock paths (1.58 ns) rather than the partition's
+mean arrival (1.64 to 1.68 ns), which flat timing covers. No early spine
+feeds the lane input registers of partitions 0 and 3.

@@ -6,40 +6,8 @@
 # build/signoff_all/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/signoff_all
-mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-8}
-passed=()
-pending=()
-failed=()
-
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-step() {
-  local key=$1
-  shift
-  local log=$out/$key.log
-  local start=$SECONDS
-  "$@" >"$log" 2>&1
-  local status=$?
-  if [ "$status" -eq 0 ]; then
-    passed+=("$key")
-    echo "PASS $key ($((SECONDS - start)) s)"
-  elif [ "$status" -eq 75 ]; then
-    pending+=("$key")
-    echo "PENDING $key ($((SECONDS - start)) s): open items all on signoff/pending:"
-    grep -i "pending" "$log" | head -5 | sed 's/^/    /'
-  elif listed "$key"; then
-    pending+=("$key")
-    echo "PENDING $key ($((SECONDS - start)) s): $(grep "^$key[[:space:]]" signoff/pending | cut -c1-120)"
-  else
-    failed+=("$key")
-    echo "FAIL $key ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/    /'
-  fi
-}
+source scripts/signoff_steps.sh
 
 # Only SIGNOFF PASS passes here. SIGNOFF OPEN, where every miss is on the
 # pending list, ends with 75 and shows as pending; any other end fails.
@@ -58,9 +26,12 @@ step signoff_lane_pair signoff_whole signoff/lane_pair.toml build/signoff/lane_p
 step signoff_driggs_tsc signoff_whole signoff/driggs_tsc.toml build/signoff/driggs_tsc_full
 
 # OWN CHECKS, FROZEN
+# make -k runs every target of a step after one of them fails, and the step
+# still fails. Such a step's key must never be listed as pending; a target
+# whose miss may be pending gets a step of its own.
 step flat_timing make flat-timing
-step scan_flush make scan-flush-lane_pair scan-flush-driggs_tsc
-step xcheck_routed make xcheck-routed
+step scan_flush make -k scan-flush-lane_pair scan-flush-driggs_tsc
+step xcheck_routed make -k xcheck-routed
 step floorplan make floorplan-check-routed
 step em make em-check
 
@@ -72,7 +43,7 @@ step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/sign
 # OWN CHECKS, ECO
 step eco_check make eco-check
 step eco_flat_timing make flat-timing-eco
-step eco_scan_flush make scan-flush-eco
+step eco_scan_flush make -k scan-flush-eco
 step eco_em make em-check-eco
 # REVISION B OF THE TOP
 # A new layout of the top on the updated kit, around the ECO partition. Its
@@ -84,19 +55,14 @@ step b_signoff signoff_whole signoff/driggs_tsc_b.toml build/signoff/driggs_tsc_
 step b_check make revision-b-check
 step b_flat_timing make flat-timing-b
 step b_scan_flush make scan-flush-b
-step b_xcheck_routed make xcheck-routed-b
+step b_xcheck_routed make -k xcheck-routed-b
 step b_floorplan make floorplan-check-b
 step b_em make em-check-b
-step b_clock_arrivals make clock-arrivals-b clock-arrivals-bad hold-cells-bad
+step b_clock_arrivals make clock-arrivals-b
+step clock_arrivals_bad make clock-arrivals-bad
+step hold_cells_bad make hold-cells-bad
 
 step handoff make handoff
 step handoff_check make handoff-check
 
-echo "${#passed[@]} passed, ${#pending[@]} pending, ${#failed[@]} failed"
-if [ "${#pending[@]}" -gt 0 ]; then
-  echo "pending: ${pending[*]}"
-fi
-if [ "${#failed[@]}" -gt 0 ]; then
-  echo "failed: ${failed[*]}"
-  exit 1
-fi
+step_summary
