@@ -149,3 +149,35 @@ hold-cells-bad:
 	  echo "ok $$netlist: $$(grep -m1 '^FAIL hold cells' $(CLOCK_BAD_DIR)/hold_$${case%%.*}.log)"; \
 	done
 	@echo "PASS hold-cells-bad"
+
+# CLOCK PRICING
+# make clock-pricing: a sign-off run's clock tree by depth, its power by kind
+# and by role, its wire by layer, the registers by cell and the hold cells by
+# path end. laypnr lists the clock nets at the typical and the slow corner
+# on the run's own layout, extraction and constraints
+# (scripts/clock_pricing.tcl), and scripts/clock_pricing.py prices them with
+# the run's power table.
+PRICING_RUN     ?= build/signoff/lane_pair_eco
+PRICING_LIBERTY ?= $(ECO_LIBERTY)
+PRICING_VIEWS   ?=
+PRICING_LABEL   ?= $(notdir $(PRICING_RUN))
+PRICING_LEFS    ?= $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,256x16 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
+PRICING_OUT     ?= build/clock/pricing/$(PRICING_LABEL)
+
+.PHONY: clock-pricing clock-pricing-top
+clock-pricing:
+	@mkdir -p $(PRICING_OUT)
+	@for corner in typ_1p20V_25C slow_1p08V_125C; do \
+	  RUN=$(PRICING_RUN) DESIGN=$(PRICING_LABEL) CORNER=$$corner STDCELL_LIBERTY=$(PRICING_LIBERTY) VIEWS=$(PRICING_VIEWS) LEFS="$(PRICING_LEFS)" \
+	    OUT=$(PRICING_OUT) $(CLOCK_ROUTER) scripts/clock_pricing.tcl > $(PRICING_OUT)/pricing.$$corner.log 2>&1 \
+	    && grep -q '^clock pricing:' $(PRICING_OUT)/pricing.$$corner.log \
+	    || { grep -h 'FAIL clock pricing\|Error' $(PRICING_OUT)/pricing.$$corner.log; \
+	         echo "FAIL clock pricing: $$corner ($(PRICING_OUT)/pricing.$$corner.log)"; exit 1; }; \
+	done
+	@python3 scripts/clock_pricing.py --run $(PRICING_RUN) --nets $(PRICING_OUT) --label $(PRICING_LABEL) \
+	  --out $(PRICING_OUT)/pricing.rst
+
+clock-pricing-top:
+	@$(MAKE) --no-print-directory clock-pricing PRICING_RUN=build/signoff/driggs_tsc_eco PRICING_VIEWS=build/lane_pair/eco/views \
+	  PRICING_LEFS="$(PRICING_LEFS) $(CURDIR)/build/lane_pair/eco/views/lane_pair.lef"
