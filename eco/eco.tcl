@@ -812,6 +812,53 @@ proc repair_register_hold {margin setup_need} {
 # the same rules as the banned buffers above: no port or clock net, no two
 # on one net, the fanout limit kept. Hold repair then puts one back wherever
 # the extracted estimate falls short.
+#
+# With ECO_TRIM_PORT_PATHS=0 a hold buffer that reaches a port through
+# buffers and inverters alone stays. Such a buffer's hold is judged against a
+# port budget that counts from the mean clock arrival, which the clock power
+# stage moves, and taking it off would hand the top a worse timing view.
+set trim_port_paths [expr {![info exists ::env(ECO_TRIM_PORT_PATHS)] || $::env(ECO_TRIM_PORT_PATHS)}]
+proc buffer_like {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}
+}
+proc on_port_path {inst} {
+  set net [[input_iterm $inst] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![buffer_like $driver]} {
+      break
+    }
+    set net [[input_iterm $driver] getNet]
+  }
+  set nets [list [output_net $inst]]
+  for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [buffer_like [$iterm getInst]]} {
+          lappend next [output_net [$iterm getInst]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
 proc trim_hold_buffers {keep_hold keep_setup {others {}}} {
   set removable {}
   set joined {}
@@ -827,6 +874,9 @@ proc trim_hold_buffers {keep_hold keep_setup {others {}}} {
     set input_net [[input_iterm $inst] getNet]
     set output_net [output_net $inst]
     if {[llength [$input_net getBTerms]] || [llength [$output_net getBTerms]]} {
+      continue
+    }
+    if {!$::trim_port_paths && [on_port_path $inst]} {
       continue
     }
     set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
@@ -866,6 +916,12 @@ set trim [expr {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)}]
 set retime [expr {[info exists ::env(ECO_RETIME)] && $::env(ECO_RETIME)}]
 set retime_buffers [expr {$retime ? $replaced_buffers : {}}]
 
+# CLOCK POWER
+# With ECO_CLOCK_POWER_SLEW set, the clock tree's cells are made weaker
+# (eco/clock_power.tcl) before the round that ECO_CLOCK_POWER_ROUND names.
+set clock_power_round [expr {[info exists ::env(ECO_CLOCK_POWER_SLEW)] ? \
+  ([info exists ::env(ECO_CLOCK_POWER_ROUND)] ? $::env(ECO_CLOCK_POWER_ROUND) : 1) : 0}]
+
 # ROUNDS
 # The first round follows the replacement of the banned cells. Each round
 # repairs, legalizes, routes and extracts again, and another follows while
@@ -880,10 +936,13 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round > 1} {
     lassign [snapshot] round_cells round_nets
     global_route -start_incremental
-    if {$trim} {
-      figure round${round}_hold_buffers_trimmed [trim_hold_buffers $removal_hold $removal_setup \
-        [expr {$round == 2 ? $retime_buffers : {}}]]
-    }
+  }
+  if {$round == $clock_power_round} {
+    source [file join $eco_scripts clock_power.tcl]
+  }
+  if {$round > 1 && $trim} {
+    figure round${round}_hold_buffers_trimmed [trim_hold_buffers $removal_hold $removal_setup \
+      [expr {$round == 2 ? $retime_buffers : {}}]]
   }
   repair_design
   eco_repair_setup $setup_margin [expr {$round > 1}]

@@ -40,3 +40,20 @@ ECO_TARGETS_lane_pair += ECO_RETIME=1
 # INVERTERS
 # Patterns of inverter absorption (eco/inverters.tcl), applied in order.
 ECO_ABSORB = pair loads driver
+
+# CLOCK POWER
+# The partition's clock cells are made weaker (eco/clock_power.tcl) where
+# the pins they drive keep 125 ps of slew at the typical corner: 15 ps under
+# the bound at which the rounds make a clock driver stronger again, and
+# 25 ps under sign-off's 150 ps. Rerouting the resized cells' nets raised
+# the worst register clock pin by up to 9 ps in the tries. Two steps at most
+# (a third changed one cell). The stage runs at the start of the second
+# round, on the first round's routed, extracted and repaired timing, so
+# that a path is judged against slack it really has. The trunk of inverters
+# above depth 15, where the frozen tree's first buffers sit, is kept, which
+# holds the partition's least clock insertion (the timing views' minimum
+# clock tree path) where it was; so is the leaf of each register on a port
+# path. The port paths' hold buffers are not trimmed.
+ECO_CLOCK_POWER ?= ECO_CLOCK_POWER_SLEW=0.125 ECO_CLOCK_POWER_STEPS=2 ECO_CLOCK_POWER_ROUND=2 \
+  ECO_CLOCK_POWER_DEPTH=15 ECO_CLOCK_POWER_KEEP=1 ECO_TRIM_PORT_PATHS=0
+ECO_TARGETS_lane_pair += $(ECO_CLOCK_POWER)
