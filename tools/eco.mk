@@ -60,7 +60,7 @@ eco-kit: $(ECO_KIT)/banned.txt
 # The frozen database is copied into the ECO's own results, and the ECO
 # starts from that copy. The stock flow's GDS step then merges the ECO's DEF
 # with the SRAMs' GDS and, at the top, with the partition's ECO GDS.
-ECO_SCRIPTS = eco/eco.tcl eco/inverters.tcl tools/laypnr_eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
+ECO_SCRIPTS = eco/eco.tcl eco/inverters.tcl eco/clock_power.tcl tools/laypnr_eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
 ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc \
   constraints/lane_pair_shift.sdc
 ECO_INPUTS_driggs_tsc = $(ECO_FROZEN_driggs_tsc) flow/driggs_tsc/config.mk constraints/driggs_tsc.sdc \
