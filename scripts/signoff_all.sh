@@ -37,8 +37,10 @@ step em make em-check
 
 # ECO BUILD
 step eco_build make eco-lane_pair eco-views-lane_pair eco-driggs_tsc
-step eco_signoff_lane_pair signoff_whole signoff/lane_pair_eco.toml build/signoff/lane_pair_eco
-step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/signoff/driggs_tsc_eco
+# The clock power stage of release 1.5 changed the ECO's figures, and these
+# runs renew its record.
+step eco_signoff_lane_pair signoff_whole signoff/lane_pair_eco.toml build/signoff/lane_pair_eco --record
+step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/signoff/driggs_tsc_eco --record
 
 # OWN CHECKS, ECO
 step eco_check make eco-check
