@@ -518,3 +518,155 @@ that is signed off (``top-rb-6``).
        build (1,116 in ``top-rb-6``, 1,227 in the ECO top).
      - ``make hold-cells``; run record of revision B.
      - open
+
+Review of the clock power ECO
+-----------------------------
+
+The clock power stage of the partition's ECO (``eco/clock_power.tcl``, with
+its settings in ``eco/settings.mk``) was read against the requirements, the
+specification and the ECO script before a build with it was recorded. The
+figures come from ``lp-eco-6``, ``top-eco-8``, the ECO database and the
+kit's Liberty. The stage makes each clock buffer and inverter of the
+partition one drive weaker where the pins that it drives keep 125 ps of slew
+at the typical corner, keeps every cell above a register on a port path,
+and then puts back cells whose change cost a path its slack. Each finding
+stays open until its run is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - The revert rule, as the stage was first written, could never fire.
+       The slacks that it compares against were taken after the cells were
+       resized, so every path equalled its own earlier figure and none was
+       found worse. ``clock_power_reverted`` read 0 whatever the tree did.
+     - high
+     - The slacks are now taken before the first cell is resized, and each
+       pass reports the paths found worse and the cells put back.
+     - ECO figures ``clock_power_*_pass*_paths_worse`` and
+       ``clock_power_reverted`` on the partition's ECO run.
+     - open
+   * - C2
+     - The port rule and the revert rule walk back from a register's clock
+       pin with the ECO's ``clock_cells``, which stops at a clock gate. An
+       SRAM's clock pin and a gate's enable give no cells at all, since
+       neither is a register clock pin. On the ECO database the walk from
+       ``u_delays.active_delay1[10]`` (captured from ``dly_lane1[10]``)
+       gives the five cells behind ``u_delay_gate`` and none of the 14
+       above it. Paths into gated registers, into the SRAMs and into the
+       gates' enables are never reverted, and a gated port register keeps
+       its arrival only where the cells above its gate also clock an
+       ungated one. In ``lp-eco-6`` these paths are close at the fast
+       corner: ``dly_lane1[10]`` +0.032 ns, ``A_DIN[8]`` of
+       ``u_capture.u_memory1`` +0.046 ns. Both SRAM clock pins hang on
+       ``sg13g2_buf_4`` leaves whose other loads are seven demodulator and
+       notch registers, so the stage may weaken them.
+     - medium
+     - The walk passes through a gate's clock input, and the SRAMs' and the
+       gates' clock pins count as register clock pins in both rules.
+     - ECO log of the cells kept above gates and of the SRAM leaves; sign-off
+       hold at the fast corner on ``dly_lane*``, the SRAM inputs and the gate
+       enables.
+     - open
+   * - C3
+     - The partition's port budgets count from the register nearest its mean
+       clock arrival, in every ECO round and in sign-off. The stage delays
+       registers off the port paths and keeps those on them, so the mean
+       moves later while the boundary registers stay where they were. The
+       partition then reads its input hold and output setup better, and its
+       input setup and output hold worse, by the mean's shift, which the top
+       never sees. The ECO takes hold cells off input paths and adds them to
+       output paths, and the views hand both changes to the top. The interior
+       exchange links cannot take a cell at the top, because the channels
+       are placement blockages (floorplan document, Regions), and their worst
+       hold at the top is +0.155 ns at the fast corner (``u_pair1/xe_in0[6]``
+       in ``top-eco-8``). The shift also raises the partition's port skew,
+       0.100 ns in ``lp-eco-6`` against 0.5 ns.
+     - medium
+     - Bound the stage so that the mean clock arrival moves by no more than
+       10 ps at any corner, and leave the hold cells of port paths out of
+       the ECO's hold trimming.
+     - Hold and clock-to-output arcs of every port in the new views against
+       those of ``lp-eco-6`` at the fast and slow corners; the partition's
+       sign-off port skew and clock arrival figures; the top's sign-off hold
+       on the exchange pins; ``make flat-timing-eco`` and
+       ``make boundary-paths`` on the ECO views.
+     - open
+   * - C4
+     - The views give the partition's least and most clock tree paths, 1.391
+       and 1.771 ns at the slow corner in ``lp-eco-6``. The stage delays the
+       latest registers most and the earliest hardly at all, so the most path
+       grows while the boundary registers stay. Revision B aims its taps at
+       the mean of the two (1.58 ns, floorplan document, revision B's clock
+       tree), so its aim moves by half that growth and every tap takes more
+       balancing buffers, where revision B already misses its area, power
+       and port skew goals. The bias of B6 grows with it. The views are
+       inputs of revision B's floorplan, so the whole revision is built
+       again.
+     - medium
+     - Revision B aims at a figure that the stage does not move, the mean
+       arrival of the partition's registers on port paths, written beside
+       the views.
+     - Revision B's log line of the partitions' insertion; ``make
+       clock-arrivals-b``; revision B's sign-off area, power and port skew
+       against ``top-rb-6``; the ECO top's sign-off port skew (0.488 ns in
+       ``top-eco-8``, bound 0.5 ns).
+     - open
+   * - C5
+     - Slew is checked once for each cell, on the pins that it drives, at the
+       typical corner on the frozen wires. A parent weakened after its leaves
+       gives them a slower input edge that is not checked again, and the
+       first round routes every net of a resized cell again. At the slow
+       corner the output transition of ``sg13g2_buf_2`` at 20 to 40 fF is
+       1.53 times its typical value and the wires carry 12% more
+       capacitance, so 125 ps at the typical corner is about 190 to 200 ps
+       there. No limit applies at the slow corner (``max_transition`` is
+       2.507 ns on the cells and 0.595 ns on the SRAM clock pin, and the
+       constraints set none on clock paths), so its effect is timing, which
+       the rounds repair. The rounds strengthen only drivers of standard-cell
+       register clock pins, so a gate's or an SRAM's clock pin keeps what the
+       first round's routing gave it. The SRAMs' input hold grows with their
+       clock slew (``A_ADDR`` at the slow corner, 0.900 to 0.943 ns for an
+       edge of 62 to 107 ps).
+     - low
+     - After the last step, check every pin below each resized cell again,
+       and report the worst clock slew of registers, gates, SRAMs and tree
+       cells at the typical and slow corners after the last round.
+     - ECO figure ``round*_clock_pin_slew_worst_after_ns`` (bound 140 ps);
+       sign-off clock slew at the typical corner (65.6 ps in ``lp-eco-6``,
+       bound 150 ps); ``scripts/clock_pricing.tcl`` at the typical and slow
+       corners for every pin of the tree.
+     - open
+   * - C6
+     - The stage and the first round time the port paths from the reference
+       registers chosen on the frozen tree, which are read again only after
+       the first round's extraction. At the slow corner that register is
+       ``u_farrow1.g_branch[3].u_branch.branch_sum[11]``, a Farrow register
+       on no port path, whose own branch the stage may weaken. Until the
+       first round is extracted, every port budget moves with that one
+       register.
+     - low
+     - Choose the reference registers again after the stage, before the
+       revert rule and the first round's repair.
+     - ECO log of the reference registers' arrivals before and after the
+       stage; ECO figures of the first round.
+     - open
+   * - C7
+     - A weaker cell below a clock gate only lightens the gate's output. A
+       weaker cell above it makes the gate's clock later and slower, which
+       gives the enable setup and takes its hold. In ``lp-eco-6`` the
+       enables keep at least +1.057 ns of setup at the slow corner and
+       +0.187 ns of hold at the fast corner (``u_delay_gate`` from
+       ``dly_apply``), and the coefficient gates +0.441 ns.
+     - none
+     - No change for the check itself. The gated branches' arrivals are C2.
+     - Sign-off setup and hold on the gates' enables at the slow and fast
+       corners.
+     - open
