@@ -30,6 +30,36 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $out/$::env(DESIGN_NAME)_$corner.lib
+
+# PORT REGISTERS
+# The mean clock arrival of the registers on port paths, which the top
+# balances its own registers against. The view's least and most clock tree
+# paths span every register, and a change of the tree inside moves them
+# where the boundary registers stay.
+set registers {}
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+  {^(scan_en|test_mode|.*rst_n)$}]
+foreach path [find_timing_paths -path_delay max -from [get_ports $inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1000 \
+                -unique_paths_to_endpoint] {
+  dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+set arrivals {}
+foreach name [dict keys $registers] {
+  set pins [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+  if {[llength $pins] == 1 && ![string match RM_* [get_property [get_cells $name] ref_name]]} {
+    lappend arrivals [get_property $pins arrival_max_rise]
+  }
+}
+if {![llength $arrivals]} {
+  error "no register on a port path"
+}
+set file [open $out/$::env(DESIGN_NAME)_$corner.ports w]
+puts $file [format "port_registers %d mean_arrival_ns %.4f" [llength $arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }

@@ -97,22 +97,23 @@ proc clock_sinks {net {through_gates 1}} {
 }
 
 # AIM
-# The partitions' registers are clocked at their pin's arrival plus the
-# insertion that their slow view gives (the mean of its least and most clock
-# tree paths at the sharpest edge). The top's registers aim there too.
+# The partitions' registers on port paths, which the top's registers talk
+# to, are clocked at their pin's arrival plus the mean insertion that the
+# slow view's session wrote beside the view. The view's own least and most
+# clock tree paths span every register of the partition, and the clock
+# power stage of the ECO moves them where the port registers stay. The
+# top's registers aim there too.
 set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *lane_pair_slow.lib]
-set file [open $view]
+set ports [file rootname $view].ports
+if {![file exists $ports]} {
+  error "no port register arrivals beside $view"
+}
+set file [open $ports]
 set text [read $file]
 close $file
-set insertion {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
-  if {![regexp $pattern $text -> value]} {
-    error "no $kind in $view"
-  }
-  lappend insertion $value
+if {![regexp {mean_arrival_ns ([0-9.]+)} $text -> insertion]} {
+  error "no mean arrival in $ports"
 }
-set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
 set target [expr {[mean_of [get_pins u_pair*/core_clk]] + $insertion}]
 puts [format "Clock tree: partition pins at %s ns, registers inside %.3f ns later, top registers aimed at %.3f ns" \
   [join [lmap pin [get_pins u_pair*/core_clk] {format %.3f [get_property $pin arrival_max_rise]}] " "] $insertion $target]
