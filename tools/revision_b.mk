@@ -38,7 +38,7 @@ PLACE_SCRIPTS_driggs_tsc_b     = scan_chains top_scan_chains top_b_scan_chains t
 CTS_SCRIPTS_driggs_tsc_b       = top_b_clock_plan top_b_wire_rc top_b_clock_repair top_b_lane_hold top_b_region_keep
 ROUTE_SCRIPTS_driggs_tsc_b     = top_b_route_layers top_b_region_keep top_diodes top_b_wire_rc route_layers top_b_route_repair top_b_lane_hold
 PNR_LEVEL_TCL_driggs_tsc_b     = $(CURDIR)/tools/laypnr_top.tcl
-B_VIEWS = $(addprefix $(call eco_dir,lane_pair)/views/,lane_pair.lef lane_pair_slow.lib lane_pair_typ.lib lane_pair_fast.lib)
+B_VIEWS = $(addprefix $(call eco_dir,lane_pair)/views/,lane_pair.lef lane_pair_slow.lib lane_pair_slow.ports lane_pair_typ.lib lane_pair_fast.lib)
 FLOORPLAN_INPUTS_driggs_tsc_b  = $(B_VIEWS) $(call eco_dir,lane_pair)/final.gds build/driggs_tsc/final/final.def \
   constraints/driggs_tsc_b.sdc $(B_BANNED) $(ECO_KIT)/setRC.tcl
 
