@@ -529,8 +529,14 @@ figures come from ``lp-eco-6``, ``top-eco-8``, the ECO database and the
 kit's Liberty. The stage makes each clock buffer and inverter of the
 partition one drive weaker where the pins that it drives keep 125 ps of slew
 at the typical corner, keeps every cell above a register on a port path,
-and then puts back cells whose change cost a path its slack. Each finding
-stays open until its run is made.
+and then puts back cells whose change cost a path its slack. The review
+ran beside the first four tries of the stage (d1 to d4 in the run record
+Clock power recovery in the ECO (release 1.5)), not before them. The stage
+as built differs from the version reviewed: it runs at the start of the
+second round, keeps the inverter trunk and only the leaves of the port
+registers, and puts back one cell a pass. The results below come from the
+whole sign-off runs ``lp-eco-7`` and ``top-eco-9`` of the clean
+``make signoff`` at a15df02 and from the tries.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +558,9 @@ stays open until its run is made.
        pass reports the paths found worse and the cells put back.
      - ECO figures ``clock_power_*_pass*_paths_worse`` and
        ``clock_power_reverted`` on the partition's ECO run.
-     - open
+     - closed: in ``lp-eco-7`` the first setup pass found 59 paths worse
+       and put back 22 cells, the first hold pass 212 and 13; 81 cells went
+       back in all, and 420 stayed resized
    * - C2
      - The port rule and the revert rule walk back from a register's clock
        pin with the ECO's ``clock_cells``, which stops at a clock gate. An
@@ -574,7 +582,12 @@ stays open until its run is made.
      - ECO log of the cells kept above gates and of the SRAM leaves; sign-off
        hold at the fast corner on ``dly_lane*``, the SRAM inputs and the gate
        enables.
-     - open
+     - closed: ``clock_path`` in ``eco/clock_power.tcl`` walks through a
+       gate's ``CLK`` and starts from an SRAM's ``A_CLK`` or a gate's
+       ``CLK``. Sign-off hold at the fast corner in ``lp-eco-7``:
+       ``u_delays.active_delay`` +0.047 ns (was +0.032), SRAM inputs
+       +0.050 ns (was +0.046), ``u_delay_gate`` enable +0.214 ns (was
+       +0.187)
    * - C3
      - The partition's port budgets count from the register nearest its mean
        clock arrival, in every ECO round and in sign-off. The stage delays
@@ -598,7 +611,17 @@ stays open until its run is made.
        sign-off port skew and clock arrival figures; the top's sign-off hold
        on the exchange pins; ``make flat-timing-eco`` and
        ``make boundary-paths`` on the ECO views.
-     - open
+     - accepted, with the hold buffers of port paths kept and the port
+       registers' leaves and the trunk kept, but the mean not bounded: the
+       partition's mean arrival moved from 1.678 to 1.762 ns at the slow
+       corner and its port skew from 0.100 to 0.248 ns. Against
+       ``lp-eco-6``'s views the inputs' hold arcs rose by up to 0.160 ns at
+       the slow and 0.053 ns at the fast corner (``pair_index[0]``), 31
+       inputs by more than 20 ps at the fast corner. The top's hold on the
+       exchange pins reads +0.128 ns at the fast corner
+       (``u_pair1/xe_in0[10]``, was +0.155 ns), flat timing +0.040 ns setup
+       and +0.043 ns hold, and ``top-eco-9`` is SIGNOFF PASS.
+       ``make boundary-paths`` was not run on the new views
    * - C4
      - The views give the partition's least and most clock tree paths, 1.391
        and 1.771 ns at the slow corner in ``lp-eco-6``. The stage delays the
@@ -618,7 +641,11 @@ stays open until its run is made.
        clock-arrivals-b``; revision B's sign-off area, power and port skew
        against ``top-rb-6``; the ECO top's sign-off port skew (0.488 ns in
        ``top-eco-8``, bound 0.5 ns).
-     - open
+     - closed: the view session writes the port registers' mean arrival
+       (1.755 ns at the slow corner) and revision B aims there. With the old
+       aim, B over the new partition read -0.301 ns of setup and 0.544 ns
+       of port skew in a trial; with the new one it meets both (figures in
+       the run record of revision B)
    * - C5
      - Slew is checked once for each cell, on the pins that it drives, at the
        typical corner on the frozen wires. A parent weakened after its leaves
@@ -643,7 +670,12 @@ stays open until its run is made.
        sign-off clock slew at the typical corner (65.6 ps in ``lp-eco-6``,
        bound 150 ps); ``scripts/clock_pricing.tcl`` at the typical and slow
        corners for every pin of the tree.
-     - open
+     - partly open: every tree pin is checked again after the steps (no
+       cell went back for slew in any try), and the stage reports its worst
+       tree pin. The check runs before the revert rule, whose cells load
+       their parents: the stage ended at 131.2 ps on a tree pin, and the
+       routed partition reads 139.6 ps at the register clock pins against
+       sign-off's 150 ps
    * - C6
      - The stage and the first round time the port paths from the reference
        registers chosen on the frozen tree, which are read again only after
@@ -657,7 +689,12 @@ stays open until its run is made.
        revert rule and the first round's repair.
      - ECO log of the reference registers' arrivals before and after the
        stage; ECO figures of the first round.
-     - open
+     - accepted: re-choosing the references inside the stage needs an
+       extraction, which failed there (nets whose frozen wires miss the
+       resized cells' pins are written without connections). The stage now
+       runs in the second round, on references chosen from the first
+       round's extraction, and the rounds choose them again after each
+       extraction
    * - C7
      - A weaker cell below a clock gate only lightens the gate's output. A
        weaker cell above it makes the gate's clock later and slower, which
@@ -669,4 +706,7 @@ stays open until its run is made.
      - No change for the check itself. The gated branches' arrivals are C2.
      - Sign-off setup and hold on the gates' enables at the slow and fast
        corners.
-     - open
+     - closed: ``lp-eco-7`` keeps +1.027 ns of enable setup at the slow
+       corner (``g_branch[1].g_tap[1]``), +0.214 ns of hold on
+       ``u_delay_gate`` and +0.432 ns on the coefficient gates at the fast
+       corner
