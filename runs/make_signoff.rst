@@ -67,6 +67,69 @@ With the listed key left out of the list, the test fails::
 It ends with status 1 there and 0 on the committed list. ``make signoff``
 has not run with the new steps yet.
 
+Release 1.5 (clock power recovery)
+----------------------------------
+
+With the ECO's clock power stage and revision B's new aim (commits 08694ff
+to a15df02), ``make signoff`` ran in a fresh clone at commit a15df02, with
+an empty ``build/`` and ``SIGNOFF_JOBS=10``, from 00:23 to 02:40 UTC on
+2026-12-26. Every step, in order, with the clock arrival check's bad cases
+now steps of their own::
+
+   PASS build_lane_pair (78 s)
+   PASS build_driggs_tsc (59 s)
+   PASS signoff_lane_pair (1529 s)
+   PASS signoff_driggs_tsc (1342 s)
+   PASS flat_timing (18 s)
+   PASS scan_flush (8 s)
+   PASS xcheck_routed (5 s)
+   PASS floorplan (2 s)
+   PASS em (14 s)
+   PASS eco_build (316 s)
+   PASS eco_signoff_lane_pair (1275 s)
+   PASS eco_signoff_driggs_tsc (1344 s)
+   PASS eco_check (2 s)
+   PASS eco_flat_timing (19 s)
+   PASS eco_scan_flush (9 s)
+   PASS eco_em (17 s)
+   PASS b_build (134 s)
+   PENDING b_signoff (1295 s)
+   PASS b_check (2 s)
+   PASS b_flat_timing (21 s)
+   PASS b_scan_flush (6 s)
+   PASS b_xcheck_routed (5 s)
+   PASS b_floorplan (3 s)
+   PASS b_em (17 s)
+   PENDING b_clock_arrivals (1 s)
+   PASS clock_arrivals_bad (1 s)
+   PASS hold_cells_bad (2 s)
+   PASS handoff (357 s)
+   PASS handoff_check (305 s)
+   27 passed, 2 pending, 0 failed
+
+The verdicts of the five whole sign-off runs. The record check compared the
+frozen runs with ``runs/signoff.csv`` and passed, and the ECO and revision
+B runs wrote their rows with ``--record``::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lane_pair_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS driggs_tsc_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF OPEN driggs_tsc_b (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+The frozen DEFs came out bit for bit as in every release (704c4ef1... and
+88cde9cf...), with the same verdicts. The ECO DEFs equal those of the
+development build, ``lp-eco-7`` (d5115353...) and ``top-eco-9``
+(e0a23c0b...), and the partition's equals try d18 of the run
+record Clock power recovery in the ECO (release 1.5). Revision B's DEF
+(1e3dca8d...) equals the trial build made with the same scripts. Both ECO levels
+give SIGNOFF PASS; revision B is open on its area and power goals only,
+and its clock arrival check misses as ``signoff/pending`` lists. The
+``--record`` runs changed ``runs/signoff.csv`` in the clone before the
+hand-off step, so each MANIFEST notes one tracked file changed in the
+checkout; the file was then copied into the project. The later commits of
+the release change documents and the wording of pending rows only.
+
 Release 1.4 (revision B of the top)
 -----------------------------------
 

@@ -66,3 +66,6 @@ top-rb-3,driggs_tsc_b,sign-off timing,-0.272,-0.364,-0.012,-,-,247158,14607,none
 top-rb-4,driggs_tsc_b,sign-off timing,-0.085,-0.085,-,-,-,258737,15556,none
 top-rb-5,driggs_tsc_b,sign-off timing,0.000,0.000,0.071,-,-,254920,15325,none
 top-rb-6,driggs_tsc_b,sign-off,0.000,0.000,0.087,-,0,256536,15377,fcf9a9c
+lp-eco-7,lane_pair,sign-off,0.000,0.000,0.032,-,0,661548,50517,a15df02
+top-eco-9,driggs_tsc,sign-off,0.000,0.000,0.034,-,0,215863,12546,a15df02
+top-rb-7,driggs_tsc_b,sign-off,0.000,0.000,0.073,-,0,264737,16238,a15df02
