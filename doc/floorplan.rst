@@ -352,9 +352,10 @@ builder makes only the branches below the taps and behind the clock gates.
   them, the two halves of the south band) and hangs on a tap driven from
   the nearest trunk net or its feed. The taps of the north band stand in its
   top rows, clear of the units' regions.
-- Balance: the partitions' registers are clocked at their pin's arrival
-  plus the insertion that their slow view gives, 1.58 ns (the mean of its
-  least and most clock tree paths). Each tap is delayed by whole buffers
+- Balance: the partitions' registers on port paths are clocked at their
+  pin's arrival plus their mean insertion, which the slow view's session
+  writes beside the view (1.755 ns from release 1.5; release 1.4 took the
+  mean of the view's least and most clock tree paths, 1.58 ns). Each tap is delayed by whole buffers
   until its registers behind no clock gate come within half a buffer of
   that, and then each clock gate's input moves up the tree to the net that
   brings its own registers nearest it (for the APB clock, nearest the mean

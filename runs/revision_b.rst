@@ -265,3 +265,59 @@ Review of revision B of the top). The balance aims at the mean of the
 view's least and most clock paths (1.58 ns) rather than the partition's
 mean arrival (1.64 to 1.68 ns), which flat timing covers. No early spine
 feeds the lane input registers of partitions 0 and 3.
+
+Over the release 1.5 partition
+------------------------------
+
+Release 1.5 made the ECO partition's clock cells weaker (run record Clock
+power recovery in the ECO (release 1.5)). Its view's least clock tree path
+stayed at 1.387 ns but its most grew from 1.771 to 1.982 ns, so the mean
+that revision B aimed at moved from 1.581 to 1.685 ns while the registers
+on the partition's ports stayed. Rebuilt on those views with the old aim,
+revision B failed in a trial sign-off of its timing: setup -0.301 ns on a
+path from ``u_loop_estimator.lane[1]`` into the telemetry logger, whose
+launch tap had taken more delay than its capture tap, and a port skew of
+0.544 ns against 0.5 ns.
+
+The partition's view session now writes the mean clock arrival of its port
+registers beside each view (1.755 ns at the slow corner), and revision B
+aims its taps there (design review C4). The log of its tree step reads:
+
+.. code-block:: text
+
+   Clock tree: partition pins at 0.949 0.883 0.897 1.135 ns, registers inside 1.754 ns later, top registers aimed at 2.721 ns
+
+The whole sign-off run ``top-rb-7`` (clean ``make signoff`` at a15df02,
+DEF ``1e3dca8d``, with ``--record``) passes 30 checks and is SIGNOFF OPEN
+on the area and power goals alone; ``levels`` passes now that the partition
+signs off.
+
+===========================  ==========  ==========
+Figure                       top-rb-6    top-rb-7
+===========================  ==========  ==========
+setup, slow, ns              +0.405      +0.300
+hold, ns                     +0.087      +0.073
+port skew, ns (goal 0.45)    0.467       0.444
+clock slew, ps               98.9        100.6
+cell area, um2               256,536     264,737
+power, mW                    190.11      184.90
+own cells' power, mW         25.0        25.2
+clock tree power, mW         7.20        7.63
+hold cells                   3,747       3,802
+tap delay buffers            130         156
+IR drop                      0.091%      0.134%
+EM ratio, Metal1             0.231       0.286
+partition pins, late, ns     1.23-1.39   1.20-1.35
+latest register, ns          3.42        3.53
+mean arrival, ns             2.76        2.87
+duty cycle room              19.7-61.5%  21.3-57.4%
+===========================  ==========  ==========
+
+The area grew by 8,201 um2, of which the flow's repairs added most (515
+more ``sg13g2_buf_2``, 163 more ``sg13g2_buf_4`` and 29 more
+``sg13g2_buf_16``), with 55 more hold cells and 26 more tap delay buffers.
+Flat timing with ``lp-eco-7``, the scan flush, the routed reset check, the
+floorplan check and the electromigration check pass on it; the clock
+arrival check misses the pins' 1.2 ns target and now the latest register's
+3.5 ns (``signoff/pending``). The chip still takes the ECO top, which now
+signs off at both levels.
