@@ -80,10 +80,8 @@ Points to note when reading the views:
   back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
-(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-6``
-and ``top-eco-8`` of release 1.3, which pass every check but the power goals
-of release 1.1 at both levels (SIGNOFF OPEN at both levels; README, open
-items). Each MANIFEST says from what the partition's views were written.
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-7``
+and ``top-eco-9`` of release 1.5 (SIGNOFF PASS at both levels). Each MANIFEST says from what the partition's views were written.
 
 The two builds are timed on different revisions of the standard cells'
 Liberty, and each MANIFEST names its revision:
@@ -135,20 +133,43 @@ apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean a
 
 The mean clock arrival at the registers is the edge that the chip's own
 registers on these interfaces must be balanced to. From the frozen runs
-(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-6``,
-``top-eco-8``, on Liberty 0.1.4):
+(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-7``,
+``top-eco-9``, on Liberty 0.1.4):
 
 ==============  ==================  ==================  ===================
 Corner          core_clk, top       apb_clk, top        core_clk, partition
 ==============  ==================  ==================  ===================
-slow            3.77 / 3.86 ns      0.57 / 0.59 ns      1.68 / 1.68 ns
-typ             2.35 / 2.41 ns      0.36 / 0.37 ns      1.06 / 1.07 ns
-fast            1.56 / 1.61 ns      0.24 / 0.25 ns      0.71 / 0.72 ns
+slow            3.77 / 3.84 ns      0.57 / 0.59 ns      1.68 / 1.76 ns
+typ             2.35 / 2.40 ns      0.36 / 0.37 ns      1.06 / 1.11 ns
+fast            1.56 / 1.60 ns      0.24 / 0.25 ns      0.71 / 0.74 ns
 ==============  ==================  ==================  ===================
 
 The partition's figure counts from its own ``core_clk`` pin, which the top
 drives from its tree. Each figure is sign-off's ``clock_arrival`` of the
 run, functional mode, rounded to 10 ps.
+
+Release 1.5 made the ECO partition's clock cells weaker below the inverter
+trunk (run record Clock power recovery in the ECO (release 1.5)). Its
+registers now sit later and wider inside the partition, while the
+registers on its ports kept their leaves:
+
+=========================================  =========  =========
+Partition, slow corner                     lp-eco-6   lp-eco-7
+=========================================  =========  =========
+mean clock arrival (sign-off)              1.678 ns   1.762 ns
+view's least clock tree path               1.391 ns   1.387 ns
+view's most clock tree path                1.771 ns   1.982 ns
+port registers' mean arrival (view side)   -          1.755 ns
+clock skew (sign-off)                      0.194 ns   0.435 ns
+port skew (sign-off)                       0.100 ns   0.248 ns
+=========================================  =========  =========
+
+The port registers' mean arrival is written beside each ECO view in the
+build (``lane_pair_CORNER.ports``: 1.755, 1.121 and 0.759 ns at the slow,
+typical and fast corners). The hand-off does not carry that file, so the
+figures are given here. A chip that balances its own registers against
+a partition should aim at that figure, not at the middle of the view's
+least and most clock tree paths.
 
 Lane inputs and the falling-edge stage
 --------------------------------------
@@ -166,7 +187,7 @@ duty cycle at the pin matters.
 We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the whole sign-off
 runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
-``top-eco-8``, with ``scripts/duty_cycle_room.py``. A high time that moves
+``top-eco-9``, with ``scripts/duty_cycle_room.py``. A high time that moves
 the falling edge by dt takes dt from one check of each path and gives it to
 the other, so each slack bounds the duty cycle on one side; a lower bound is
 rounded up and an upper bound down to 0.1%. The slacks change with each
@@ -174,21 +195,21 @@ layout of the top, so the table must be taken again from the sign-off run
 whose views are handed off. All worst slacks are at the slow corner.
 
 ============================================  =====  ===============  ===============
-Path                                          Check  Frozen (top-l)   ECO (top-eco-8)
+Path                                          Check  Frozen (top-l)   ECO (top-eco-9)
 ============================================  =====  ===============  ===============
-``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.363 ns,
+``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.362 ns,
 falling                                              at least 4.6%    at least 5.2%
-``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.574 ns,
-                                                     at most 72.0%    at most 70.9%
-``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.514 ns,
-falling to rising                                    at most 85.3%    at most 83.5%
-``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.128 ns,
+``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.585 ns,
+                                                     at most 72.0%    at most 71.1%
+``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.552 ns,
+falling to rising                                    at most 85.3%    at most 84.0%
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.134 ns,
                                                      at least 4.9%    at least 8.3%
 ============================================  =====  ===============  ===============
 
 The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.9% to
 72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 8.3% to
-70.9% (0.63 to 5.31 ns), with the setup and hold uncertainty and the 5% OCV
+71.1% (0.63 to 5.33 ns), with the setup and hold uncertainty and the 5% OCV
 derates kept. (Release 1.0 and the first 1.1 notes gave 4.8% to 72.1% for
 the frozen design, rounded to the nearest 0.1%, which overstated both
 bounds by up to 0.07%.) The bound must hold after the chip's own clock distribution,
@@ -199,8 +220,8 @@ at 50% only.
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
 register on an early leaf has 0.183 ns of setup slack at the slow corner in
-the frozen top and 0.114 ns in the ECO top (``top-eco-8``), the worst of
-each, so a chip timing run at a duty cycle above 52.4% (frozen) or 51.5%
+the frozen top and 0.137 ns in the ECO top (``top-eco-9``), the worst of
+each, so a chip timing run at a duty cycle above 52.4% (frozen) or 51.8%
 (ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
 2.7% to 91.1%.
@@ -216,39 +237,39 @@ setup, and each output path loses s of setup and gains s of hold; an early
 pin does the reverse. For the lane inputs, the analog core's launch clock
 takes the place of the chip's registers. The room below is the least port
 slack of each kind over all three corners of the ECO top's whole sign-off
-run ``top-eco-8`` (written by ``scripts/clock_skew_room.py`` from its timing
+run ``top-eco-9`` (written by ``scripts/clock_skew_room.py`` from its timing
 tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
 derates kept:
 
-==========  ========  ================  ==========================================
-Clock       Mode      Pin may be late   Pin may be early
-==========  ========  ================  ==========================================
-core_clk    func and  0.031 ns          0.286 ns
-            shift     (``fbus_in``      (``fbus_out`` output hold, fast)
+==========  ========  ==================  ==========================================
+Clock       Mode      Pin may be late     Pin may be early
+==========  ========  ==================  ==========================================
+core_clk    func and  0.034 ns            0.280 ns
+            shift     (``adc_lane``       (``fbus_out`` output hold, fast)
                       input hold, fast)
-apb_clk     func and  0.073 ns          0.154 ns
-            shift     (``scan_in``      (``apb_prdata`` output hold, fast)
+apb_clk     func and  0.071 ns            0.155 ns
+            shift     (``apb_paddr``      (``apb_prdata`` output hold, fast)
                       input hold, fast)
-==========  ========  ================  ==========================================
+==========  ========  ==================  ==========================================
 
 The worst slack by port group, functional mode, ``core_clk`` (ns):
 
 ==================  ===  ===========  ==========
 Ports               Dir  Setup, slow  Hold, fast
 ==================  ===  ===========  ==========
-``adc_lane*``       in   2.760        0.034
-``fbus_in``         in   1.389        0.031
-``fbus_in_valid``   in   1.530        0.073
-``scan_in[6:0]``    in   0.623        0.039
-``cor_lane*``       out  2.647        0.291
-``cor_valid``       out  0.971        0.334
-``fbus_out``        out  1.980        0.286
-``fbus_out_valid``  out  2.379        0.291
-``scan_out[6:0]``   out  1.175        0.460
+``adc_lane*``       in   2.782        0.034
+``fbus_in``         in   1.373        0.037
+``fbus_in_valid``   in   1.532        0.068
+``scan_in[6:0]``    in   0.626        0.050
+``cor_lane*``       out  2.491        0.318
+``cor_valid``       out  1.417        0.331
+``fbus_out``        out  1.993        0.280
+``fbus_out_valid``  out  2.381        0.296
+``scan_out[6:0]``   out  1.681        0.460
 ==================  ===  ===========  ==========
 
-So the chip may skew its clock at our ``core_clk`` pin by up to 0.031 ns
-late or 0.286 ns early against the registers that face our ports (and the
+So the chip may skew its clock at our ``core_clk`` pin by up to 0.034 ns
+late or 0.280 ns early against the registers that face our ports (and the
 analog core's lane launch) before a port path fails, beyond the uncertainty
 that our constraints already hold. The hold side is the tighter one: a late
 pin is met by balancing the chip's registers no earlier than our mean clock
@@ -258,7 +279,7 @@ build's room differs and is taken the same way from ``top-l``.
 Two margins stay thin and do not depend on this skew, since both ends of
 each lie inside the block:
 
-- The worst setup slack of the ECO top, +0.114 ns at the slow corner, is the
+- The worst setup slack of the ECO top, +0.137 ns at the slow corner, is the
   scan hop from the falling-edge stage back to an input register
   (``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD`` pin), timed in
   functional mode as a half-cycle path. On 0.1.4 it read -0.007 ns until
@@ -602,45 +623,46 @@ beside the ECO partition's, with the functional constraints
 ``constraints/driggs_tsc_b.sdc``, which add to the top's the bounds of scan
 chain 7's two hops between the clock domains.
 
-The chip takes the ECO top. Revision B is better on setup (+0.405 against
-+0.114 ns), hold (+0.087 against +0.031 ns), port skew (0.467 against
-0.488 ns), clock slew, clock latency and scan shift time, but worse on
-cell area (256,536 against 217,011 um2), power (190.11 against 184.93 mW),
-static IR drop (0.091% against 0.053%), electromigration (a worst ratio of
-0.231 against 0.137) and the duty cycle that the lane stage allows. Its
-sign-off is open on the area, power and port skew goals and, through
-``levels``, on the partition's power goal (``signoff/pending``). Where the
+The chip takes the ECO top. Over the release 1.5 partition
+(``top-rb-7``), revision B is better on setup (+0.300 against +0.137 ns),
+hold (+0.073 against +0.034 ns), port skew (0.444 against 0.491 ns),
+clock slew, clock latency and scan shift time, but worse on cell area
+(264,737 against 215,863 um2), power (184.90 against 179.48 mW), static IR
+drop (0.134% against 0.053%), electromigration (a worst ratio of 0.286
+against 0.149) and the duty cycle that the lane stage allows. Its sign-off
+is open on the area and power goals (``signoff/pending``). Where the
 chip takes revision B instead, the figures below replace those of the
 sections above.
 
-Clock arrival, ``top-rb-6``, functional mode, sign-off's ``clock_arrival``
+Clock arrival, ``top-rb-7``, functional mode, sign-off's ``clock_arrival``
 (the partition's figures, counted from its own pin, are those of
-``lp-eco-6`` above):
+``lp-eco-7`` above):
 
 ==============  ==================  ==================
 Corner          core_clk, top       apb_clk, top
 ==============  ==================  ==================
-slow            2.76 ns             1.15 ns
-typ             1.76 ns             0.72 ns
-fast            1.21 ns             0.48 ns
+slow            2.87 ns             1.08 ns
+typ             1.84 ns             0.67 ns
+fast            1.26 ns             0.44 ns
 ==============  ==================  ==================
 
-The partitions' clock pins are reached 1.23 to 1.39 ns after the
+The partitions' clock pins are reached 1.20 to 1.35 ns after the
 ``core_clk`` pin at the slow corner (late arrival), and the latest register
-of the top at 3.42 ns (``make clock-arrivals-b``).
+of the top at 3.53 ns (``make clock-arrivals-b``). Revision B aims its
+registers at the partitions' port registers, 1.755 ns inside each pin.
 
-Duty cycle, from the worst slacks of ``top-rb-6`` at 50% duty, all at the
+Duty cycle, from the worst slacks of ``top-rb-7`` at 50% duty, all at the
 slow corner (``scripts/duty_cycle_room.py``): the lane stage allows a
-``core_clk`` duty cycle of 19.7% to 61.5% at the pin (high time 1.48 to
-4.61 ns), bounded below by the setup of ``sampled`` to ``raw_lanes``
-(2.276 ns) and above by the setup of ``raw_lanes`` to the partitions'
-``raw_lane`` inputs (0.869 ns). The scan hop from ``raw_lanes`` back to an
-input register has +0.405 ns of setup and bounds it at 55.3% in functional
+``core_clk`` duty cycle of 21.3% to 57.4% at the pin (high time 1.60 to
+4.30 ns), bounded below by the setup of ``sampled`` to ``raw_lanes``
+(2.156 ns) and above by the setup of ``raw_lanes`` to the partitions'
+``raw_lane`` inputs (0.560 ns). The scan hop from ``raw_lanes`` back to an
+input register has +0.300 ns of setup and bounds it at 53.9% in functional
 mode.
 
 Clock skew at the ``core_clk`` pin (``scripts/clock_skew_room.py`` on
-``top-rb-6``): the pin may be 0.087 ns late (``adc_lane`` input hold, fast)
-or 0.126 ns early (``fbus_out`` output hold, fast) against the registers
+``top-rb-7``): the pin may be 0.091 ns late (``adc_lane`` input hold, fast)
+or 0.142 ns early (``fbus_out`` output hold, fast) against the registers
 that face our ports, beyond the uncertainty in our constraints.
 
 Scan chains of revision B (``make scan-flush-b``). Every chain takes two of

@@ -23,6 +23,8 @@ Release  Frozen        ECO                  ECO Liberty  ECO verdict   Clean ``m
                                                                        2 pending
 1.4      lp-4, top-l   lp-eco-6, top-eco-8  0.1.4        SIGNOFF OPEN  fa32dbd, 23 passed,
                                                                        4 pending
+1.5      lp-4, top-l   lp-eco-7, top-eco-9  0.1.4        SIGNOFF PASS  a15df02, 27 passed,
+                                                                       2 pending
 =======  ============  ===================  ===========  ============  ==========================
 
 The frozen build has given SIGNOFF PASS at both levels in every release,
@@ -40,11 +42,36 @@ Release  Runs                 Cell area, um2     Power, mW        Commit
 1.1      lp-eco-4, top-eco-6  664,148 / 213,638  40.272 / 180.69  b4ed6c9, 834c9fb
 1.2      lp-eco-5, top-eco-7  667,737 / 218,480  41.292 / 185.42  abfc7df
 1.3      lp-eco-6, top-eco-8  664,442 / 217,011  41.221 / 184.93  5a8abbf
+1.5      lp-eco-7, top-eco-9  661,548 / 215,863  39.878 / 179.48  a15df02
 =======  ===================  =================  ===============  ================
 
 Release 1.1 set the ECO goals that later releases are held to: a cell area
 of at most 664,600 um2 in the partition and 232,000 um2 in the top, and a
 power of at most 40.00 mW and 180.8 mW.
+
+Release 1.5
+-----------
+
+Release 1.5 recovers clock power in the ECO build, and both ECO levels
+give SIGNOFF PASS for the first time since release 1.0 (run record Clock
+power recovery in the ECO (release 1.5)). A new ECO stage, at the start of
+the partition's second round, makes the clock buffers and inverters below
+the inverter trunk one or two drives weaker where their pins keep 125 ps of
+slew at the typical corner, keeps the leaves of the registers on port
+paths, and puts back any cell whose change cost a path its slack. The
+partition's clock tree fell from 7.384 to 6.173 mW and the partition from
+41.221 to 39.878 mW (goal 40.00 mW), and the top, which counts each
+partition at its own run's figure, from 184.93 to 179.48 mW (goal
+180.8 mW). Timing, flat timing, IR drop and electromigration hold at both
+levels. The partition's clock slew rose from 65.6 to 139.6 ps (150 ps
+limit) and its clock skew from 0.194 to 0.435 ns.
+
+The partition's views now carry the mean clock arrival of its port
+registers, and revision B aims its taps there. Rebuilt over the new
+partition (``top-rb-7``), revision B meets its port skew goal and stays
+SIGNOFF OPEN on the area and power goals alone. The release also gave
+``make signoff`` a step for each target whose miss may be pending, and cut
+the README to its summary (this document took the release history).
 
 Release 1.4
 -----------

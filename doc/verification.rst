@@ -223,13 +223,13 @@ of revision B over ``lp-eco-6`` (``make scan-flush-b``):
 =====  =====================================  =====  =====  ======
 Chain  Path                                   Flops  Shift  Result
 =====  =====================================  =====  =====  ======
-0      ``u_pair0`` 0 and 1, top                1,846  1,775  pass
-1      ``u_pair1`` 0 and 1, top                1,846  1,846  pass
-2      ``u_pair1`` 2 and 3, top                1,846  1,846  pass
-3      ``u_pair2`` 0 and 1, top                1,846  1,846  pass
-4      ``u_pair2`` 2 and 3, top                1,846  1,846  pass
-5      ``u_pair3`` 0 and 1, top                1,846  1,846  pass
-6      ``u_pair3`` 2 and 3, top                1,840  1,840  pass
+0      ``u_pair0`` 0 and 1, top               1,846  1,775  pass
+1      ``u_pair1`` 0 and 1, top               1,846  1,846  pass
+2      ``u_pair1`` 2 and 3, top               1,846  1,846  pass
+3      ``u_pair2`` 0 and 1, top               1,846  1,846  pass
+4      ``u_pair2`` 2 and 3, top               1,846  1,846  pass
+5      ``u_pair3`` 0 and 1, top               1,846  1,846  pass
+6      ``u_pair3`` 2 and 3, top               1,840  1,840  pass
 7      APB, latch, ``u_pair0`` 2 and 3, top,  1,846  1,821  pass
        latch, APB
 =====  =====================================  =====  =====  ======
@@ -261,6 +261,8 @@ lp-eco-5   lane_pair   ECO     16 of 16  409 s   SIGNOFF FAIL
 top-eco-7  driggs_tsc  ECO     16 of 16  202 s   SIGNOFF FAIL
 lp-eco-6   lane_pair   ECO     16 of 16  777 s   SIGNOFF OPEN
 top-eco-8  driggs_tsc  ECO     16 of 16  206 s   SIGNOFF OPEN
+lp-eco-7   lane_pair   ECO     16 of 16  525 s   SIGNOFF PASS
+top-eco-9  driggs_tsc  ECO     16 of 16  116 s   SIGNOFF PASS
 =========  ==========  ======  ========  ======  =============
 
 The runs of release 1.1's ECO build are SIGNOFF OPEN only on the partition's
@@ -273,7 +275,8 @@ yet on ``signoff/pending`` and the record still held release 1.1's figures.
 Both were then written (the record by a run of the figures' checks with
 ``--record``), and ``make signoff`` from a clean checkout repeats both whole
 runs. Those of release 1.3 meet the partition's area goal and miss the power
-goals of both levels alone.
+goals of both levels alone. Those of release 1.5, with the clock power
+stage, meet every goal and give SIGNOFF PASS at both levels.
 
 It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 ``top-k``.
@@ -284,8 +287,8 @@ OPEN on the partition's power goal alone, and for release 1.2 the frozen
 ones in SIGNOFF PASS and the ECO ones, on the kit's Liberty 0.1.4, in
 SIGNOFF OPEN on the pending power and area goals, and for release 1.3 the
 frozen ones in SIGNOFF PASS and the ECO ones, with their logic changes, in
-SIGNOFF OPEN on the pending power goals alone (record of make signoff from a
-clean checkout).
+SIGNOFF OPEN on the pending power goals alone, and for release 1.5 all four
+in SIGNOFF PASS (record of make signoff from a clean checkout).
 
 Flat timing
 -----------
