@@ -501,7 +501,7 @@ that is signed off (``top-rb-6``).
        arrival is 1.64 to 1.68 ns, so the top's registers are about 0.1 ns
        early against the partitions'.
      - low
-     - Not changed: the issue is a bias of the aim, and the links between
+     - Not changed: the fault is a bias of the aim, and the links between
        the top and the partitions are timed flat with their real arrivals.
      - ``make flat-timing-b``.
      - open, covered by flat timing
