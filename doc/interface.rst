@@ -51,7 +51,10 @@ pair_index            in    2       strap: partition number p
 raw_lane0, raw_lane1  in    12      lanes 2p and 2p+1 from the top's input
                                     registers
 cor_lane0, cor_lane1  out   14      corrected lanes 2p and 2p+1
-cor_valid             out   1       corrected samples valid
+cor_valid             out   1       corrected samples valid, rises at the
+                                    15th rising edge at which core_rst_n is
+                                    high. The sample that the partition
+                                    takes at the second such edge is frame 0.
 xw_in0, xw_in1        in    14      notched lanes 2p-2, 2p-1 (west)
 xe_in0, xe_in1        in    14      notched lanes 2p+2, 2p+3 (east)
 xw_out0, xw_out1      out   14      notched lanes 2p, 2p+1, west edge
@@ -75,8 +78,8 @@ scan_out              out   4       scan chain outputs (tied low in the RTL)
 ====================  ====  ======  ==========================================
 
 The top holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from one select
-to the next, and keeps at least five idle cycles between accesses to any
-partitions.
+to the next, and keeps any two of its selects at least six cycles apart
+(select to select), whichever partitions they go to.
 
 The top connects ``xe_in`` of partition p to ``xw_out`` of p+1 and ``xw_in``
 of p to ``xe_out`` of p-1. Partition 0's ``xw_in`` comes from the wrap
@@ -130,14 +133,20 @@ Address          Name            Access  Contents
 0x0810           TUNE_W          RW      [23:0] tuning word shadow
 0x0814           LOOP_G          RW      [15:0] loop gain shadow, Q8.8
 0x0818           AMP_THRESH      RW      [15:0] amplitude threshold
-0x081C           LOG_PTR         RO      [4:0] slot of the next dump
+0x081C           LOG_PTR         RO      [4:0] slot of the next dump,
+                                         advances at the end of each pass,
+                                         with STATUS
 0x0820           TUNE_W_ACTIVE   RO      [23:0] active tuning word
 0x0824           LOOP_G_ACTIVE   RO      [15:0] active loop gain
 0x0840 + 4l      DLY_SHADOW[l]   RW      [15:0] shadow delay of lane l, Q1.15
 0x0860 + 4l      DLY_ACTIVE[l]   RO      [15:0] delay last applied to lane l
 0x1000 + 0x100p  COEF[p]         RW      partition p coefficient h[b][t] at
  + 4(8b + t)                             0x1000 + 0x100p + 4(8b + t),
-                                         [15:0] signed; t >= T reads 0
+                                         [15:0] signed, b = 0 .. 3,
+                                         t = 0 .. 7. t >= T reads 0.
+                                         Offsets 0x80 to 0xFC of each
+                                         partition's window are outside the
+                                         map.
 0x2000 + 0x400l  CAPTURE[l]      RW      capture SRAM of lane l, word w at
  + 4w                                    0x2000 + 0x400l + 4w, [15:0]
 ===============  ==============  ======  ======================================
@@ -154,9 +163,23 @@ Handshake timing
 
 An APB transfer takes at least the setup phase plus the handshake: the
 request through two core flops, the access, and the acknowledge through two
-APB flops. PREADY is low until then. A register access takes about 3 APB
-cycles plus 4 core cycles, a partition access about 8 more core cycles.
-PSLVERR is valid with PREADY.
+APB flops. PREADY is low until then, and PSLVERR is valid with PREADY. At the
+rated clocks a transfer takes the following APB cycles from its setup phase
+to PREADY:
+
+==============================================  ==========
+Access                                          APB cycles
+==============================================  ==========
+register access, coefficient or SRAM write      5 to 8
+coefficient read, capture SRAM read             7 to 10
+log SRAM read                                   6 to 9
+==============================================  ==========
+
+A write that sets ``CMD.TUNE`` takes one more core cycle, and up to three
+more when it meets the last three cycles of a block. Two waits are longer
+(Where requests meet). An access to a capture SRAM during a capture waits
+until ``CAPTURE_BUSY`` falls, and an access to a log SRAM waits for the pass
+of a dump, so a log SRAM read just after a dump takes about 190 APB cycles.
 
 Where requests meet
 -------------------
@@ -164,17 +187,29 @@ Where requests meet
 ==========================  ===================================================
 Requesters and resource     Outcome
 ==========================  ===================================================
-logger and software on a    The logger wins the cycle. The software access waits
-log SRAM                    until the logger has finished its eight writes, then
-                            completes normally with current data.
+logger and software on a    The logger wins. A software access to a log SRAM
+log SRAM                    that reaches the core between a dump and the end of
+                            its pass waits until the pass ends, then completes
+                            normally with current data.
 capture and software on a   The capture wins. A software access to any capture
 capture SRAM                SRAM waits until ``CAPTURE_BUSY`` is low, then
                             completes normally.
 loop and software on a      The later write wins. A software write in the same
 shadow delay                cycle as the loop's write of that lane wins, and
-                            the loop's value is lost. A loop update computed
-                            before a software write overwrites it, so set
-                            ``CTRL.HOLD`` before writing a set of delays.
+                            the loop's value is lost. The pass takes a value
+                            written before it reads the lane as d_l, and
+                            overwrites one written between that read and its
+                            write (Driggs-TSC specification, Shadow delays and
+                            apply). To load a set of delays, set ``CTRL.HOLD``,
+                            wait until ``STATUS.HOLD_ACTIVE`` reads 1, then
+                            write the set and ``CMD.APPLY``. After clearing
+                            ``CTRL.HOLD``, wait until ``HOLD_ACTIVE`` reads 0
+                            before setting it again, since it shows the last
+                            finished pass.
+software write and a        A pass reads ``CTRL.K``, ``AMP_THRESH`` and
+running pass                ``DLY_SHADOW[0]`` at each lane's step, so a write
+                            during a pass may reach some lanes' updates and not
+                            others.
 hold and the loop           ``CTRL.HOLD`` is sampled at each dump. A pass that
                             sampled 1 writes no shadow and issues no automatic
                             apply. A pass already running finishes.
@@ -186,10 +221,18 @@ tuning commit and dump      A commit whose broadcast reaches the partition pins
                             ``TUNE_PENDING`` is high until then.
 CMD.CAPTURE while busy      Ignored.
 CMD.TUNE while pending      Sends the current ``TUNE_W`` again. The commit still
-                            takes effect at the next dump.
+                            takes effect at the next dump. If its broadcast
+                            comes too late for the next dump (the top never
+                            sends one in the last three cycles of a block), the
+                            earlier word commits at that dump and the new one
+                            at the following dump. A partition whose pins see
+                            a second broadcast less than three cycles before a
+                            dump does the same.
 CMD bits written together   Each bit acts. An apply and a capture in one write
                             are independent.
-STATUS and a pass           STATUS changes only at the end of each pass.
+STATUS and a pass           ``HOLD_ACTIVE``, ``LANE0_WEAK``, ``WEAK`` and
+                            ``DUMP_COUNT`` change together at the end of each
+                            pass.
 ==========================  ===================================================
 
 Access in flight at a reset

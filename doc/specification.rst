@@ -254,9 +254,11 @@ Dump reader
 Each partition presents its four held sums on ``dump_word`` (lane 0 I, lane
 0 Q, lane 1 I, lane 1 Q for ``dump_sel`` 0 to 3). ``dump_word`` shows, in
 cycle c+2, the held sum that ``dump_sel`` selected at the pins in cycle c.
-The sums of block j are readable from the 16th cycle after the dump to the
-next dump. The top fetches all 32 words of a dump, four partitions in
-parallel.
+A ``dump_sel`` at the pins from the 16th cycle after ``dump`` was at the
+pins up to the cycle of the next dump returns block j's sums. The top
+fetches 16 words per dump, each lane's I and then its Q, with one
+``dump_sel`` to all four partitions, and takes each word from the lane's own
+partition.
 
 CORDIC
 ~~~~~~
@@ -317,9 +319,15 @@ partition input register in between. The top issues apply:
 
 - automatically after an enabled pass, from its apply register 515 cycles
   after the dump leaves its dump register. The delays of the pass on block
-  j thus reach stage D with frame 1024(j+1) + APPLY_LAG. The pass itself
-  ends well before that.
+  j thus reach stage D with frame 1024(j+1) + APPLY_LAG.
 - when software writes ``CMD.APPLY``, whatever ``CTRL.HOLD`` says.
+
+The pass steps through lanes 0 to 7, 60 cycles per lane. Counted like the
+515 cycles, it reads lane l's shadow in cycle 71 + 60l and writes it in
+cycle 73 + 60l (l = 1 .. 7), and it ends with lane 7's log write in cycle
+495. A read takes the value that the shadow holds in that cycle, and a write
+loads the shadow at the end of it. STATUS and ``LOG_PTR`` show the pass from
+cycle 495.
 
 The 515 cycles follow from the pipeline. The dump leaves the top with frame
 1024j+1023, and frame f = 1024(j+1)+512 is sampled by the top's input
@@ -343,8 +351,9 @@ W and G are written into shadow registers in the top (``TUNE_W``,
   must switch while frame 1024j+1021 is at the pins to give the notch its
   table values in time. The top applies the same rule to G, so a later commit
   counts for the following dump at every level.
-- The pass on the sums held at that dump is skipped, since they were
-  collected with the old W.
+- The pass on the sums held at that dump writes no shadow and issues no
+  automatic apply, since they were collected with the old W. It still logs
+  and updates STATUS.
 
 All lanes therefore share one phase reference after any sequence of writes.
 After a change, the notch uses sums collected with the old W for one block.
@@ -376,8 +385,8 @@ The top reaches partition registers and capture SRAMs over ``cfg_*``, a
 plain core-clock bus with one select per partition. A select high for one
 cycle is one access. Read data is at the partition's ``cfg_rdata`` from the
 fourth cycle after the select was at its pins (select in cycle c, data from
-cycle c+4), and stays until the next read's data replaces it. The top keeps
-at least five cycles between accesses to one partition.
+cycle c+4), and stays until the next read's data replaces it. A partition
+is designed for selects at least five cycles apart (select to select).
 A write with all four selects high is a broadcast, which the top uses only
 for the tuning word.
 
@@ -449,12 +458,15 @@ domain can be reset alone.
 Core reset alone
    Every core register is cleared: lanes, delays (active and shadow), W,
    G, coefficients (to their reset values), register bank, frame counter and
-   frame bus. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents
-   are kept. An APB access that starts while the core is in reset completes
-   with PSLVERR and has no effect. An access in flight when the core reset
-   asserts completes with PSLVERR, unless the core side had already raised
-   its acknowledge, in which case it completes normally. Either way it is
-   performed at most once, with its own address and data.
+   frame bus. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents are
+   kept. An APB access that starts while the core is in reset completes
+   with PSLVERR and has no effect. An access that starts before the bridge
+   sees the core out of reset, up to 2 core and 3 APB cycles after
+   ``core_rst_n`` rises, also completes with PSLVERR and has no effect. An
+   access in flight when the core reset asserts completes with PSLVERR,
+   unless the core side had already raised its acknowledge, in which case it
+   completes normally. Either way it is performed at most once, with its own
+   address and data.
 
 APB reset alone
    The bridge returns to idle and no transfer is in progress. The core keeps
