@@ -61,6 +61,7 @@ eco-kit: $(ECO_KIT)/banned.txt
 # starts from that copy. The stock flow's GDS step then merges the ECO's DEF
 # with the SRAMs' GDS and, at the top, with the partition's ECO GDS.
 ECO_SCRIPTS = eco/eco.tcl eco/inverters.tcl eco/clock_power.tcl tools/laypnr_eco.tcl eco/extract.tcl flow/scripts/fastroute.tcl flow/scripts/route_layers.tcl $(PNR_LEVEL_TCL_driggs_tsc)
+ECO_SCRIPTS_driggs_tsc = eco/sram_reset.tcl
 ECO_INPUTS_lane_pair  = $(ECO_FROZEN_lane_pair) flow/lane_pair/config.mk constraints/lane_pair.sdc \
   constraints/lane_pair_shift.sdc
 ECO_INPUTS_driggs_tsc = $(ECO_FROZEN_driggs_tsc) flow/driggs_tsc/config.mk constraints/driggs_tsc.sdc \
@@ -81,7 +82,7 @@ ECO_MAKE_ARGS_driggs_tsc = PARTITION=$(CURDIR)/$(call eco_dir,lane_pair)/views \
 # its files: hashed ahead of it, a new build folder built each level twice.
 define eco_level
 $(call eco_dir,$(1))/inputs.sha256: FORCE $(ECO_KIT)/banned.txt
-	$$(call eco_sum,$$@,$$(ECO_INPUTS_$(1)) $$(ECO_SCRIPTS) $$(ECO_KIT_FILES) tools/eco.mk eco/settings.mk)
+	$$(call eco_sum,$$@,$$(ECO_INPUTS_$(1)) $$(ECO_SCRIPTS) $$(ECO_SCRIPTS_$(1)) $$(ECO_KIT_FILES) tools/eco.mk eco/settings.mk)
 
 $(call eco_dir,$(1))/final.def: $(call eco_dir,$(1))/inputs.sha256 $(ECO_KIT)/banned.txt
 	rm -rf $(call eco_dir,$(1))/pnr $(call eco_dir,$(1))/reports $(call eco_dir,$(1))/final.*

@@ -1,7 +1,7 @@
 # REVISION B OF THE TOP
 # make route-driggs_tsc_b lays out the top again, natively on the updated
-# kit, around the ECO partition: gatesyn synthesizes the top's RTL with the
-# kit's bans added to its dont_use list, and laypnr runs the stock flow with
+# kit, around the ECO partition: gatesyn synthesizes the top's ECO RTL
+# (make eco-rtl) with the kit's bans added to its dont_use list, and laypnr runs the stock flow with
 # flow/driggs_tsc_b/config.mk in build/driggs_tsc_b/pnr. The stage hashes
 # and targets of flow.mk serve it as a third level.
 
@@ -11,17 +11,17 @@ SDC_driggs_tsc_b     ?= constraints/driggs_tsc.sdc
 B_BANNED              = $(ECO_KIT)/banned.txt
 
 # SYNTHESIS
-$(B_DIR)/synth/inputs.sha256: FORCE $(B_BANNED)
+$(B_DIR)/synth/inputs.sha256: FORCE $(B_BANNED) eco-rtl
 	@mkdir -p $(@D)
 	@{ gatesyn --version; \
-	   echo "$(call synth_files,driggs_tsc) | lane_pair | $(SYNTH_THREADS)"; \
-	   cat $(call synth_files,driggs_tsc) constraints/driggs_tsc.sdc tools/synth.tcl tools/revision_b.mk tools/rtl_files.tcl $(B_BANNED); \
+	   echo "$(call synth_files,driggs_tsc,design_eco.json) | lane_pair | $(SYNTH_THREADS)"; \
+	   cat $(call synth_files,driggs_tsc,design_eco.json) constraints/driggs_tsc.sdc tools/synth.tcl tools/revision_b.mk tools/rtl_files.tcl $(B_BANNED); \
 	 } | sha256sum > $@.new
 	@if cmp -s $@.new $@ && test -s $(@D)/synth.v; then rm $@.new; else mv $@.new $@; fi
 
 $(B_DIR)/synth/synth.v: $(B_DIR)/synth/inputs.sha256
 	gatesyn tools/synth.tcl top driggs_tsc out $(@D) sdc constraints/driggs_tsc.sdc \
-	  files "$(call synth_files,driggs_tsc)" blackboxes lane_pair dont_use "$$(cat $(B_BANNED))" \
+	  files "$(call synth_files,driggs_tsc,design_eco.json)" blackboxes lane_pair dont_use "$$(cat $(B_BANNED))" \
 	  threads $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { rm -f $< $@; tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/cells.txt

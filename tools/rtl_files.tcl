@@ -2,8 +2,12 @@ package require json
 
 set level [lindex $argv 0]
 
-# The level's own design file, else the top's if it names the level or holds it.
+# The design file given, else the level's own, else the top's if it names the
+# level or holds it.
 set candidates [list designs/$level.json design.json]
+if {[llength $argv] > 1} {
+    set candidates [list [lindex $argv 1]]
+}
 foreach candidate $candidates {
     if {![file exists $candidate]} {
         continue

@@ -127,3 +127,10 @@ xcheck-routed-bad:
 	  $(XCHECK_DIR)/routed_bad_inputs/lane_pair.v
 	$(call xcheck_sim,$(XCHECK_DIR)/routed_bad,$(XCHECK_DIR)/routed_bad_inputs/lane_pair_no_reset.v $(XCHECK_DIR)/routed_bad_inputs/driggs_tsc.v)
 	$(call xcheck_fail,$(XCHECK_DIR)/routed_bad)
+
+# The same on the ECO build's routed netlists, whose top carries the reset
+# change of the ECO's RTL.
+.PHONY: xcheck-routed-eco
+xcheck-routed-eco:
+	$(MAKE) --no-print-directory xcheck-routed-top xcheck-routed-bad XCHECK_DIR=build/xcheck_eco \
+	  TOP_NETLIST=build/driggs_tsc/eco/final.v PAIR_NETLIST=build/lane_pair/eco/final.v
