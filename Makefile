@@ -49,6 +49,18 @@ em-check-bad:
 signoff:
 	bash scripts/signoff_all.sh
 
+# ECO RTL
+# The RTL of the ECO build and of revision B: the frozen RTL of rtl/ with the
+# patches of eco/rtl applied in order (design_eco.json and
+# designs/lane_pair_eco.json list it). build/eco_check/rtl holds the frozen
+# RTL with the SRAM input check alone, on which that check must fail.
+ECO_RTL_PATCHES = eco/rtl/sram_check.patch eco/rtl/sram_reset.patch
+
+.PHONY: eco-rtl
+eco-rtl:
+	@scripts/eco_rtl.sh build/eco $(ECO_RTL_PATCHES)
+	@scripts/eco_rtl.sh build/eco_check eco/rtl/sram_check.patch
+
 # OWN CHECKS OF THE ECO BUILD
 # The frozen build's checks, pointed at the ECO's netlists and at the ECO's
 # sign-off runs, whose parasitics carry the updated wire capacitance.

@@ -235,6 +235,13 @@ dict for {name entry} $start_cells {
 figure banned_before $banned_start
 global_route -start_incremental
 
+# SRAM RESET
+# With ECO_SRAM_RESET=1 (the top), the logic change of the ECO's RTL patch
+# eco/rtl/sram_reset.patch (eco/sram_reset.tcl), before any repair.
+if {[info exists ::env(ECO_SRAM_RESET)] && $::env(ECO_SRAM_RESET)} {
+  source [file join $eco_scripts sram_reset.tcl]
+}
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup and hold in every scene, on
 # the extracted wires and with the updated kit's values for the nets that

@@ -57,3 +57,11 @@ ECO_ABSORB = pair loads driver
 ECO_CLOCK_POWER ?= ECO_CLOCK_POWER_SLEW=0.125 ECO_CLOCK_POWER_STEPS=2 ECO_CLOCK_POWER_ROUND=2 \
   ECO_CLOCK_POWER_DEPTH=15 ECO_CLOCK_POWER_KEEP=1 ECO_TRIM_PORT_PATHS=0
 ECO_TARGETS_lane_pair += $(ECO_CLOCK_POWER)
+
+# SRAM RESET
+# The top takes the logic change of the ECO's RTL patch
+# eco/rtl/sram_reset.patch (eco/sram_reset.tcl) before its first round.
+# With it, trimming the hold buffers of the frame bus outputs left
+# fbus_out[52] at 4 ps of hold after the fourth round, so the top keeps the
+# hold buffers on port paths as the partition does.
+ECO_TARGETS_driggs_tsc += ECO_SRAM_RESET=1 ECO_TRIM_PORT_PATHS=0

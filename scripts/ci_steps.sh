@@ -32,6 +32,29 @@ step signoff_pair signoff run signoff/lane_pair.toml --only lock,design,bench,co
 step mutants_top signoff run signoff/driggs_tsc.toml --only mutants -j 8 --out build/signoff/ci_mutants_top
 step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out build/signoff/ci_mutants_pair
 
+# ECO RTL
+# The frozen RTL with the ECO's patches (eco/rtl), which the ECO build and
+# revision B are laid out from, and the SRAM input check, which must fail on
+# the frozen RTL in every bench run.
+sram_check_bad() {
+  local out=build/signoff/ci_sram_check_bad
+  signoff run tests/cases/sram_check_bad.toml --only design,bench -j 4 --out "$out"
+  python3 - "$out/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+bench = report["checks"]["bench"]
+runs = [item for item in bench["items"] if item["name"].startswith("run/")]
+caught = [item for item in runs if item["status"] == "fail" and "SRAM inputs changed between" in item["text"]]
+print(f"verdict {report['verdict']}, bench {bench['status']}, {len(caught)} of {len(runs)} runs failed on the SRAM input check")
+sys.exit(0 if report["verdict"] == "FAIL" and runs and len(caught) == len(runs) else 1)
+PY
+}
+step eco_rtl make eco-rtl
+step signoff_top_eco signoff run signoff/driggs_tsc_eco.toml --only design,bench,coverage -j 4 --out build/signoff/ci_top_eco
+step mutants_top_eco signoff run signoff/driggs_tsc_eco.toml --only mutants -j 8 --out build/signoff/ci_mutants_top_eco
+step sram_check_bad sram_check_bad
+step sram_check make sram-check
+
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_flush make scan-flush-check

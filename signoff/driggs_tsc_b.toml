@@ -1,5 +1,5 @@
 include = "signoff/driggs_tsc.limits.toml"
-design = "design.json"
+design = "design_eco.json"
 patience = 4
 
 [files]

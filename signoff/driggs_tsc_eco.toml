@@ -1,9 +1,9 @@
 include = "signoff/driggs_tsc.limits.toml"
-design = "design.json"
+design = "design_eco.json"
 patience = 4
 
 [files]
-synth = "build/driggs_tsc/synth/synth.v"
+synth = "build/driggs_tsc/eco_synth/synth.v"
 def = "build/driggs_tsc/eco/final.def"
 gds = "build/driggs_tsc/eco/final.gds"
 

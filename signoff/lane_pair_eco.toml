@@ -1,5 +1,5 @@
 include = "signoff/lane_pair.limits.toml"
-design = "designs/lane_pair.json"
+design = "designs/lane_pair_eco.json"
 
 [files]
 synth = "build/lane_pair/synth/synth.v"
