@@ -25,6 +25,20 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 legalize_on_routes
 
+# In test mode the reset pin reaches the partitions through the bypass mux
+# of the reset's edge copy, which placement puts in the west beside the
+# telemetry logger. Repaired after the tree alone, that path missed its
+# one-period bound into partition 3 by 36 ps at sign-off, so it is repaired
+# here too, with test_mode at 1, on the same wires and ahead of the
+# functional repair, which then sees the cells that it moved.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.5
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+legalize_on_routes
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.5
 set ::wire_margin 1.0
