@@ -1,21 +1,21 @@
 # SRAM RESET
 # The logic change of eco/rtl/sram_reset.patch, made on the routed top. The
 # core reset synchronizer gains a third register, u_core_reset.edge_stage,
-# which loads stage1 as stage2 does but has no asynchronous clear: its copy
-# of the reset releases at stage2's edge and asserts at the first rising
-# edge after stage1 clears. A mux gives the reset pin in test mode, as the
+# which follows stage2 one edge later and has no asynchronous clear. The OR
+# of the two releases with stage2 and asserts at the first rising edge
+# after stage2 clears. A mux gives the reset pin in test mode, as the
 # synchronizer's own mux does. The four partitions' core_rst_n pins and every
 # register of the telemetry logger move to that copy, so that no SRAM input
 # changes between clock edges when the core reset asserts.
 #
-# The register takes stage2's master, clock net and data net (stage1 behind
-# the frozen flow's buffers), a tie-high cell on RESET_B as synthesis gives a
-# register without reset, and the scan chain's place right after stage2. The
-# moved loads hang on copies of the old reset tree's paths to them, since
-# repair_design on one new net of 152 loads across the die strung a chain of
-# 30 buffers and missed recovery by 0.5 ns. New cells stand where their
-# originals do, and the round's legalization places them. Buffers and
-# inverters of the old tree that are left without a load are removed.
+# The register takes stage2's master and clock net, stage2 as its data, a
+# tie-high cell on RESET_B as synthesis gives a register without reset, and
+# the scan chain's place right after stage2. The moved loads hang on copies
+# of the old reset tree's paths to them, since repair_design on one new net
+# of 152 loads across the die strung a chain of 30 buffers and missed
+# recovery by 0.5 ns. New cells stand where their originals do, and the
+# round's legalization places them. Buffers and inverters of the old tree
+# that are left without a load are removed.
 
 proc sram_reset_find {name} {
   set inst [$::block findInst $name]
@@ -87,19 +87,26 @@ proc sram_reset_edit {} {
   set tie [odb::dbInst_create $block $tie_master {u_core_reset.edge_stage$_DFF_P__tiehi}]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
+  set or [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] {u_core_reset.edge_or}]
+  $or setLocation $x $y
+  $or setPlacementStatus PLACED
   set mux [odb::dbInst_create $block [$root_mux getMaster] {u_core_reset.edge_mux}]
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
 
   set edge_q [odb::dbNet_create $block {u_core_reset.edge_stage}]
   set tie_net [odb::dbNet_create $block {u_core_reset.edge_stage_tiehi}]
+  set or_net [odb::dbNet_create $block {u_core_reset.edge_or_out}]
   set reset_net [odb::dbNet_create $block core_edge_reset_n]
-  foreach {pin net} [list CLK [sram_reset_net $stage2 CLK] D [sram_reset_net $stage2 D] \
+  foreach {pin net} [list CLK [sram_reset_net $stage2 CLK] D $stage2_q \
                         SCE [sram_reset_net $stage2 SCE] SCD $scan_from RESET_B $tie_net Q $edge_q] {
     [$edge findITerm $pin] connect $net
   }
   [$tie findITerm L_HI] connect $tie_net
-  [$mux findITerm A0] connect $edge_q
+  [$or findITerm A] connect $stage2_q
+  [$or findITerm B] connect $edge_q
+  [$or findITerm X] connect $or_net
+  [$mux findITerm A0] connect $or_net
   [$mux findITerm A1] connect [sram_reset_net $root_mux A1]
   [$mux findITerm S] connect [sram_reset_net $root_mux S]
   [$mux findITerm X] connect $reset_net

@@ -74,7 +74,7 @@ diff -ruN a/rtl/driggs_tsc.sv b/rtl/driggs_tsc.sv
 diff -ruN a/rtl/reset_sync_edge.sv b/rtl/reset_sync_edge.sv
 --- a/rtl/reset_sync_edge.sv
 +++ b/rtl/reset_sync_edge.sv
-@@ -0,0 +1,36 @@
+@@ -0,0 +1,38 @@
 +// Core reset synchronizer: asynchronous assert and synchronous release, as
 +// reset_sync, plus a copy of the reset that asserts and releases on a rising
 +// clock edge, for the logic that drives the SRAMs.
@@ -100,14 +100,16 @@ diff -ruN a/rtl/reset_sync_edge.sv b/rtl/reset_sync_edge.sv
 +    end
 +  end
 +
-+  // No asynchronous clear: it loads what stage2 loads, so it releases at the
-+  // same edge and asserts at the first rising edge after stage1 clears.
++  // No asynchronous clear: edge_stage follows stage2 one edge later. The
++  // copy releases with stage2, and edge_stage holds it high until the first
++  // rising edge after stage2 clears. Only stage2 reads stage1, as a
++  // synchronizer needs.
 +  always_ff @(posedge clk) begin
-+    edge_stage <= stage1;
++    edge_stage <= stage2;
 +  end
 +
 +  // scan bypass: the pin drives both reset trees directly
 +  assign rst_sync_n = test_mode ? rst_n : stage2;
-+  assign rst_edge_n = test_mode ? rst_n : edge_stage;
++  assign rst_edge_n = test_mode ? rst_n : (stage2 | edge_stage);
 +
 +endmodule
