@@ -36,22 +36,21 @@ step floorplan make floorplan-check-routed
 step em make em-check
 
 # ECO BUILD
-step eco_build make eco-lane_pair eco-views-lane_pair eco-driggs_tsc
-# The clock power stage of release 1.5 changed the ECO's figures, and these
-# runs renew its record.
-step eco_signoff_lane_pair signoff_whole signoff/lane_pair_eco.toml build/signoff/lane_pair_eco --record
-step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/signoff/driggs_tsc_eco --record
+step eco_build make eco-lane_pair eco-views-lane_pair eco-driggs_tsc synth-driggs_tsc_eco
+step eco_signoff_lane_pair signoff_whole signoff/lane_pair_eco.toml build/signoff/lane_pair_eco
+step eco_signoff_driggs_tsc signoff_whole signoff/driggs_tsc_eco.toml build/signoff/driggs_tsc_eco
 
 # OWN CHECKS, ECO
 step eco_check make eco-check
 step eco_flat_timing make flat-timing-eco
+step eco_xcheck_routed make -k xcheck-routed-eco
+step sram_check make sram-check
 step eco_scan_flush make -k scan-flush-eco
 step eco_em make em-check-eco
 # REVISION B OF THE TOP
-# A new layout of the top on the updated kit, around the ECO partition. Its
-# whole sign-off renews the record.
+# A new layout of the top on the updated kit, around the ECO partition.
 step b_build make route-driggs_tsc_b
-step b_signoff signoff_whole signoff/driggs_tsc_b.toml build/signoff/driggs_tsc_b --record
+step b_signoff signoff_whole signoff/driggs_tsc_b.toml build/signoff/driggs_tsc_b
 
 # OWN CHECKS, REVISION B
 step b_check make revision-b-check
