@@ -18,36 +18,36 @@ driggs_tsc,wire_length_um,2.34521e+06
 driggs_tsc_b,bench_cycles,33820
 driggs_tsc_b,bench_lane_samples_per_cycle,1
 driggs_tsc_b,bench_latency_cycles,15
-driggs_tsc_b,cell_area_um2,264737
+driggs_tsc_b,cell_area_um2,267074
 driggs_tsc_b,core_area_um2,7.38936e+06
 driggs_tsc_b,die_area_um2,7.63303e+06
-driggs_tsc_b,excepted_endpoints,3568
+driggs_tsc_b,excepted_endpoints,3570
 driggs_tsc_b,exceptions,20
-driggs_tsc_b,hold_slack_ns,0.07341
+driggs_tsc_b,hold_slack_ns,0.002767
 driggs_tsc_b,max_delays_ns,7.5
 driggs_tsc_b,period_ns,7.5
-driggs_tsc_b,power_mw,184.903
-driggs_tsc_b,setup_slack_ns,0.299955
-driggs_tsc_b,synth_cells,5817
-driggs_tsc_b,timed_endpoints,12272
-driggs_tsc_b,wire_length_um,3.34526e+06
+driggs_tsc_b,power_mw,185.29
+driggs_tsc_b,setup_slack_ns,0.073953
+driggs_tsc_b,synth_cells,5790
+driggs_tsc_b,timed_endpoints,12277
+driggs_tsc_b,wire_length_um,3.36178e+06
 driggs_tsc_eco,bench_cycles,33820
 driggs_tsc_eco,bench_lane_samples_per_cycle,1
 driggs_tsc_eco,bench_latency_cycles,15
-driggs_tsc_eco,cell_area_um2,215863
+driggs_tsc_eco,cell_area_um2,220691
 driggs_tsc_eco,core_area_um2,7.38936e+06
 driggs_tsc_eco,die_area_um2,7.63303e+06
-driggs_tsc_eco,excepted_endpoints,3562
+driggs_tsc_eco,excepted_endpoints,3564
 driggs_tsc_eco,exceptions,16
-driggs_tsc_eco,hold_slack_ns,0.034238
+driggs_tsc_eco,hold_slack_ns,0.031868
 driggs_tsc_eco,max_delays_ns,7.5
-driggs_tsc_eco,moved_beyond_resized,-1909
+driggs_tsc_eco,moved_beyond_resized,-1901
 driggs_tsc_eco,period_ns,7.5
-driggs_tsc_eco,power_mw,179.476
-driggs_tsc_eco,setup_slack_ns,0.136748
-driggs_tsc_eco,synth_cells,5814
-driggs_tsc_eco,timed_endpoints,12267
-driggs_tsc_eco,wire_length_um,2.36138e+06
+driggs_tsc_eco,power_mw,179.529
+driggs_tsc_eco,setup_slack_ns,0.088154
+driggs_tsc_eco,synth_cells,5819
+driggs_tsc_eco,timed_endpoints,12272
+driggs_tsc_eco,wire_length_um,2.38692e+06
 lane_pair,bench_cycles,33820
 lane_pair,bench_lane_samples_per_cycle,1
 lane_pair,bench_latency_cycles,15
@@ -74,7 +74,7 @@ lane_pair_eco,exceptions,4
 lane_pair_eco,hold_slack_ns,0.031753
 lane_pair_eco,moved_beyond_resized,-4399
 lane_pair_eco,period_ns,7.5
-lane_pair_eco,power_mw,39.878
+lane_pair_eco,power_mw,39.8781
 lane_pair_eco,setup_slack_ns,0.040313
 lane_pair_eco,synth_cells,47461
 lane_pair_eco,timed_endpoints,19878
