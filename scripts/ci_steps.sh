@@ -35,7 +35,8 @@ step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out b
 # ECO RTL
 # The frozen RTL with the ECO's patches (eco/rtl), which the ECO build and
 # revision B are laid out from, and the SRAM input check, which must fail on
-# the frozen RTL in every bench run.
+# the frozen RTL in every bench run. The ECO configuration's corners read
+# the updated kit's extraction rules, so the kit is written first.
 sram_check_bad() {
   local out=build/signoff/ci_sram_check_bad
   signoff run tests/cases/sram_check_bad.toml --only design,bench -j 4 --out "$out"
@@ -49,7 +50,7 @@ print(f"verdict {report['verdict']}, bench {bench['status']}, {len(caught)} of {
 sys.exit(0 if report["verdict"] == "FAIL" and runs and len(caught) == len(runs) else 1)
 PY
 }
-step eco_rtl make eco-rtl
+step eco_rtl make eco-rtl eco-kit
 step signoff_top_eco signoff run signoff/driggs_tsc_eco.toml --only design,bench,coverage -j 4 --out build/signoff/ci_top_eco
 step mutants_top_eco signoff run signoff/driggs_tsc_eco.toml --only mutants -j 8 --out build/signoff/ci_mutants_top_eco
 step sram_check_bad sram_check_bad
