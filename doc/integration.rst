@@ -80,8 +80,8 @@ Points to note when reading the views:
   back (below).
 
 The frozen views come from the whole sign-off runs ``lp-4`` and ``top-l``
-(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-7``
-and ``top-eco-9`` of release 1.5 (SIGNOFF PASS at both levels). Each MANIFEST says from what the partition's views were written.
+(SIGNOFF PASS), the ECO views from the ECO's whole sign-off runs ``lp-eco-8``
+and ``top-eco-10`` of release 1.6 (SIGNOFF PASS at both levels). Each MANIFEST says from what the partition's views were written.
 
 The two builds are timed on different revisions of the standard cells'
 Liberty, and each MANIFEST names its revision:
@@ -133,15 +133,15 @@ apb_clk    20 ns func,     west edge, y 1407.84 um,   system bus,         mean a
 
 The mean clock arrival at the registers is the edge that the chip's own
 registers on these interfaces must be balanced to. From the frozen runs
-(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-7``,
-``top-eco-9``, on Liberty 0.1.4):
+(``lp-4``, ``top-l``) and, after the slash, the ECO runs (``lp-eco-8``,
+``top-eco-10``, on Liberty 0.1.4):
 
 ==============  ==================  ==================  ===================
 Corner          core_clk, top       apb_clk, top        core_clk, partition
 ==============  ==================  ==================  ===================
-slow            3.77 / 3.84 ns      0.57 / 0.59 ns      1.68 / 1.76 ns
-typ             2.35 / 2.40 ns      0.36 / 0.37 ns      1.06 / 1.11 ns
-fast            1.56 / 1.60 ns      0.24 / 0.25 ns      0.71 / 0.74 ns
+slow            3.77 / 3.85 ns      0.57 / 0.58 ns      1.68 / 1.76 ns
+typ             2.35 / 2.41 ns      0.36 / 0.37 ns      1.06 / 1.11 ns
+fast            1.56 / 1.61 ns      0.24 / 0.25 ns      0.71 / 0.74 ns
 ==============  ==================  ==================  ===================
 
 The partition's figure counts from its own ``core_clk`` pin, which the top
@@ -154,7 +154,7 @@ registers now sit later and wider inside the partition, while the
 registers on its ports kept their leaves:
 
 =========================================  =========  =========
-Partition, slow corner                     lp-eco-6   lp-eco-7
+Partition, slow corner                     lp-eco-6   lp-eco-8
 =========================================  =========  =========
 mean clock arrival (sign-off)              1.678 ns   1.762 ns
 view's least clock tree path               1.391 ns   1.387 ns
@@ -187,29 +187,29 @@ duty cycle at the pin matters.
 We derived the duty cycle that the design tolerates from the worst slacks
 of those paths at 50% duty, over all three corners, in the whole sign-off
 runs of the frozen top ``top-l`` (SIGNOFF PASS) and of the ECO top
-``top-eco-9``, with ``scripts/duty_cycle_room.py``. A high time that moves
+``top-eco-10``, with ``scripts/duty_cycle_room.py``. A high time that moves
 the falling edge by dt takes dt from one check of each path and gives it to
 the other, so each slack bounds the duty cycle on one side; a lower bound is
 rounded up and an upper bound down to 0.1%. The slacks change with each
 layout of the top, so the table must be taken again from the sign-off run
 whose views are handed off. All worst slacks are at the slow corner.
 
-============================================  =====  ===============  ===============
-Path                                          Check  Frozen (top-l)   ECO (top-eco-9)
-============================================  =====  ===============  ===============
-``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.362 ns,
-falling                                              at least 4.6%    at least 5.2%
-``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.585 ns,
-                                                     at most 72.0%    at most 71.1%
+============================================  =====  ===============  ================
+Path                                          Check  Frozen (top-l)   ECO (top-eco-10)
+============================================  =====  ===============  ================
+``sampled`` to ``raw_lanes``, rising to       setup  3.406 ns,        3.345 ns,
+falling                                              at least 4.6%    at least 5.5%
+``sampled`` to ``raw_lanes``                  hold   1.655 ns,        1.508 ns,
+                                                     at most 72.0%    at most 70.1%
 ``raw_lanes`` to ``u_pair*/raw_lane*``,       setup  2.648 ns,        2.552 ns,
 falling to rising                                    at most 85.3%    at most 84.0%
-``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.134 ns,
-                                                     at least 4.9%    at least 8.3%
-============================================  =====  ===============  ===============
+``raw_lanes`` to ``u_pair*/raw_lane*``        hold   3.387 ns,        3.142 ns,
+                                                     at least 4.9%    at least 8.2%
+============================================  =====  ===============  ================
 
 The frozen design therefore tolerates a ``core_clk`` duty cycle of 4.9% to
-72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 8.3% to
-71.1% (0.63 to 5.33 ns), with the setup and hold uncertainty and the 5% OCV
+72.0% at the pin (high time 0.37 to 5.40 ns) and the ECO design 8.2% to
+70.1% (0.62 to 5.25 ns), with the setup and hold uncertainty and the 5% OCV
 derates kept. (Release 1.0 and the first 1.1 notes gave 4.8% to 72.1% for
 the frozen design, rounded to the nearest 0.1%, which overstated both
 bounds by up to 0.07%.) The bound must hold after the chip's own clock distribution,
@@ -220,11 +220,11 @@ at 50% only.
 The scan hops into and out of the falling-edge stage (``SCD`` pins) are
 timed in functional mode too. The hop from ``raw_lanes`` back to an input
 register on an early leaf has 0.183 ns of setup slack at the slow corner in
-the frozen top and 0.137 ns in the ECO top (``top-eco-9``), the worst of
-each, so a chip timing run at a duty cycle above 52.4% (frozen) or 51.8%
+the frozen top and 0.088 ns in the ECO top (``top-eco-10``), the worst of
+each, so a chip timing run at a duty cycle above 52.4% (frozen) or 51.1%
 (ECO) shows it as a violation in functional mode. It carries data only while ``scan_en``
 is high, in shift mode at 40 ns, where every path through the stage allows
-2.7% to 91.1%.
+2.7% to 91.1% in the frozen top and 1.6% to 90.8% in the ECO top.
 
 Clock skew at the clock pins
 ----------------------------
@@ -237,18 +237,18 @@ setup, and each output path loses s of setup and gains s of hold; an early
 pin does the reverse. For the lane inputs, the analog core's launch clock
 takes the place of the chip's registers. The room below is the least port
 slack of each kind over all three corners of the ECO top's whole sign-off
-run ``top-eco-9`` (written by ``scripts/clock_skew_room.py`` from its timing
+run ``top-eco-10`` (written by ``scripts/clock_skew_room.py`` from its timing
 tables), with the 0.22 ns setup and 0.05 ns hold uncertainty and the 5% OCV
 derates kept:
 
 ==========  ========  ==================  ==========================================
 Clock       Mode      Pin may be late     Pin may be early
 ==========  ========  ==================  ==========================================
-core_clk    func and  0.034 ns            0.280 ns
-            shift     (``adc_lane``       (``fbus_out`` output hold, fast)
+core_clk    func and  0.032 ns            0.317 ns
+            shift     (``adc_lane``       (``cor_lane`` output hold, fast)
                       input hold, fast)
-apb_clk     func and  0.071 ns            0.155 ns
-            shift     (``apb_paddr``      (``apb_prdata`` output hold, fast)
+apb_clk     func and  0.072 ns            0.155 ns
+            shift     (``scan_in[7]``     (``apb_prdata`` output hold, fast)
                       input hold, fast)
 ==========  ========  ==================  ==========================================
 
@@ -257,19 +257,19 @@ The worst slack by port group, functional mode, ``core_clk`` (ns):
 ==================  ===  ===========  ==========
 Ports               Dir  Setup, slow  Hold, fast
 ==================  ===  ===========  ==========
-``adc_lane*``       in   2.782        0.034
-``fbus_in``         in   1.373        0.037
-``fbus_in_valid``   in   1.532        0.068
-``scan_in[6:0]``    in   0.626        0.050
-``cor_lane*``       out  2.491        0.318
-``cor_valid``       out  1.417        0.331
-``fbus_out``        out  1.993        0.280
-``fbus_out_valid``  out  2.381        0.296
-``scan_out[6:0]``   out  1.681        0.460
+``adc_lane*``       in   2.795        0.032
+``fbus_in``         in   1.273        0.045
+``fbus_in_valid``   in   1.474        0.082
+``scan_in[6:0]``    in   0.610        0.035
+``cor_lane*``       out  2.507        0.317
+``cor_valid``       out  1.481        0.337
+``fbus_out``        out  1.631        0.341
+``fbus_out_valid``  out  2.158        0.383
+``scan_out[6:0]``   out  1.571        0.462
 ==================  ===  ===========  ==========
 
-So the chip may skew its clock at our ``core_clk`` pin by up to 0.034 ns
-late or 0.280 ns early against the registers that face our ports (and the
+So the chip may skew its clock at our ``core_clk`` pin by up to 0.032 ns
+late or 0.317 ns early against the registers that face our ports (and the
 analog core's lane launch) before a port path fails, beyond the uncertainty
 that our constraints already hold. The hold side is the tighter one: a late
 pin is met by balancing the chip's registers no earlier than our mean clock
@@ -279,7 +279,7 @@ build's room differs and is taken the same way from ``top-l``.
 Two margins stay thin and do not depend on this skew, since both ends of
 each lie inside the block:
 
-- The worst setup slack of the ECO top, +0.137 ns at the slow corner, is the
+- The worst setup slack of the ECO top, +0.088 ns at the slow corner, is the
   scan hop from the falling-edge stage back to an input register
   (``u_adc_input.raw_lanes[37]`` to ``sampled[28]``, ``SCD`` pin), timed in
   functional mode as a half-cycle path. On 0.1.4 it read -0.007 ns until
@@ -390,7 +390,11 @@ Reset           Minimum low                 Pin                  While low
                 110 ns in functional mode                        registers
 ==============  ==========================  ===================  ============================================
 
-At the shift period of 40 ns the same cycle counts take 320 ns. Frame 0 is
+At the shift period of 40 ns the same cycle counts take 320 ns. In the ECO
+build and revision B the partitions and the telemetry logger, which drive
+the ten SRAMs, clear at the first rising edge of ``core_clk`` after the
+reset asserts, so ``core_clk`` must run while ``core_rst_n`` is low, as the
+minimum length already asks (Driggs-TSC specification, Resets). Frame 0 is
 the sample at the third rising edge of ``core_clk`` after ``core_rst_n``
 rises. In ``test_mode`` the reset pins drive the registers directly, which
 is why ``core_rst_n`` enters on the north edge next to the clock and not on
@@ -429,6 +433,10 @@ Chain  Flops     Shift cycles
 6      424       424
 7      88        88
 =====  ========  ============
+
+The ECO top and revision B hold one more flop, the core reset's
+``edge_stage``. In the ECO top it follows the synchronizer's second stage in
+chain 6, which has 425 flops and 425 shift cycles there.
 
 A falling-edge flop shifts as one stage with the input register before it,
 so a chain needs its flop count less its falling-edge flops in shift cycles.
@@ -623,46 +631,47 @@ beside the ECO partition's, with the functional constraints
 ``constraints/driggs_tsc_b.sdc``, which add to the top's the bounds of scan
 chain 7's two hops between the clock domains.
 
-The chip takes the ECO top. Over the release 1.5 partition
-(``top-rb-7``), revision B is better on setup (+0.300 against +0.137 ns),
-hold (+0.073 against +0.034 ns), port skew (0.444 against 0.491 ns),
-clock slew, clock latency and scan shift time, but worse on cell area
-(264,737 against 215,863 um2), power (184.90 against 179.48 mW), static IR
-drop (0.134% against 0.053%), electromigration (a worst ratio of 0.286
-against 0.149) and the duty cycle that the lane stage allows. Its sign-off
-is open on the area and power goals (``signoff/pending``). Where the
-chip takes revision B instead, the figures below replace those of the
-sections above.
+The chip takes the ECO top. On the ECO RTL of release 1.6
+(``top-rb-8``), revision B is better on clock slew, clock latency and scan
+shift time, but worse on setup (+0.074 against +0.088 ns), hold (+0.003
+against +0.032 ns), port skew (0.515 against 0.481 ns), cell area (267,074
+against 220,691 um2), power (185.29 against 179.53 mW), static IR drop
+(0.095% against 0.054%), electromigration (a worst ratio of 0.230 against
+0.131) and the duty cycle that the lane stage allows. It misses its area,
+power and port skew goals, sign-off's port skew limit of 0.5 ns and the
+slew limit at one pin (2.611 against 2.507 ns at the slow corner), and
+``signoff/pending`` lists each. Where the chip takes revision B instead,
+the figures below replace those of the sections above.
 
-Clock arrival, ``top-rb-7``, functional mode, sign-off's ``clock_arrival``
+Clock arrival, ``top-rb-8``, functional mode, sign-off's ``clock_arrival``
 (the partition's figures, counted from its own pin, are those of
-``lp-eco-7`` above):
+``lp-eco-8`` above):
 
 ==============  ==================  ==================
 Corner          core_clk, top       apb_clk, top
 ==============  ==================  ==================
-slow            2.87 ns             1.08 ns
-typ             1.84 ns             0.67 ns
-fast            1.26 ns             0.44 ns
+slow            2.89 ns             1.00 ns
+typ             1.84 ns             0.63 ns
+fast            1.26 ns             0.42 ns
 ==============  ==================  ==================
 
-The partitions' clock pins are reached 1.20 to 1.35 ns after the
+The partitions' clock pins are reached 1.22 to 1.38 ns after the
 ``core_clk`` pin at the slow corner (late arrival), and the latest register
-of the top at 3.53 ns (``make clock-arrivals-b``). Revision B aims its
+of the top at 3.62 ns (``make clock-arrivals-b``). Revision B aims its
 registers at the partitions' port registers, 1.755 ns inside each pin.
 
-Duty cycle, from the worst slacks of ``top-rb-7`` at 50% duty, all at the
+Duty cycle, from the worst slacks of ``top-rb-8`` at 50% duty, all at the
 slow corner (``scripts/duty_cycle_room.py``): the lane stage allows a
-``core_clk`` duty cycle of 21.3% to 57.4% at the pin (high time 1.60 to
-4.30 ns), bounded below by the setup of ``sampled`` to ``raw_lanes``
-(2.156 ns) and above by the setup of ``raw_lanes`` to the partitions'
-``raw_lane`` inputs (0.560 ns). The scan hop from ``raw_lanes`` back to an
-input register has +0.300 ns of setup and bounds it at 53.9% in functional
+``core_clk`` duty cycle of 11.9% to 68.8% at the pin (high time 0.90 to
+5.16 ns), bounded below by the setup of ``sampled`` to ``raw_lanes``
+(2.862 ns) and above by the setup of ``raw_lanes`` to the partitions'
+``raw_lane`` inputs (1.412 ns). The scan hop from ``raw_lanes`` back to an
+input register has +0.337 ns of setup and bounds it at 54.4% in functional
 mode.
 
 Clock skew at the ``core_clk`` pin (``scripts/clock_skew_room.py`` on
-``top-rb-7``): the pin may be 0.091 ns late (``adc_lane`` input hold, fast)
-or 0.142 ns early (``fbus_out`` output hold, fast) against the registers
+``top-rb-8``): the pin may be 0.003 ns late (``adc_lane`` input hold, fast)
+or 0.076 ns early (``fbus_out`` output hold, fast) against the registers
 that face our ports, beyond the uncertainty in our constraints.
 
 Scan chains of revision B (``make scan-flush-b``). Every chain takes two of
@@ -679,7 +688,7 @@ Chain  Partition chains    Flops  Shift cycles
 3      ``u_pair2`` 0, 1    1,846  1,846
 4      ``u_pair2`` 2, 3    1,846  1,846
 5      ``u_pair3`` 0, 1    1,846  1,846
-6      ``u_pair3`` 2, 3    1,840  1,840
+6      ``u_pair3`` 2, 3    1,841  1,841
 7      ``u_pair0`` 2, 3    1,846  1,821
 =====  ==================  =====  ============
 

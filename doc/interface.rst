@@ -46,7 +46,9 @@ Partition ports
 Port                  Dir   Width   Description
 ====================  ====  ======  ==========================================
 core_clk              in    1       core clock
-core_rst_n            in    1       synchronized core reset from the top
+core_rst_n            in    1       core reset from the top, asserts and
+                                    releases at a rising edge of core_clk
+                                    (ECO build, revision B)
 pair_index            in    2       strap: partition number p
 raw_lane0, raw_lane1  in    12      lanes 2p and 2p+1 from the top's input
                                     registers

@@ -452,13 +452,26 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` assert asynchronously and release
 synchronously, each through its own two-stage reset synchronizer in the top.
-The synchronized core reset goes to the partitions as ``core_rst_n``. Each
-domain can be reset alone.
+Each domain can be reset alone.
+
+The SRAMs have no reset, and an input that changes between clock edges can
+make one write a word that no access named. The core synchronizer therefore
+has a third register, ``edge_stage``, which follows the second stage one
+edge later and has no asynchronous clear. The OR of the two is a copy of the
+reset that releases at the same edge as the synchronized reset and asserts
+at the first rising edge of ``core_clk`` after ``core_rst_n`` falls. It goes
+to the partitions as ``core_rst_n`` and to the telemetry logger, which drive
+all ten SRAMs, so their SRAM inputs change only at rising edges of
+``core_clk``.
+Every other core register takes the synchronized reset. This holds for the
+ECO build and revision B. In the frozen build the synchronized reset goes
+to the partitions and the logger (Driggs-TSC releases, Release 1.6).
 
 Core reset alone
    Every core register is cleared: lanes, delays (active and shadow), W,
    G, coefficients (to their reset values), register bank, frame counter and
-   frame bus. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents are
+   frame bus. The partitions and the telemetry logger clear at the first
+   rising edge of ``core_clk`` after ``core_rst_n`` falls, the rest at once. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents are
    kept. An APB access that starts while the core is in reset completes
    with PSLVERR and has no effect. An access that starts before the bridge
    sees the core out of reset, up to 2 core and 3 APB cycles after
@@ -494,8 +507,8 @@ apb_rst_n     2 APB cycles (synchronizer) + 3 core cycles      4 APB and
               low) + 3 APB cycles (``ack`` low seen)           (110 ns func)
 ============= ================================================ ==============
 
-In ``test_mode`` both synchronizers are bypassed, and the reset pins drive
-the registers directly.
+In ``test_mode`` both synchronizers and ``edge_stage`` are bypassed, and the
+reset pins drive the registers directly.
 
 Scan and clock gating
 ---------------------

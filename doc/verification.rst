@@ -113,7 +113,8 @@ Check                                What it holds, and its bad input
 ===================================  =========================================
 four-state reset check               no control or data output unknown after
 (``make xcheck``,                    reset, from an unknown start, on the RTL,
-``make xcheck-routed``)              the synthesized netlists and the routed
+``make xcheck-routed``,              the synthesized netlists and the routed
+``make xcheck-routed-eco``)
                                      ones; a copy with one reset removed
                                      fails, synthesized and routed
 scan flush                           every chain traced through the
@@ -150,6 +151,14 @@ hold cells by place                  the layout's hold cells grouped by where
                                      must give its known table, and a netlist
                                      without hold cells or a missing one fails
                                      (``make hold-cells-bad``)
+SRAM input check                     in each SRAM wrapper of the ECO RTL
+(``eco/rtl/sram_check.patch``,       (assertion): the inputs at a falling
+``make sram-check``)                 clock edge equal those at the next rising
+                                     edge; the bench's reset test passes with
+                                     no report on the ECO RTL, and the frozen
+                                     RTL with the check alone fails every
+                                     bench run and reports it at all ten SRAMs
+                                     (``tests/cases/sram_check_bad.toml``)
 flow checks (``make ci-flow``)       no constraint that matches nothing, no
                                      unconstrained endpoint, legal macros,
                                      connected supplies; a bad SDC fails
@@ -247,23 +256,25 @@ and on the routed netlist of its level, each from three random register
 states and from all ones, 16 items a level. Every whole sign-off run of the
 release passed it:
 
-=========  ==========  ======  ========  ======  =============
-Run        Level       Build   Items     Time    Verdict
-=========  ==========  ======  ========  ======  =============
-lp-4       lane_pair   frozen  16 of 16  910 s   SIGNOFF PASS
-top-l      driggs_tsc  frozen  16 of 16  207 s   SIGNOFF PASS
-lp-eco-1   lane_pair   ECO     16 of 16  883 s   SIGNOFF PASS
-top-eco-1  driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
-lp-eco-4   lane_pair   ECO     16 of 16  955 s   SIGNOFF OPEN
-top-eco-5  driggs_tsc  ECO     16 of 16  200 s   SIGNOFF OPEN
-top-eco-6  driggs_tsc  ECO     16 of 16  161 s   SIGNOFF OPEN
-lp-eco-5   lane_pair   ECO     16 of 16  409 s   SIGNOFF FAIL
-top-eco-7  driggs_tsc  ECO     16 of 16  202 s   SIGNOFF FAIL
-lp-eco-6   lane_pair   ECO     16 of 16  777 s   SIGNOFF OPEN
-top-eco-8  driggs_tsc  ECO     16 of 16  206 s   SIGNOFF OPEN
-lp-eco-7   lane_pair   ECO     16 of 16  525 s   SIGNOFF PASS
-top-eco-9  driggs_tsc  ECO     16 of 16  116 s   SIGNOFF PASS
-=========  ==========  ======  ========  ======  =============
+==========  ==========  ======  ========  ======  =============
+Run         Level       Build   Items     Time    Verdict
+==========  ==========  ======  ========  ======  =============
+lp-4        lane_pair   frozen  16 of 16  910 s   SIGNOFF PASS
+top-l       driggs_tsc  frozen  16 of 16  207 s   SIGNOFF PASS
+lp-eco-1    lane_pair   ECO     16 of 16  883 s   SIGNOFF PASS
+top-eco-1   driggs_tsc  ECO     16 of 16  247 s   SIGNOFF PASS
+lp-eco-4    lane_pair   ECO     16 of 16  955 s   SIGNOFF OPEN
+top-eco-5   driggs_tsc  ECO     16 of 16  200 s   SIGNOFF OPEN
+top-eco-6   driggs_tsc  ECO     16 of 16  161 s   SIGNOFF OPEN
+lp-eco-5    lane_pair   ECO     16 of 16  409 s   SIGNOFF FAIL
+top-eco-7   driggs_tsc  ECO     16 of 16  202 s   SIGNOFF FAIL
+lp-eco-6    lane_pair   ECO     16 of 16  777 s   SIGNOFF OPEN
+top-eco-8   driggs_tsc  ECO     16 of 16  206 s   SIGNOFF OPEN
+lp-eco-7    lane_pair   ECO     16 of 16  525 s   SIGNOFF PASS
+top-eco-9   driggs_tsc  ECO     16 of 16  116 s   SIGNOFF PASS
+lp-eco-8    lane_pair   ECO     16 of 16  965 s   SIGNOFF PASS
+top-eco-10  driggs_tsc  ECO     16 of 16  140 s   SIGNOFF PASS
+==========  ==========  ======  ========  ======  =============
 
 The runs of release 1.1's ECO build are SIGNOFF OPEN only on the partition's
 power goal. Those of release 1.2 (on the kit's Liberty 0.1.4) miss the
@@ -276,7 +287,8 @@ Both were then written (the record by a run of the figures' checks with
 ``--record``), and ``make signoff`` from a clean checkout repeats both whole
 runs. Those of release 1.3 meet the partition's area goal and miss the power
 goals of both levels alone. Those of release 1.5, with the clock power
-stage, meet every goal and give SIGNOFF PASS at both levels.
+stage, and those of release 1.6 (``lp-eco-8``, ``top-eco-10``) meet every
+goal and give SIGNOFF PASS at both levels.
 
 It had also passed on ``lp-3`` (third whole run, 16 of 16) and on
 ``top-k``.

@@ -321,3 +321,16 @@ floorplan check and the electromigration check pass on it; the clock
 arrival check misses the pins' 1.2 ns target and now the latest register's
 3.5 ns (``signoff/pending``). The chip still takes the ECO top, which now
 signs off at both levels.
+
+On the ECO RTL (release 1.6)
+----------------------------
+
+Release 1.6 gave the ECO build and revision B a new core reset structure,
+which moves the partitions and the telemetry logger to a copy of the reset
+that asserts at a rising clock edge (run record SRAM inputs at a core
+reset). Revision B is synthesized from that RTL and laid out again
+(``top-rb-8``). Its route stage also repairs the test-mode reset path from
+the pin into the partitions. The six tries and the kept layout's figures
+are in that run record. ``top-rb-8`` is SIGNOFF OPEN on area (267,074 um2),
+power (185.29 mW), port skew (0.515 ns) and one slew pin, with setup
++0.074 ns and hold +0.003 ns.
