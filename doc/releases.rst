@@ -25,6 +25,8 @@ Release  Frozen        ECO                  ECO Liberty  ECO verdict   Clean ``m
                                                                        4 pending
 1.5      lp-4, top-l   lp-eco-7, top-eco-9  0.1.4        SIGNOFF PASS  a15df02, 27 passed,
                                                                        2 pending
+1.6      lp-4, top-l   lp-eco-8,            0.1.4        SIGNOFF PASS  6c6b806, 29 passed,
+                       top-eco-10                                      2 pending
 =======  ============  ===================  ===========  ============  ==========================
 
 The frozen build has given SIGNOFF PASS at both levels in every release,
@@ -43,11 +45,38 @@ Release  Runs                 Cell area, um2     Power, mW        Commit
 1.2      lp-eco-5, top-eco-7  667,737 / 218,480  41.292 / 185.42  abfc7df
 1.3      lp-eco-6, top-eco-8  664,442 / 217,011  41.221 / 184.93  5a8abbf
 1.5      lp-eco-7, top-eco-9  661,548 / 215,863  39.878 / 179.48  a15df02
+1.6      lp-eco-8,            661,548 / 220,691  39.878 / 179.53  6c6b806
+         top-eco-10
 =======  ===================  =================  ===============  ================
 
 Release 1.1 set the ECO goals that later releases are held to: a cell area
 of at most 664,600 um2 in the partition and 232,000 um2 in the top, and a
 power of at most 40.00 mW and 180.8 mW.
+
+Release 1.6
+-----------
+
+Release 1.6 mends a fault that a core reset could cause in the SRAMs. Their
+inputs came from registers that the synchronized core reset clears
+asynchronously, so a reset could change them inside a macro's setup or
+hold window and make it write a word that no access named. The ECO build
+and revision B now take their RTL from the frozen RTL with two patches in
+``eco/rtl``. One adds a check to each SRAM wrapper, which fails every bench
+run on the frozen RTL. The other gives the core reset synchronizer a third
+register, ``edge_stage``, whose copy of the reset asserts at a rising edge
+of ``core_clk`` and releases with the synchronized reset, and moves the
+partitions and the telemetry logger to it (run record SRAM inputs at a core
+reset (release 1.6)). The frozen build keeps the fault.
+
+The partition's layout is unchanged (``lp-eco-8`` has ``lp-eco-7``'s DEF).
+The ECO top makes the change on its routed database before its first
+round and keeps the hold buffers on its port paths. It gives SIGNOFF PASS
+(``top-eco-10``) at 220,691 um2 and 179.53 mW, against the goals of 232,000
+um2 and 180.8 mW. Revision B is synthesized from the ECO RTL and laid out
+again (``top-rb-8``), and its flow repairs the test-mode reset path and
+slew once more on the global routes. ``make signoff`` now compares every
+level with the record, where release 1.5 wrote the ECO and revision B
+figures instead.
 
 Release 1.5
 -----------

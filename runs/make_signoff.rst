@@ -67,6 +67,64 @@ With the listed key left out of the list, the test fails::
 It ends with status 1 there and 0 on the committed list. ``make signoff``
 has not run with the new steps yet.
 
+Release 1.6 (SRAM inputs at a core reset)
+-----------------------------------------
+
+With the ECO RTL's reset change and the record check on at every level,
+``make signoff`` ran in a fresh clone at commit 6c6b806, with an empty
+``build/`` and ``SIGNOFF_JOBS=10``, from 14:49 to 17:45 UTC on
+2026-12-26. A CI run on another clone shared the machine for its first
+half hour. Every step, in order::
+
+   PASS build_lane_pair (86 s)
+   PASS build_driggs_tsc (73 s)
+   PASS signoff_lane_pair (1678 s)
+   PASS signoff_driggs_tsc (1746 s)
+   PASS flat_timing (31 s)
+   PASS scan_flush (13 s)
+   PASS xcheck_routed (8 s)
+   PASS floorplan (3 s)
+   PASS em (20 s)
+   PASS eco_build (430 s)
+   PASS eco_signoff_lane_pair (1507 s)
+   PASS eco_signoff_driggs_tsc (1946 s)
+   PASS eco_check (3 s)
+   PASS eco_flat_timing (20 s)
+   PASS eco_xcheck_routed (5 s)
+   PASS sram_check (6 s)
+   PASS eco_scan_flush (10 s)
+   PASS eco_em (17 s)
+   PASS b_build (148 s)
+   PENDING b_signoff (1685 s)
+   PASS b_check (2 s)
+   PASS b_flat_timing (25 s)
+   PASS b_scan_flush (7 s)
+   PASS b_xcheck_routed (6 s)
+   PASS b_floorplan (3 s)
+   PASS b_em (18 s)
+   PENDING b_clock_arrivals (2 s)
+   PASS clock_arrivals_bad (1 s)
+   PASS hold_cells_bad (2 s)
+   PASS handoff (491 s)
+   PASS handoff_check (372 s)
+   29 passed, 2 pending, 0 failed
+
+The verdicts of the five whole sign-off runs. None passed ``--record``,
+and the record check compared every run with ``runs/signoff.csv`` (the
+record of the release 1.6 layouts, written in runs of their own before)::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lane_pair_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF OPEN driggs_tsc_b (not signed off): 29 passed; open: clocks, electrical, goals; not applicable: rebuilt, faults
+
+Every DEF came out bit for bit as in the development build: the frozen
+704c4ef1... and 88cde9cf..., the ECO partition d5115353... (as in release
+1.5), the ECO top b693bfaf... and revision B 4e8aca8c.... Revision B is
+open on the rows of ``signoff/pending`` alone. No step changed a tracked
+file, so the hand-off's MANIFESTs note none.
+
 Release 1.5 (clock power recovery)
 ----------------------------------
 

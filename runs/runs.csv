@@ -69,3 +69,6 @@ top-rb-6,driggs_tsc_b,sign-off,0.000,0.000,0.087,-,0,256536,15377,fcf9a9c
 lp-eco-7,lane_pair,sign-off,0.000,0.000,0.032,-,0,661548,50517,a15df02
 top-eco-9,driggs_tsc,sign-off,0.000,0.000,0.034,-,0,215863,12546,a15df02
 top-rb-7,driggs_tsc_b,sign-off,0.000,0.000,0.073,-,0,264737,16238,a15df02
+lp-eco-8,lane_pair,sign-off,0.000,0.000,0.032,-,0,661548,50517,6c6b806
+top-eco-10,driggs_tsc,sign-off,0.000,0.000,0.032,-,0,220691,12885,6c6b806
+top-rb-8,driggs_tsc_b,sign-off,0.000,0.000,0.003,-,0,267074,15998,6c6b806
