@@ -35,7 +35,8 @@ step mutants_pair signoff run signoff/lane_pair.toml --only mutants -j 8 --out b
 # ECO RTL
 # The frozen RTL with the ECO's patches (eco/rtl), which the ECO build and
 # revision B are laid out from, and the SRAM input check, which must fail on
-# the frozen RTL in every bench run. The ECO configuration's corners read
+# the frozen RTL in the reset test, where a core reset meets SRAM accesses,
+# and on nothing else. The ECO configuration's corners read
 # the updated kit's extraction rules, so the kit is written first.
 sram_check_bad() {
   local out=build/signoff/ci_sram_check_bad
@@ -45,9 +46,12 @@ import json, sys
 report = json.load(open(sys.argv[1]))
 bench = report["checks"]["bench"]
 runs = [item for item in bench["items"] if item["name"].startswith("run/")]
-caught = [item for item in runs if item["status"] == "fail" and "SRAM inputs changed between" in item["text"]]
-print(f"verdict {report['verdict']}, bench {bench['status']}, {len(caught)} of {len(runs)} runs failed on the SRAM input check")
-sys.exit(0 if report["verdict"] == "FAIL" and runs and len(caught) == len(runs) else 1)
+failed = [item for item in runs if item["status"] == "fail"]
+caught = [item for item in failed if "SRAM inputs changed between" in item["text"]]
+resets = [item for item in caught if item["name"] == "run/test=resets"]
+print(f"verdict {report['verdict']}, bench {bench['status']}, {len(caught)} of {len(runs)} runs failed on the SRAM input check,"
+      f" {len(failed) - len(caught)} on another, the reset test {'among them' if resets else 'not among them'}")
+sys.exit(0 if report["verdict"] == "FAIL" and resets and len(caught) == len(failed) else 1)
 PY
 }
 step eco_rtl make eco-rtl eco-kit

@@ -35,7 +35,7 @@ diff -ruN a/rtl/driggs_tsc.sv b/rtl/driggs_tsc.sv
      .scan_en        (scan_en),
      .dump           (dump),
      .log_write      (log_write),
-@@ -441,7 +445,7 @@
+@@ -442,7 +446,7 @@
  
    lane_pair u_pair0 (
      .core_clk   (core_clk),
@@ -44,7 +44,7 @@ diff -ruN a/rtl/driggs_tsc.sv b/rtl/driggs_tsc.sv
      .pair_index (2'd0),
      .raw_lane0  (raw_lanes[11:0]),
      .raw_lane1  (raw_lanes[23:12]),
-@@ -476,7 +480,7 @@
+@@ -477,7 +481,7 @@
  
    lane_pair u_pair1 (
      .core_clk   (core_clk),
@@ -53,7 +53,7 @@ diff -ruN a/rtl/driggs_tsc.sv b/rtl/driggs_tsc.sv
      .pair_index (2'd1),
      .raw_lane0  (raw_lanes[35:24]),
      .raw_lane1  (raw_lanes[47:36]),
-@@ -511,7 +515,7 @@
+@@ -512,7 +516,7 @@
  
    lane_pair u_pair2 (
      .core_clk   (core_clk),
@@ -62,7 +62,7 @@ diff -ruN a/rtl/driggs_tsc.sv b/rtl/driggs_tsc.sv
      .pair_index (2'd2),
      .raw_lane0  (raw_lanes[59:48]),
      .raw_lane1  (raw_lanes[71:60]),
-@@ -546,7 +550,7 @@
+@@ -547,7 +551,7 @@
  
    lane_pair u_pair3 (
      .core_clk   (core_clk),
