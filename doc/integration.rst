@@ -384,21 +384,22 @@ reset length):
 Reset           Minimum low                 Pin                  While low
 ==============  ==========================  ===================  ============================================
 ``core_rst_n``  4 core and 4 APB cycles,    north, x 2392.32 um  every core register cleared, SRAM contents
-                110 ns in functional mode   beside ``core_clk``  kept, ``cor_valid`` and ``fbus_out_valid``
-                                                                 low, APB accesses end with PSLVERR
+                110 ns in functional mode   beside ``core_clk``  kept with ``test_mode`` low, ``cor_valid``
+                                                                 and ``fbus_out_valid`` low, APB accesses
+                                                                 end with PSLVERR
 ``apb_rst_n``   4 APB and 4 core cycles,    west, y 1399.44 um   APB bridge idle, the core runs on with its
                 110 ns in functional mode                        registers
 ==============  ==========================  ===================  ============================================
 
 At the shift period of 40 ns the same cycle counts take 320 ns. In the ECO
-build and revision B the partitions and the telemetry logger, which drive
-the ten SRAMs, clear at the first rising edge of ``core_clk`` after the
-reset asserts, so ``core_clk`` must run while ``core_rst_n`` is low, as the
-minimum length already asks (Driggs-TSC specification, Resets). Frame 0 is
-the sample at the third rising edge of ``core_clk`` after ``core_rst_n``
-rises. In ``test_mode`` the reset pins drive the registers directly, which
-is why ``core_rst_n`` enters on the north edge next to the clock and not on
-the west edge.
+build and revision B, with ``test_mode`` low, the partitions and the
+telemetry logger, which drive the ten SRAMs, clear at the first rising edge
+of ``core_clk`` after the reset asserts, so ``core_clk`` must run while
+``core_rst_n`` is low, as the minimum length already asks (Driggs-TSC
+specification, Resets). Frame 0 is the sample at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises. In ``test_mode`` the reset pins
+drive the registers directly, which is why ``core_rst_n`` enters on the
+north edge next to the clock and not on the west edge.
 
 Frame bus
 ---------

@@ -46,9 +46,12 @@ Partition ports
 Port                  Dir   Width   Description
 ====================  ====  ======  ==========================================
 core_clk              in    1       core clock
-core_rst_n            in    1       core reset from the top, asserts and
-                                    releases at a rising edge of core_clk
-                                    (ECO build, revision B)
+core_rst_n            in    1       core reset from the top. ECO build and
+                                    revision B: asserts and releases at a
+                                    rising edge of core_clk. Frozen build:
+                                    the synchronized core reset, which
+                                    asserts asynchronously. test_mode: the
+                                    pin.
 pair_index            in    2       strap: partition number p
 raw_lane0, raw_lane1  in    12      lanes 2p and 2p+1 from the top's input
                                     registers
@@ -166,8 +169,8 @@ Handshake timing
 An APB transfer takes at least the setup phase plus the handshake: the
 request through two core flops, the access, and the acknowledge through two
 APB flops. PREADY is low until then, and PSLVERR is valid with PREADY. At the
-rated clocks a transfer takes the following APB cycles from its setup phase
-to PREADY:
+rated clocks a transfer takes the following APB cycles after its setup
+phase, the one with PREADY high included:
 
 ==============================================  ==========
 Access                                          APB cycles

@@ -461,8 +461,8 @@ edge later and has no asynchronous clear. The OR of the two is a copy of the
 reset that releases at the same edge as the synchronized reset and asserts
 at the first rising edge of ``core_clk`` after ``core_rst_n`` falls. It goes
 to the partitions as ``core_rst_n`` and to the telemetry logger, which drive
-all ten SRAMs, so their SRAM inputs change only at rising edges of
-``core_clk``.
+all ten SRAMs, so with ``test_mode`` low their SRAM inputs change only at
+rising edges of ``core_clk``.
 Every other core register takes the synchronized reset. This holds for the
 ECO build and revision B. In the frozen build the synchronized reset goes
 to the partitions and the logger (Driggs-TSC releases, Release 1.6).
@@ -470,10 +470,14 @@ to the partitions and the logger (Driggs-TSC releases, Release 1.6).
 Core reset alone
    Every core register is cleared: lanes, delays (active and shadow), W,
    G, coefficients (to their reset values), register bank, frame counter and
-   frame bus. The partitions and the telemetry logger clear at the first
-   rising edge of ``core_clk`` after ``core_rst_n`` falls, the rest at once. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM contents are
-   kept. An APB access that starts while the core is in reset completes
-   with PSLVERR and has no effect. An access that starts before the bridge
+   frame bus. In the ECO build and revision B, with ``test_mode`` low, the
+   partitions and the telemetry logger clear at the first rising edge of
+   ``core_clk`` after ``core_rst_n`` falls; otherwise every core register
+   clears at once. ``cor_valid`` and ``fbus_out_valid`` are low. SRAM
+   contents are kept, except in ``test_mode``, where a core reset may change
+   SRAM words (in the frozen build also with ``test_mode`` low: Driggs-TSC
+   releases, Release 1.6). An APB access that starts while the core is in
+   reset completes with PSLVERR and has no effect. An access that starts before the bridge
    sees the core out of reset, up to 2 core and 3 APB cycles after
    ``core_rst_n`` rises, also completes with PSLVERR and has no effect. An
    access in flight when the core reset asserts completes with PSLVERR,
