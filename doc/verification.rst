@@ -152,13 +152,23 @@ hold cells by place                  the layout's hold cells grouped by where
                                      without hold cells or a missing one fails
                                      (``make hold-cells-bad``)
 SRAM input check                     in each SRAM wrapper of the ECO RTL
-(``eco/rtl/sram_check.patch``,       (assertion): the inputs at a falling
-``make sram-check``)                 clock edge equal those at the next rising
-                                     edge; the bench's reset test passes with
-                                     no report on the ECO RTL, and the frozen
-                                     RTL with the check alone fails every
-                                     bench run and reports it at all ten SRAMs
-                                     (``tests/cases/sram_check_bad.toml``)
+(``eco/rtl/sram_check.patch``,       (assertion), with ``test_mode`` low at
+``make sram-check``)                 both edges: the inputs at a falling clock
+                                     edge equal those at the next rising edge,
+                                     only the enable where it is low at both;
+                                     the bench's reset test and the four cases
+                                     of ``tb/sram_check_tb.sv`` (a core reset
+                                     in the low half of a cycle, either mode,
+                                     after accesses or in a capture) pass
+                                     with no report on the ECO RTL. The
+                                     frozen RTL with the check alone fails the
+                                     reset test (``tests/cases/
+                                     sram_check_bad.toml``) and reports at
+                                     the eight capture SRAMs in functional
+                                     mode; a check that judges every mode
+                                     (``tests/cases/
+                                     sram_check_all_modes.patch``) fails the
+                                     test-mode cases
 flow checks (``make ci-flow``)       no constraint that matches nothing, no
                                      unconstrained endpoint, legal macros,
                                      connected supplies; a bad SDC fails

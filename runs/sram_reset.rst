@@ -64,7 +64,7 @@ rising edges of ``core_clk``. Every other core register keeps the
 synchronized reset, and the release timing, the frame numbering and every
 cycle count of the specification are unchanged.
 
-We chose this over port registers without a reset at every SRAM because
+This was chosen over port registers without a reset at every SRAM because
 the partitions' netlist and layout stay as released: the capture SRAMs
 have no port registers, and adding them would cost a cycle on every
 capture SRAM access and 43 new scan flops in each partition.
@@ -137,8 +137,8 @@ b6     flow as released, test-mode     setup -0.043 ns into ``u_pair3``, hold
 Each layout of the final RTL put ``u_shadow_delays.apply`` about 0.52 ns
 after the mean port register arrival (limit 0.5 ns), and the functional
 repairs moved a few marginal paths in and out of their limits from try to
-try. We kept b4, which misses no timing, and list its port skew and the one
-slew pin on ``signoff/pending``.
+try. Layout b4, which misses no timing, was kept; its port skew and the
+one slew pin are on ``signoff/pending``.
 
 Results
 -------
@@ -193,6 +193,60 @@ Its open items are the rows of ``signoff/pending``: area, power, port
 skew (its own goal of 0.45 ns and sign-off's 0.5 ns), one slew pin and the
 clock arrivals.
 
+The check in test mode (release 1.7)
+------------------------------------
+
+The check of release 1.6 judged every input at every edge in either mode.
+A core reset in ``test_mode`` clears the registers behind the SRAM inputs at
+once, as the specification says of test mode, so a reset that falls in the
+low half of a cycle after a software access tripped it at all ten SRAMs,
+although every enable was low and no macro could write. The kit's Liberty
+of both SRAMs times ``A_WEN``, ``A_ADDR`` and ``A_DIN`` only with ``A_MEN``
+high. Keeping SRAM contents at a core reset is a promise of functional
+mode: test mode is there for scan, whose shift moves these registers
+anyway.
+
+The check now judges an edge pair only with ``test_mode`` low at both
+edges, and where the enable is low at both it judges only the enable. The
+wrappers take ``test_mode`` for the check alone, and ``capture_controller``
+and ``telemetry_logger`` pass it down. Synthesis of the top's ECO RTL and of
+revision B gives netlists identical byte for byte with release 1.6's; the
+partition is not resynthesized. The reset patch was regenerated on top of
+the check patch, with line offsets its only change.
+
+A bench of its own, ``tb/sram_check_tb.sv``, lets ``core_rst_n`` fall
+1.6 ns before a rising edge of ``core_clk``. Its cases are ``test_read``
+and ``func_read`` (after a write and a read of ``CAPTURE[5]`` word 79 and
+reads of both log SRAMs) and ``test_capture`` and ``func_capture`` (during
+a capture, with ``CAPTURE_BUSY`` read high first). Reports of the check
+in the four-state simulator, one run per case and RTL:
+
+=================  ==========  ==============  ===============================
+Case               ECO RTL     Frozen RTL      ECO RTL with release 1.6's
+                               with the check  check (``tests/cases/
+                                               sram_check_all_modes.patch``)
+=================  ==========  ==============  ===============================
+``test_read``      0           0               10, at all ten SRAMs
+``test_capture``   0           0               8, at the capture SRAMs
+``func_read``      0           0               0
+``func_capture``   0           8, at the       0
+                               capture SRAMs
+=================  ==========  ==============  ===============================
+
+``make sram-check`` asks for exactly these SRAM counts in the ECO RTL's
+column, in ``func_capture`` on the frozen RTL and in the two test-mode
+cases with release 1.6's check.
+
+On the frozen RTL with the check, the bench's reset test now reports 5
+times, at ``u_pair1.u_capture.u_memory1`` and ``u_log_delay``, where a
+reset meets an enabled SRAM; release 1.6's check reported 1,820 times at
+all ten. In Verilator (``tests/cases/sram_check_bad.toml``) the reset test
+is the one run of eight that fails, on the check; the other seven have no
+core reset during an SRAM access. The CI bad case asks for that: the reset
+test fails on the check and no run fails on anything else. On the ECO RTL
+the eight bench runs, coverage and mutants pass, and the reset test reports
+nothing.
+
 What stays open
 ---------------
 
@@ -213,7 +267,13 @@ What stays open
   check times.
 - The check sees a change from a falling edge to the next rising edge, not
   one in the high half of a cycle. In Verilator it ends each run at its
-  first report, which is the first core reset of the run.
+  first report.
+- The check judges nothing in ``test_mode``, where a core reset that meets
+  an SRAM access may change a word, as the specification now says.
+- On the frozen RTL the released bench reaches the fault in one run of
+  eight (the reset test), at two SRAMs. ``tb/sram_check_tb.sv``'s
+  ``func_capture`` reaches all eight capture SRAMs; no case reaches
+  ``u_log_iq``, since none lets a core reset meet a logger write.
 - The frozen build keeps the fault.
 - Revision B on the ECO RTL lost most of its setup and hold margin and
   missed its port skew and one slew limit in every layout that was tried.
