@@ -27,6 +27,8 @@ Release  Frozen        ECO                  ECO Liberty  ECO verdict   Clean ``m
                                                                        2 pending
 1.6      lp-4, top-l   lp-eco-8,            0.1.4        SIGNOFF PASS  6c6b806, 29 passed,
                        top-eco-10                                      2 pending
+1.7      lp-4, top-l   lp-eco-9,            0.1.4        SIGNOFF PASS  2912ffe, 29 passed,
+                       top-eco-11                                      2 pending
 =======  ============  ===================  ===========  ============  ==========================
 
 The frozen build has given SIGNOFF PASS at both levels in every release,
@@ -47,11 +49,36 @@ Release  Runs                 Cell area, um2     Power, mW        Commit
 1.5      lp-eco-7, top-eco-9  661,548 / 215,863  39.878 / 179.48  a15df02
 1.6      lp-eco-8,            661,548 / 220,691  39.878 / 179.53  6c6b806
          top-eco-10
+1.7      lp-eco-9,            661,548 / 220,691  39.878 / 179.53  6c6b806 (sign-off
+         top-eco-11                                               at 2912ffe)
 =======  ===================  =================  ===============  ================
 
 Release 1.1 set the ECO goals that later releases are held to: a cell area
 of at most 664,600 um2 in the partition and 232,000 um2 in the top, and a
 power of at most 40.00 mW and 180.8 mW.
+
+Release 1.7
+-----------
+
+Release 1.7 limits the SRAM input check of the ECO RTL to what the
+documents promise. The check judges an edge pair only with ``test_mode``
+low at both edges, and only the enable where the enable is low at both,
+since the macros time their other inputs only when enabled. In test mode a
+core reset clears the registers behind the SRAM inputs at once, and the
+check of release 1.6 reported that at all ten SRAMs with every enable low.
+A bench of its own, ``tb/sram_check_tb.sv``, lets a core reset fall in the
+low half of a cycle in either mode, after software accesses or during a
+capture (run record SRAM inputs at a core reset (release 1.6), The check in
+test mode (release 1.7)). The check is simulation code: synthesis gives the
+same netlists, and every layout is release 1.6's, bit for bit. The sign-off
+runs ``lp-eco-9``, ``top-eco-11`` and ``top-rb-9`` read the new RTL and give
+release 1.6's figures.
+
+The specification, interface and integration notes now limit the
+first-edge clear of the partitions and the logger to the ECO build and
+revision B in functional mode, say that a core reset in ``test_mode`` may
+change SRAM words, and say that the handshake table counts the APB cycles
+after the setup phase.
 
 Release 1.6
 -----------

@@ -67,6 +67,79 @@ With the listed key left out of the list, the test fails::
 It ends with status 1 there and 0 on the committed list. ``make signoff``
 has not run with the new steps yet.
 
+Release 1.7 (SRAM input check in test mode)
+-------------------------------------------
+
+With the SRAM input check limited to functional mode and to enabled edges,
+and its new bench in ``make sram-check``, ``make signoff`` ran in a fresh
+clone at commit 2912ffe, with an empty ``build/`` and the default
+``SIGNOFF_JOBS`` of 8, from 18:53 to 22:01 UTC on 2026-12-26. A CI run on
+another clone and a mutants run of the ECO top shared the machine for its
+first half hour. Every step, in order::
+
+   PASS build_lane_pair (103 s)
+   PASS build_driggs_tsc (84 s)
+   PASS signoff_lane_pair (1877 s)
+   PASS signoff_driggs_tsc (2021 s)
+   PASS flat_timing (30 s)
+   PASS scan_flush (13 s)
+   PASS xcheck_routed (8 s)
+   PASS floorplan (3 s)
+   PASS em (22 s)
+   PASS eco_build (390 s)
+   PASS eco_signoff_lane_pair (1808 s)
+   PASS eco_signoff_driggs_tsc (2028 s)
+   PASS eco_check (3 s)
+   PASS eco_flat_timing (30 s)
+   PASS eco_xcheck_routed (8 s)
+   PASS sram_check (11 s)
+   PASS eco_scan_flush (12 s)
+   PASS eco_em (21 s)
+   PASS b_build (148 s)
+   PENDING b_signoff (1728 s)
+   PASS b_check (2 s)
+   PASS b_flat_timing (30 s)
+   PASS b_scan_flush (7 s)
+   PASS b_xcheck_routed (7 s)
+   PASS b_floorplan (3 s)
+   PASS b_em (23 s)
+   PENDING b_clock_arrivals (1 s)
+   PASS clock_arrivals_bad (2 s)
+   PASS hold_cells_bad (2 s)
+   PASS handoff (508 s)
+   PASS handoff_check (351 s)
+   29 passed, 2 pending, 0 failed
+
+The verdicts of the five whole sign-off runs (``lp-4``'s and ``top-l``'s
+layouts, then ``lp-eco-9``, ``top-eco-11`` and ``top-rb-9``). None passed
+``--record``, and the record check compared every run with
+``runs/signoff.csv`` and passed::
+
+   SIGNOFF PASS lane_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS lane_pair_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS driggs_tsc_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF OPEN driggs_tsc_b (not signed off): 29 passed; open: clocks, electrical, goals; not applicable: rebuilt, faults
+
+Every DEF came out bit for bit as in release 1.6: the frozen 704c4ef1...
+and 88cde9cf..., the ECO partition d5115353..., the ECO top b693bfaf...
+and revision B 4e8aca8c.... Revision B's synthesis netlist from the new
+ECO RTL is the one of release 1.6, byte for byte. The equivalence and RTL
+checks of the three ECO-RTL runs compare the layouts with the new RTL and
+pass. ``sram_check`` printed::
+
+   PASS ECO RTL: the reset test passes with no SRAM input change between edges
+   PASS frozen RTL with the check: 5 reports at 2 SRAMs, as it must fail: driggs_tsc_tb.dut.u_pair1.u_capture.u_memory1 driggs_tsc_tb.dut.u_telemetry_logger.u_log_delay
+   PASS ECO RTL test_read: 0 reports at 0 SRAMs, 0 expected
+   PASS ECO RTL test_capture: 0 reports at 0 SRAMs, 0 expected
+   PASS ECO RTL func_read: 0 reports at 0 SRAMs, 0 expected
+   PASS ECO RTL func_capture: 0 reports at 0 SRAMs, 0 expected
+   PASS frozen RTL func_capture: 8 reports at 8 SRAMs, 8 expected
+   PASS bad check test_read: 10 reports at 10 SRAMs, 10 expected
+   PASS bad check test_capture: 8 reports at 8 SRAMs, 8 expected
+
+No step changed a tracked file.
+
 Release 1.6 (SRAM inputs at a core reset)
 -----------------------------------------
 

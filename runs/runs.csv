@@ -72,3 +72,6 @@ top-rb-7,driggs_tsc_b,sign-off,0.000,0.000,0.073,-,0,264737,16238,a15df02
 lp-eco-8,lane_pair,sign-off,0.000,0.000,0.032,-,0,661548,50517,6c6b806
 top-eco-10,driggs_tsc,sign-off,0.000,0.000,0.032,-,0,220691,12885,6c6b806
 top-rb-8,driggs_tsc_b,sign-off,0.000,0.000,0.003,-,0,267074,15998,6c6b806
+lp-eco-9,lane_pair,sign-off,0.000,0.000,0.032,-,0,661548,50517,2912ffe
+top-eco-11,driggs_tsc,sign-off,0.000,0.000,0.032,-,0,220691,12885,2912ffe
+top-rb-9,driggs_tsc_b,sign-off,0.000,0.000,0.003,-,0,267074,15998,2912ffe

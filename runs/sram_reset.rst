@@ -247,6 +247,12 @@ test fails on the check and no run fails on anything else. On the ECO RTL
 the eight bench runs, coverage and mutants pass, and the reset test reports
 nothing.
 
+In the clean ``make signoff`` at commit 2912ffe (run record make signoff
+from a clean checkout, Release 1.7), ``lp-eco-9`` and ``top-eco-11`` give
+SIGNOFF PASS and ``top-rb-9`` SIGNOFF OPEN on its rows of
+``signoff/pending`` alone, each on release 1.6's DEF and with its figures,
+and the equivalence and RTL checks compare each layout with the new RTL.
+
 What stays open
 ---------------
 
