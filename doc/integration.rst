@@ -384,9 +384,10 @@ reset length):
 Reset           Minimum low                 Pin                  While low
 ==============  ==========================  ===================  ============================================
 ``core_rst_n``  4 core and 4 APB cycles,    north, x 2392.32 um  every core register cleared, SRAM contents
-                110 ns in functional mode   beside ``core_clk``  kept with ``test_mode`` low, ``cor_valid``
-                                                                 and ``fbus_out_valid`` low, APB accesses
-                                                                 end with PSLVERR
+                110 ns in functional mode   beside ``core_clk``  kept with ``test_mode`` low in the ECO build
+                                                                 and revision B, ``cor_valid`` and
+                                                                 ``fbus_out_valid`` low, APB accesses end
+                                                                 with PSLVERR
 ``apb_rst_n``   4 APB and 4 core cycles,    west, y 1399.44 um   APB bridge idle, the core runs on with its
                 110 ns in functional mode                        registers
 ==============  ==========================  ===================  ============================================
